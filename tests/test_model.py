@@ -1,0 +1,300 @@
+import os
+import struct
+import subprocess
+import sys
+
+import pyarrow
+import pyarrow.ipc
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import arrow_ipc  # noqa: E402
+from arrow_ipc import Field, Stream  # noqa: E402
+import generate_cases  # noqa: E402
+import ipcd_model as model  # noqa: E402
+
+CASES = generate_cases.build_cases()
+RECORD_DIGITS = {"apb": 11, "in": 40, "wr": 164, "desc": 32, "dict": 25, "regs": 11}
+
+
+def region_writes(region, base, size=0x10000, offset=0):
+    return [
+        (model.region_address(region, "base_low"), base & 0xFFFFFFC0),
+        (model.region_address(region, "base_high"), base >> 32),
+        (model.region_address(region, "size"), size),
+        (model.region_address(region, "offset"), offset),
+    ]
+
+
+def expected_batches(stream):
+    dictionaries = {}
+    batches = []
+    for kind, content in stream.messages:
+        if kind == "dictionary":
+            dictionary_id, values, delta = content
+            dictionaries[dictionary_id] = (dictionaries.get(dictionary_id, []) if delta else []) + values
+        elif kind == "record_batch":
+            columns = []
+            for field, values in zip(stream.fields, content):
+                if field.dictionary is not None:
+                    lookup = dictionaries[field.dictionary]
+                    values = [None if value is None else lookup[value] for value in values]
+                columns.append(values)
+            batches.append(columns)
+    return batches
+
+
+def readable_streams():
+    streams = []
+    for case in CASES:
+        for number, stream in enumerate(case.streams):
+            if isinstance(stream, Stream) and stream.well_formed:
+                streams.append(pytest.param(stream, id="%s-%d" % (case.name, number)))
+    return streams
+
+
+# streams against pyarrow
+
+@pytest.mark.parametrize("stream", readable_streams())
+def test_stream_reads_back(stream):
+    reader = pyarrow.ipc.open_stream(stream.data)
+    assert reader.schema.names == [field.name for field in stream.fields]
+    read = [[column.to_pylist() for column in batch.columns] for batch in reader]
+    assert read == expected_batches(stream)
+
+
+def test_every_case_has_a_readable_stream():
+    for case in CASES:
+        assert any(isinstance(s, Stream) and s.well_formed for s in case.streams), case.name
+
+
+# region images against pyarrow
+
+def region_image(block):
+    memory = {}
+    for beat in block.writes:
+        for byte in range(model.LINE_BYTES):
+            if beat.strobe >> byte & 1:
+                memory[beat.address + byte] = beat.data[byte]
+    return memory
+
+
+def check_region_image(streams, apb_writes, block):
+    cursor = list(model.Ipcd(apb_writes).region_offset)
+    memory = region_image(block)
+    used = set()
+    batches = [batch for data in streams for batch in pyarrow.ipc.open_stream(data)]
+    for batch in batches:
+        buffers = []
+        for column in batch.columns:
+            buffers += [b"" if buffer is None else buffer.to_pybytes() for buffer in column.buffers()]
+        for region, expected in enumerate(buffers):
+            if not expected:
+                continue
+            address = block.region_base[region] + cursor[region] * model.LINE_BYTES
+            written = bytes(memory[address + byte] for byte in range(len(expected)))
+            assert written == expected, "region %d" % region
+            used.update(range(address, address + len(expected)))
+            cursor[region] += model.lines_of(len(expected))
+    assert used == set(memory)
+    assert cursor == block.region_offset
+
+
+@pytest.mark.parametrize("case", [case for case in CASES if case.name != "errors"],
+                         ids=lambda case: case.name)
+def test_region_image_matches_pyarrow(case):
+    block = case.run()
+    check_region_image(case.stream_bytes, case.apb, block)
+    assert all(descriptor.error == 0 for descriptor in block.descriptors)
+
+
+def test_pyarrow_writer_stream():
+    schema = pyarrow.schema([("count", pyarrow.int32()), ("name", pyarrow.string()),
+                             ("kind", pyarrow.dictionary(pyarrow.int32(), pyarrow.string()))])
+    first = pyarrow.record_batch([
+        pyarrow.array([1, None, 3], pyarrow.int32()),
+        pyarrow.array(["a", "bb", None]),
+        pyarrow.DictionaryArray.from_arrays(pyarrow.array([0, 1, 0], pyarrow.int32()), ["x", "y"]),
+    ], schema=schema)
+    second = pyarrow.record_batch([
+        pyarrow.array([4, 5], pyarrow.int32()),
+        pyarrow.array([None, "ccc"]),
+        pyarrow.DictionaryArray.from_arrays(pyarrow.array([2, 1], pyarrow.int32()), ["x", "y", "z"]),
+    ], schema=schema)
+    sink = pyarrow.BufferOutputStream()
+    options = pyarrow.ipc.IpcWriteOptions(emit_dictionary_deltas=True)
+    with pyarrow.ipc.new_stream(sink, schema, options=options) as writer:
+        writer.write_batch(first)
+        writer.write_batch(second)
+    data = sink.getvalue().to_pybytes()
+
+    apb = [(model.dict_values_address(0), 4 << 8), (model.dict_offsets_address(0), 4 << 8)]
+    for region in range(7):
+        apb += region_writes(region, 0x10_0000 * (region + 1))
+    block = model.Ipcd(apb).run(data)
+    check_region_image([data], apb, block)
+    assert [d.length for d in block.descriptors] == [3, 2]
+    assert [d.valid_vector & 1 for d in block.descriptors] == [1, 1]
+    entries = [block.dictionary_read(0, 1, model.KIND_ENTRY, index) for index in range(4)]
+    assert entries == [(0, 0x1_00000000), (0, 0x2_00000001), (0, 0x11_00000010), (1, 0)]
+    assert block.apb_read(model.ADDRESS_DICTIONARY_BATCHES) == 2
+
+
+# hand-computed results
+
+def small_stream(rows, padding=64):
+    fields = [Field("value", "int64", nullable=False)]
+    stream = Stream(fields, padding)
+    stream.schema()
+    stream.record_batch([list(range(1, rows + 1))])
+    stream.end()
+    return stream
+
+
+def test_single_line_write_and_descriptor():
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x1234_5678_9A40))
+    block.run(small_stream(8).data)
+    assert len(block.writes) == 1
+    beat = block.writes[0]
+    assert (beat.message, beat.last, beat.address) == (1, True, 0x1234_5678_9A40)
+    assert beat.strobe == 2 ** 64 - 1
+    assert beat.data == b"".join(struct.pack("<q", value) for value in range(1, 9))
+    assert "%032x" % block.descriptors[0].value == "00000102000000000000000000000008"
+    assert block.apb_read(model.region_address(1, "offset")) == 0x40
+
+
+def test_burst_split_at_4k():
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0xFC0))
+    block.run(small_stream(32).data)
+    assert [(burst.address, burst.beats) for burst in block.bursts] == [(0xFC0, 1), (0x1000, 3)]
+    assert [beat.address for beat in block.writes] == [0xFC0, 0x1000, 0x1040, 0x1080]
+
+
+def test_partial_line_strobe():
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000))
+    block.run(small_stream(9, padding=8).data)
+    assert [beat.strobe for beat in block.writes] == [2 ** 64 - 1, 0xFF]
+
+
+def dictionary_stream(*batches):
+    stream = Stream([Field("word", "utf8", dictionary=2)])
+    stream.schema()
+    for values, delta in batches:
+        stream.dictionary(2, values, delta)
+    stream.end()
+    return stream
+
+
+def dictionary_block(*batches):
+    shares = [(model.dict_values_address(2), 10 | 4 << 8), (model.dict_offsets_address(2), 20 | 2 << 8)]
+    return model.Ipcd(shares).run(dictionary_stream(*batches).data)
+
+
+def test_delta_rebased_to_row():
+    block = dictionary_block((["ab", "cde"], False), (["fg", "h"], True))
+    entries = [block.dictionary_read(2, 1, model.KIND_ENTRY, index) for index in range(5)]
+    assert entries == [(0, 0x2_00000000), (0, 0x5_00000002), (0, 0x12_00000010),
+                       (0, 0x13_00000012), (1, 0)]
+    assert block.dictionary_read(2, 1, model.KIND_VALUE, 0) == (0, 0x0000006564636261)
+    assert block.dictionary_read(2, 1, model.KIND_VALUE, 2) == (0, 0x0000000000686766)
+    assert block.dictionary_read(2, 1, model.KIND_VALUE, 4) == (1, 0)
+    assert block.dictionary_read(2, 0, model.KIND_ENTRY, 0) == (1, 0)
+
+
+def test_overflowing_delta_closes_version():
+    block = dictionary_block((["ab", "cde"], False), (["fg", "h"], True), (["i"], True),
+                             (["j"], True))
+    assert block.dictionary_read(2, 1, model.KIND_ENTRY, 3) == (0, 0x13_00000012)
+    assert block.dictionary_read(2, 1, model.KIND_ENTRY, 4) == (1, 0)
+    assert block.apb_read(model.ADDRESS_DICTIONARY_BATCHES) == 2
+    assert block.apb_read(model.ADDRESS_REJECTED) == 2
+    assert block.apb_read(model.ADDRESS_ERROR_STATUS) == (1 << model.DICT_OVERFLOW
+                                                          | 1 << model.DICT_INVALID)
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == 0x30B
+
+
+def test_replacement_rejected_by_walker_is_bound():
+    def misalign(descriptors, body_length):
+        descriptors[2][0] += 4
+
+    stream = Stream([Field("word", "utf8", dictionary=2)])
+    stream.schema()
+    stream.dictionary(2, ["ab", "cde"])
+    stream.dictionary(2, ["fg"], edit_buffers=misalign)
+    stream.end()
+    shares = [(model.dict_values_address(2), 10 | 4 << 8), (model.dict_offsets_address(2), 20 | 2 << 8)]
+    block = model.Ipcd(shares).run(stream.data)
+    assert block.current_slot[2] == 0
+    assert block.dictionary_read(2, 0, model.KIND_ENTRY, 0) == (1, 0)
+    assert block.dictionary_read(2, 1, model.KIND_ENTRY, 1) == (0, 0x5_00000002)
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == 0x205
+
+
+def test_misaligned_batch_writes_nothing():
+    fields = [Field("value", "int64", nullable=False)]
+    stream = Stream(fields)
+    stream.schema()
+
+    def misalign(descriptors, body_length):
+        descriptors[1][0] += 4
+
+    stream.record_batch([[1, 2]], edit_buffers=misalign)
+    stream.end()
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data)
+    assert block.writes == []
+    assert block.descriptors[0].error == model.MISALIGNED
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == 0x105
+
+
+def test_bad_marker_loses_stream():
+    good = small_stream(8).data
+    bad = struct.pack("<I", 0) + good[4:]
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run([bad, good])
+    assert block.apb_read(model.ADDRESS_MESSAGES) == 2
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == 0x001
+    assert len(block.descriptors) == 1
+
+
+@pytest.mark.xfail(strict=True, reason="the delta must start on a 16-byte row")
+def test_wrong_expectation_unrebased_delta():
+    block = dictionary_block((["ab", "cde"], False), (["fg", "h"], True))
+    assert block.dictionary_read(2, 1, model.KIND_ENTRY, 2) == (0, 0x7_00000005)
+
+
+# generated files
+
+def test_case_outcome_check_rejects_wrong_fate():
+    case = generate_cases.errors_case()
+    index = next(i for i, fate in case.expected_log.items() if fate[1] == model.MISALIGNED)
+    case.expected_log[index] = ("record_batch", model.ORDER)
+    with pytest.raises(AssertionError):
+        generate_cases.case_files(case)
+
+
+def test_committed_cases_are_current():
+    command = [sys.executable, os.path.join(ROOT, "model", "generate_cases.py"), "--check"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+
+
+def test_check_detects_edited_file(tmp_path):
+    script = os.path.join(ROOT, "model", "generate_cases.py")
+    subprocess.run([sys.executable, script, "--output", str(tmp_path)], check=True)
+    path = tmp_path / "short.desc.hex"
+    path.write_text(path.read_text().replace("0", "1", 1))
+    result = subprocess.run([sys.executable, script, "--output", str(tmp_path), "--check"],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "short.desc.hex" in result.stdout
+
+
+@pytest.mark.parametrize("kind", sorted(RECORD_DIGITS))
+def test_file_format(kind):
+    for case in CASES:
+        path = os.path.join(ROOT, "tests", "cases", "%s.%s.hex" % (case.name, kind))
+        lines = open(path).read().splitlines()
+        assert lines[0] == generate_cases.HEADER_LINE
+        assert int(lines[1], 16) == len(lines) - 2
+        assert all(len(line) == RECORD_DIGITS[kind] for line in lines[2:]), path
