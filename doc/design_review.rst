@@ -1,0 +1,194 @@
+====================
+ipcd design review
+====================
+
+The plan was worked through case by case before design work, against the
+requirements alone, and again once the interfaces between the units had
+been fixed.
+Each row gives a case that failed, its severity, the change that followed,
+and the test or run that covers it.
+Rows R1 to R11 come from the plan, and rows R12 to R17 from the unit
+interfaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The region table on one single-port macro at ``clk_quarter`` needs a
+       read and an offset write-back for each buffer.
+       Sixteen one-line buffers need 32 accesses in 16 W cycles, so the W
+       channel runs at half rate and the stream stalls.
+     - serious
+     - The region table moved to ``clk_core`` in the command builder after
+       the reorder point, with four core cycles a line for the read, the
+       write-back, APB and a spare, and a bypass of an offset just written.
+     - throughput run with 40 or more one-line columns at 64-byte padding,
+       one beat per core cycle
+   * - R2
+     - A record batch walked right after a replacement named the slot that
+       was current at its walk, which was still the old one, so the query
+       engine decoded it with the wrong version.
+     - serious
+     - Slots are bound in stream order by the slot table.
+       A replacement switches its id when its header is walked, deltas and
+       descriptors take their slot from the table, and the in-order release
+       covers completion.
+     - replacement followed at once by a short record batch, and by a
+       delta, and the model check of the version protocol
+   * - R3
+     - A 2,048-byte metadata limit rejects batches of more than about 40
+       nullable columns (41 columns take 2,068 bytes), so regions 80 to 127
+       cannot be reached.
+       A root offset of 2,200 in 2,400 bytes of metadata waited for a row
+       that never came.
+     - serious
+     - The vectors stream through the metadata SRAM as a ring read in
+       rising address order.
+       A table beyond the first 2,048 bytes or a row already overwritten
+       rejects the message with WALK_RANGE.
+     - 64-column batch using all 128 regions, and an error run with a root offset
+       beyond 2 KB
+   * - R4
+     - With ``m_axi_wready`` registered, a beat accepted at edge k is offered
+       again at edge k + 1.
+     - serious
+     - ``m_axi_awready``, ``m_axi_wready`` and ``qe_batch_ready`` drive only
+       their output registers' load enables through one logic level, in
+       1,856 ps on the east side and 374 ps on the north side.
+     - random ready patterns on each sending port with handshake checkers, and
+       north and east port paths in timing
+   * - R5
+     - With 8-byte padding the last body line can hold several buffer tails,
+       each needing a separate W beat four core cycles apart.
+       Four 8-byte int64 columns of one row take 26 to 29 cycles against 24,
+       and eight take about 45.
+     - serious
+     - None is possible at this bus width.
+       The 24-cycle target is measured with 64-byte padding, the condition
+       of the throughput requirement, and the 8-byte case stays listed as
+       unmet with its figure and cause.
+     - workload latency figure, and a separate run printing the 8-byte figure
+   * - R6
+     - Dividers reset by ``rst_n`` stop the divided clocks for the whole
+       reset, so their synchronous-reset flops see no edge.
+       An ``m_axi_awvalid`` held high into reset is taken by the bridge on
+       the first edge after the restart.
+     - serious
+     - The divided resets are released only after two edges of their clocks
+       with the clock running, the AXI valid outputs are gated with the
+       registered bridge reset, and the minimum reset length is derived from
+       this sequence.
+     - ``rst_n`` asserted in each cycle of a burst with ready held low,
+       checking that no transfer occurs in reset or on the first edge after
+       it
+   * - R7
+     - Buffers out of order or overlapping pass the alignment and bounds
+       checks, but the staging ring is read once in body order.
+       Buffer 0 at offset 64 and buffer 1 at offset 0 leave line 0
+       unclaimed, so the scatter hangs or takes a line of the next message.
+     - serious
+     - After the reorder point each nonzero buffer must start at or after
+       the end of the previous one, or the batch is rejected with ORDER.
+       Lines that no buffer claims are discarded.
+     - error runs with reversed, overlapping and gapped buffers
+   * - R8
+     - Delaying the ``clk_core`` branch by the dividers' full clock-to-output
+       (about 80 ps for LVT at SS) on a 300 ps tree gives 380 ps, over the
+       350 ps insertion target.
+     - serious
+     - The core branch is padded by only 20 to 30 ps.
+       The divided trees arrive about 50 ps later, inside the 80 ps crossing
+       skew, at about 380 ps against 420.
+     - clock tree run with the report of insertion per domain and latency
+       difference per crossing
+   * - R9
+     - A dictionary macro (84 um) above a staging column (134.4 um) needs
+       218 um of a 182 um outline, and the centre zone had no room.
+     - serious
+     - The floorplan was redrawn with the staging strip on the east edge,
+       the sequencer above it, the dictionaries on the north edge west of
+       it, and the metadata SRAM on the west edge below them.
+     - first placement run with its floorplan picture and the floorplan
+       check
+   * - R10
+     - The latency table left out the ``clk_half`` staging write register,
+       so the path is 19 core cycles, not 17, and the margin 5, not 7.
+     - minor
+     - Row added and margin restated.
+     - workload latency figure
+   * - R11
+     - The dictionary macros have no write mask, so a delta at an arbitrary
+       byte or entry position needs a rotation and a read-modify-write on a
+       port that is busy at full rate.
+     - minor
+     - Entries are stored as start and end pairs in one 64-bit word, so
+       values start on a row boundary.
+       The offsets row common to two deltas is read, merged and written back, and query
+       reads wait while the store writes.
+     - delta of an odd entry count followed by another delta, with query
+       reads during the dictionary writes
+   * - R12
+     - A batch of 128 buffers hangs, because its write commands need queue
+       space that only the body behind them can free, and the body cannot
+       enter while the walker still holds buffers to pass.
+     - serious
+     - The walker keeps all checked buffers of a message in a 128-entry
+       queue of packed offset and length, and passes the message's items on
+       only after all of them are checked.
+     - 64-column batch with 128 buffers at full rate
+   * - R13
+     - Two replacements of one id without a record batch between them
+       deadlock the stream.
+       The second waits for the query engine to release the older slot,
+       which it releases only on seeing a batch of the new version, and no
+       such batch can pass.
+     - serious
+     - The query engine reports each finished batch with ``qe_batch_done``.
+       Unfinished batches are counted per id and slot, queued ones included,
+       and a replacement reuses a superseded slot once its count is zero.
+       At most 32 batches are unfinished.
+     - two replacements of one id in a row, with and without batches
+       between, and the model variant without counts
+   * - R14
+     - A reset during a write burst leaves the bridge's burst open, so data
+       written after the reset goes to the old burst's addresses.
+     - serious
+     - ``m_axi_aresetn`` exports the ``clk_quarter`` reset beside
+       ``clk_quarter_out`` and resets the bridge's write port, which cancels
+       its open bursts and pending responses.
+     - ``rst_n`` in each cycle of a burst, with a bridge model that checks
+       the addresses of the first writes after the reset
+   * - R15
+     - The command path of a short message, through the walk tail, the
+       checks, the buffer queue, the region lookup and the queue to
+       ``clk_quarter``, can exceed the 24-cycle latency limit.
+     - serious
+     - The region entry is prefetched and staging lines are read ahead of
+       their command.
+       The measured figure decides whether the case stays listed as unmet.
+     - short-message latency run
+   * - R16
+     - An asynchronous reset assertion can cut a high phase of
+       ``clk_quarter`` and put a runt edge on ``clk_quarter_out``.
+     - serious
+     - The reset reaches the dividers synchronized to ``clk_core``, the
+       dividers stop only with both divided clocks low, and the AXI valid
+       outputs are forced low by the registered bridge reset.
+     - ``rst_n`` asserted in each core cycle of the divider's phase,
+       checking the high and low times of ``clk_quarter_out``
+   * - R17
+     - A rejected dictionary batch either blocks later record batches, when
+       it never completes, or gives them wrong values, when they read its
+       partial version.
+     - serious
+     - A rejected batch counts as complete, its id has no valid version
+       until a replacement is accepted, and each descriptor carries the 16
+       valid bits.
+     - overflowing and walker-rejected deltas and replacements, each
+       followed by record batches, and the model variants

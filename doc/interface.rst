@@ -1,0 +1,903 @@
+=================
+ipcd interface
+=================
+
+The ipcd block has a stream input on the west edge, the query engine port on
+the north edge, the write master on the east edge, and the APB registers,
+test and reset pins on the south edge.
+Each port is timed against the clock of its interface, and the
+write master's ports against the forwarded clock at its pin.
+The functions behind the ports, the limits and the reset sequence are given
+in the Specification.
+
+Ports
+=====
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 16 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz, south-west corner
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - resets the ``clk_core``, ``clk_half`` and ``clk_quarter`` domains,
+       active low
+   * - ``presetn``
+     - in
+     - 1
+     - asynchronous
+     - resets the ``pclk`` domain, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` on all internal clocks and holds the resets
+       inactive
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - scan shift enable, also the test enable of all clock gates
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - chain outputs
+   * - ``clk_quarter_out``
+     - out
+     - 1
+     -
+     - ``clk_quarter`` forwarded to the memory-fabric bridge, 281.25 MHz,
+       stopped low while ``rst_n`` is asserted
+   * - ``m_axi_aresetn``
+     - out
+     - 1
+     - ``clk_quarter_out``
+     - reset of the bridge's write port, active low, asserted
+       asynchronously with ``rst_n`` and released on a ``clk_quarter_out``
+       rising edge together with the block's ``clk_quarter`` domain
+
+Stream input (west, ``clk_core``)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - beat accepted when high with ``s_axis_tvalid``, low in reset
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - stream bytes, byte 0 of the beat in bits 7 to 0
+   * - ``s_axis_tkeep``
+     - in
+     - 16
+     - all ones, except on the ``s_axis_tlast`` beat, where it is a run of
+       ones from bit 0
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - last beat of a stream
+
+Query engine (north, ``clk_core``)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``qe_batch_valid``
+     - out
+     - 1
+     - record batch descriptor valid
+   * - ``qe_batch_ready``
+     - in
+     - 1
+     - descriptor taken when high with ``qe_batch_valid``
+   * - ``qe_batch_data``
+     - out
+     - 128
+     - record batch descriptor
+   * - ``qe_batch_done``
+     - in
+     - 1
+     - one-cycle pulse, the query engine has finished the oldest released,
+       unfinished batch
+   * - ``qe_dict_req_valid``
+     - in
+     - 1
+     - dictionary read request valid
+   * - ``qe_dict_req_ready``
+     - out
+     - 1
+     - request taken when high with ``qe_dict_req_valid``, low in reset and
+       while the store writes
+   * - ``qe_dict_req_id``
+     - in
+     - 4
+     - dictionary id
+   * - ``qe_dict_req_slot``
+     - in
+     - 1
+     - version slot, from the descriptor's slot vector
+   * - ``qe_dict_req_kind``
+     - in
+     - 1
+     - 0 reads an entry, 1 reads a value word
+   * - ``qe_dict_req_index``
+     - in
+     - 9
+     - entry index or value word index within the slot
+   * - ``qe_dict_rsp_valid``
+     - out
+     - 1
+     - response valid, one cycle for each accepted request
+   * - ``qe_dict_rsp_data``
+     - out
+     - 64
+     - entry or value word, 0 with an error
+   * - ``qe_dict_rsp_error``
+     - out
+     - 1
+     - the read is out of range or the slot is not readable
+
+Write master (east, ``clk_quarter_out``)
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``m_axi_awvalid``
+     - out
+     - 1
+     - address valid, low while ``m_axi_aresetn`` is low
+   * - ``m_axi_awready``
+     - in
+     - 1
+     - address taken
+   * - ``m_axi_awaddr``
+     - out
+     - 48
+     - burst address, a multiple of 64
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - beats minus 1, at most 63
+   * - ``m_axi_awsize``
+     - out
+     - 3
+     - always 6 (64 bytes)
+   * - ``m_axi_awburst``
+     - out
+     - 2
+     - always 1 (INCR)
+   * - ``m_axi_wvalid``
+     - out
+     - 1
+     - write beat valid, low while ``m_axi_aresetn`` is low
+   * - ``m_axi_wready``
+     - in
+     - 1
+     - write beat taken
+   * - ``m_axi_wdata``
+     - out
+     - 512
+     - beat data, bits 7 to 0 holding the byte at the beat's address
+   * - ``m_axi_wstrb``
+     - out
+     - 64
+     - byte strobes
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - last beat of a burst
+   * - ``m_axi_bvalid``
+     - in
+     - 1
+     - write response valid
+   * - ``m_axi_bready``
+     - out
+     - 1
+     - 1 outside reset
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - write response, nonzero is an error
+
+A single AXI ID is used, so the interface has no ID ports.
+
+Registers (south, ``pclk``)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``apb_psel``
+     - in
+     - 1
+     - APB3 select
+   * - ``apb_penable``
+     - in
+     - 1
+     - APB3 enable
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - 1 for a write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address, bits 1 and 0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - 1
+     - low while the access waits for ``clk_core``
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - unmapped address, or access while the ``clk_core`` domain is in reset
+   * - ``apb_irq``
+     - out
+     - 1
+     - level, ERROR_STATUS nonzero and IRQ_ENABLE bit 0 set
+
+Timing at the ports
+===================
+
+Each data input is registered at its edge before any logic, and each
+output comes from a register at its edge.
+The exceptions are ``m_axi_awready``, ``m_axi_wready`` and
+``qe_batch_ready``, which drive the load enables of their interface's output
+registers through one level of logic, and ``m_axi_awvalid`` and
+``m_axi_wvalid``, which are gated with the registered ``m_axi_aresetn``.
+Inputs are driven by ``BUFx4_ASAP7_75t_R``, and each output, clocks
+included, carries 5 fF.
+Minimum input and output delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 36 14 14
+
+   * - Ports
+     - Edge
+     - Reference
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``s_axis_*``
+     - west
+     - ``clk_core``, mean arrival at the block's registers
+     - 400
+     - 400
+   * - ``qe_*``
+     - north
+     - ``clk_core``, mean arrival at the block's registers
+     - 490
+     - 490
+   * - ``m_axi_*``
+     - east
+     - ``clk_quarter_out`` at its pin
+     - 1,600
+     - 1,600
+   * - ``apb_*``
+     - south
+     - ``pclk``, mean arrival at the block's registers
+     - 4,000
+     - 4,000
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - ``scan_clk``, shift mode only
+     - 3,000
+     - 3,000
+
+The assertion of ``rst_n`` must reach all synchronizers within one
+``clk_core`` period, and that of ``presetn`` within one ``pclk`` period.
+Their release is retimed by the synchronizers.
+
+Handshakes
+==========
+
+The stream input, the descriptor port, the dictionary request and the AXI
+channels are valid and ready interfaces.
+A transfer happens on a rising edge of the interface clock when valid and
+ready are both high.
+The sender keeps valid high and the payload stable until the transfer.
+The block raises its valid outputs without waiting for ready, and its ready
+outputs come from registers, so they do not depend on valid in the same
+cycle.
+The block may hold any of its ready outputs low for any number of cycles.
+
+``qe_batch_done`` is pulsed for one cycle for each finished batch, in
+release order.
+A pulse finishes only a batch whose descriptor was transferred in an earlier
+cycle, and a pulse while no released batch is unfinished is ignored.
+At most 32 record batches are unfinished, counting those not yet released,
+so the stream stops if the query engine does not finish them.
+
+The dictionary response has no ready.
+Each accepted request gets one response, in request order, and the query
+engine must take each response.
+
+.. open: dictionary read latency in core cycles
+
+The write master offers each burst's address and its beats as AXI4 allows a
+master, without waiting for ``m_axi_awready`` before ``m_axi_wvalid``.
+W beats follow the order of the addresses.
+``m_axi_bready`` is held high outside reset, so the bridge does not wait to
+return a response.
+
+An APB access takes the usual setup and access phases.
+``apb_pready`` stays low until ``clk_core`` has performed the access, and
+``apb_pslverr`` and ``apb_prdata`` are valid with it.
+
+.. open: APB wait states per access in pclk cycles
+
+Stream format accepted
+======================
+
+The input is the Arrow IPC streaming format of encapsulated messages, all
+fields little endian.
+A stream is the beats from its first beat up to and including the
+``s_axis_tlast`` beat, and it starts at byte 0 of its first beat.
+Bytes after the last kept byte of the ``s_axis_tlast`` beat are ignored.
+
+.. list-table:: Encapsulated message
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Byte offset
+     - Field
+     - Rule
+   * - 0
+     - continuation, uint32
+     - 0xFFFFFFFF
+   * - 4
+     - metadata length L, int32
+     - a multiple of 8, padding included, at most 16,384 bytes
+   * - 8
+     - metadata
+     - L bytes, a flatbuffer with root table Message
+   * - 8 + L
+     - body
+     - Message.bodyLength bytes, a multiple of 8
+
+A message therefore starts at byte 0 or byte 8 of a beat.
+A stream may end with the end-of-stream marker (0xFFFFFFFF followed by a
+length of 0), after which the rest of the stream is ignored.
+A stream that ends inside a message is outside the accepted format.
+The cut message is then lost (STREAM_LOST), and its writes and descriptor
+are not specified.
+
+Flatbuffer fields read
+----------------------
+
+The walker uses these flatbuffer rules.
+Offset 0 of the metadata holds a uint32 root offset to the Message table.
+A table at position T starts with an int32 soffset, and its vtable is at
+T - soffset.
+The vtable holds its size in bytes (uint16), the table size (uint16) and
+one uint16 offset per field.
+A field whose offset is 0, or lies beyond the vtable size, is absent and
+takes its default.
+A field's value is at T plus its offset, and a uint32 reference field points
+to a position relative to the field itself.
+A vector at position P holds a uint32 count, and element i of a 16-byte
+struct vector is at P + 4 + 16 i.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 26 48
+
+   * - Table
+     - Field
+     - Name and type
+     - Use
+   * - Message
+     - 0
+     - version, int16
+     - not checked
+   * - Message
+     - 1
+     - header_type, uint8
+     - 1 Schema (drained), 2 DictionaryBatch, 3 RecordBatch, other values
+       UNSUPPORTED
+   * - Message
+     - 2
+     - header, reference
+     - header table
+   * - Message
+     - 3
+     - bodyLength, int64
+     - body length, below 2^32 or STREAM_LOST
+   * - Message
+     - 4
+     - custom_metadata
+     - ignored
+   * - RecordBatch
+     - 0
+     - length, int64
+     - descriptor bits 63 to 0
+   * - RecordBatch
+     - 1
+     - nodes, vector of FieldNode (length int64, null_count int64)
+     - checked, at most 64
+   * - RecordBatch
+     - 2
+     - buffers, vector of Buffer (offset int64, length int64)
+     - checked and written, at most 128
+   * - RecordBatch
+     - 3
+     - compression
+     - present gives COMPRESSED
+   * - RecordBatch
+     - 4
+     - variadicBufferCounts
+     - ignored
+   * - DictionaryBatch
+     - 0
+     - id, int64
+     - dictionary id, 0 to 15
+   * - DictionaryBatch
+     - 1
+     - data, reference to a RecordBatch
+     - its buffers are the dictionary
+   * - DictionaryBatch
+     - 2
+     - isDelta, bool, default false
+     - delta or replacement
+
+Each table and vtable that the walker visits must lie in the first 2,048
+bytes of the metadata.
+The nodes and buffers vectors may lie anywhere within the metadata length.
+
+Checks on a batch
+-----------------
+
+A node passes when its length and null count are not negative and the null
+count is not above the length.
+A buffer passes when its offset is a multiple of 8, its offset and length
+are not negative, and offset plus length is not above the body length.
+Each buffer of nonzero length must also start at or after the end of the
+previous buffer of nonzero length.
+Buffer offsets count from the first byte of the body.
+
+A dictionary batch holds a variable-length dictionary with exactly three
+buffers (validity, int32 offsets and values).
+Its offsets buffer of n bytes gives n / 4 - 1 entries.
+The validity buffer is checked but not stored.
+
+Write master
+============
+
+Buffer i of a record batch that passes the walker's checks is written to
+region i.
+A buffer of n bytes (n above 0) is written as ceil(n / 64) beats starting at
+the region's base plus its write offset, and the offset then advances by the
+same number of 64-byte lines.
+Zero-length buffers are not written and leave the offset unchanged.
+A buffer that would pass the region's size is not written, its offset stays
+unchanged, and the batch gets REGION_LIMIT.
+Dictionary batches and record batches rejected by the walker produce no
+writes.
+
+Each buffer is written by one or more INCR bursts.
+A burst does not cross a 4 KB boundary and does not hold bytes of two
+buffers.
+How a buffer is split into bursts is otherwise free.
+A beat has all 64 strobes set, except the last beat of a buffer whose
+length is not a multiple of 64, which has strobes set for its n mod 64
+bytes from bit 0.
+Bytes whose strobe is 0 carry undefined data and are not compared.
+The beats of a message go out in buffer order, and messages in stream order.
+A nonzero ``m_axi_bresp`` gives the message AXI_RESPONSE.
+
+Record batch descriptor
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 63:0
+     - RecordBatch.length (rows)
+   * - 79:64
+     - slot vector, bit k holding the current slot of id k when the batch
+       was walked
+   * - 95:80
+     - valid vector, bit k set when id k had an open version in its named
+       slot after all messages ahead of the batch
+   * - 103:96
+     - buffer count, the low 8 bits of the buffers vector's count
+   * - 111:104
+     - node count, the low 8 bits of the nodes vector's count
+   * - 115:112
+     - error code of the batch, 0 when accepted
+   * - 119:116
+     - 0
+   * - 127:120
+     - sequence number, counting descriptors from reset modulo 256
+
+Descriptors are released in stream order.
+A field that the walker did not reach before rejecting the batch is 0.
+
+Dictionary read port
+====================
+
+A request names an id, a slot and either an entry or a value word.
+Slot s of id k holds the values in the DICT_VALUES rows from
+base + s x rows, and the entries in the DICT_OFFSETS rows from the
+corresponding base, two entries a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Kind
+     - Data
+     - Error when
+   * - 0 entry
+     - bits 31:0 start byte, bits 63:32 end byte of the value, relative to
+       the first byte of the slot's values
+     - index not below the slot's entry count
+   * - 1 value word
+     - bytes 8 i to 8 i + 7 of the slot's values, byte 8 i in bits 7:0
+     - index not below twice the slot's values rows in use
+
+A read of a slot that is not readable also gives an error.
+With an error, ``qe_dict_rsp_data`` is 0.
+The bytes of a values row after the end of a delta's values are undefined.
+Requests wait while the store writes, so ``qe_dict_req_ready`` can stay low
+for the whole of a dictionary batch.
+
+Error codes
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 18 55 20
+
+   * - Code
+     - Name
+     - Cause
+     - Message
+   * - 1
+     - STREAM_LOST
+     - bad continuation marker, a metadata length that is negative or not a
+       multiple of 8, a walk that fails before the body length is known, a
+       body length of 2^32 or more, or a stream that ends inside a message
+     - lost
+   * - 2
+     - WALK_RANGE
+     - an access beyond the metadata length, a table beyond the first 2,048
+       bytes, or a vector row already overwritten
+     - rejected
+   * - 3
+     - UNSUPPORTED
+     - header type other than 1, 2 and 3, or metadata over 16,384 bytes
+     - drained
+   * - 4
+     - COMPRESSED
+     - RecordBatch.compression present
+     - rejected
+   * - 5
+     - MISALIGNED
+     - buffer offset not a multiple of 8
+     - rejected
+   * - 6
+     - OUT_OF_BOUNDS
+     - buffer offset plus length beyond the body length, or a negative
+       offset or length
+     - rejected
+   * - 7
+     - ORDER
+     - a nonzero buffer starts before the end of the previous nonzero buffer
+     - rejected
+   * - 8
+     - NODE
+     - node null count above its length, or either negative
+     - rejected
+   * - 9
+     - REGION_LIMIT
+     - buffer would pass its region's size
+     - partly written
+   * - 10
+     - DICT_ID
+     - dictionary id of 16 or more
+     - rejected
+   * - 11
+     - DICT_OVERFLOW
+     - dictionary entries or values do not fit the slot
+     - rejected
+   * - 12
+     - DICT_INVALID
+     - delta on an id whose current slot is not open
+     - rejected
+   * - 13
+     - AXI_RESPONSE
+     - nonzero ``m_axi_bresp``
+     - written
+   * - 14
+     - TOO_MANY
+     - more than 128 buffers or 64 nodes
+     - rejected
+   * - 15
+     - DICT_LAYOUT
+     - dictionary batch without exactly 3 buffers
+     - rejected
+
+A message with several faults reports one of them, and a walker fault
+(codes 2 to 8, 10, 14 and 15) takes precedence over codes 9, 11, 12 and 13.
+Streams used for exact comparison have one fault a message.
+A walk that fails before the body length is known records both its code
+and STREAM_LOST.
+
+APB registers
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 9 10 45
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x49504344
+     - block identifier
+   * - 0x004
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - bit 0 enables ``apb_irq``
+   * - 0x008
+     - ERROR_STATUS
+     - RW1C
+     - 0
+     - bit e set when error code e occurred (bits 15 to 1), bit 0 reads 0
+   * - 0x00C
+     - ERROR_CODE
+     - RO
+     - 0
+     - bits 3:0 the first error code since ERROR_STATUS was last all clear,
+       bits 31:8 the index of its message
+   * - 0x010
+     - MESSAGES
+     - RO
+     - 0
+     - messages announced by the framer, modulo 2^32
+   * - 0x014
+     - SCHEMAS
+     - RO
+     - 0
+     - Schema messages
+   * - 0x018
+     - RECORD_BATCHES
+     - RO
+     - 0
+     - descriptors transferred, rejected batches included
+   * - 0x01C
+     - DICTIONARY_BATCHES
+     - RO
+     - 0
+     - dictionary batches accepted
+   * - 0x020
+     - REJECTED
+     - RO
+     - 0
+     - announced messages that end with a nonzero error code
+   * - 0x100 + 8 k
+     - DICT_VALUES
+     - RW
+     - 0
+     - id k, bits 7:0 base row, bits 15:8 rows per slot (16-byte rows of the
+       values macro)
+   * - 0x104 + 8 k
+     - DICT_OFFSETS
+     - RW
+     - 0
+     - id k, bits 7:0 base row, bits 15:8 rows per slot (two entries a row
+       of the offsets macro)
+   * - 0x800 + 16 r
+     - REGION_BASE_LO
+     - RW
+     - none
+     - region r, base address bits 31:6 in bits 31:6
+   * - 0x804 + 16 r
+     - REGION_BASE_HI
+     - RW
+     - none
+     - region r, base address bits 47:32 in bits 15:0
+   * - 0x808 + 16 r
+     - REGION_SIZE
+     - RW
+     - none
+     - region r, size in bytes, bits 31:6
+   * - 0x80C + 16 r
+     - REGION_OFFSET
+     - RW
+     - none
+     - region r, write offset in bytes, bits 31:6, advanced by each buffer
+       written
+
+The counters count modulo 2^32 and are cleared only by ``rst_n``.
+Bits not listed read 0 and ignore writes.
+A write to a read-only register is ignored without an error.
+Any other address gives ``apb_pslverr``, reads 0 and ignores writes.
+The reset values apply after ``rst_n``, because the register file lives in
+the ``clk_core`` domain, and ``presetn`` leaves them unchanged.
+
+The message index in ERROR_CODE counts messages from 0 after reset, as
+MESSAGES counts them.
+For a STREAM_LOST found at a continuation marker it is the index that the
+next message would have had.
+An error that arrives in the cycle in which a write clears the last set bit
+of ERROR_STATUS is recorded after the clear, so it sets its bit and is
+captured in ERROR_CODE.
+
+The region entries are held in the region table macros, which no reset
+clears, so their contents are undefined after power-up.
+Each region that a stream uses must have its base, size and offset written
+before the stream.
+The dictionary shares must not overlap, and each id's base plus twice its
+rows per slot must not exceed 256, or the rows wrap modulo 256 into another
+share.
+
+Order where requests meet
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - APB access to a region entry while the command builder updates that
+       entry's offset
+     - An APB access and the read and write-back of one buffer do not
+       interleave, so the result is that of the two in one order or the
+       other, and the order is free.
+       A write to one field does not change another field.
+       A read returns the offset before or after the buffer's advance.
+       A region is changed safely only while no message that uses it is in
+       the block.
+   * - two buffers of one region in consecutive batches
+     - The second buffer starts at the offset left by the first, through the
+       builder's bypass.
+   * - query engine read of a slot while a delta writes it
+     - The read waits while the store writes.
+       Entries and value words that existed before the delta read the same
+       before, during and after it.
+       The delta's entries become readable when its last line has been
+       written, and they are readable when the descriptor of any later
+       record batch is released.
+       A read of an index that the delta adds gives an error before that
+       point and the new data after it.
+   * - query engine read of a slot that a rejected delta was writing
+     - The slot keeps its data and stays readable with its entries from
+       before the delta.
+       It is closed for later deltas, and later descriptors carry a valid
+       bit of 0 for the id.
+   * - query engine read of a slot that a replacement is writing
+     - The replacement starts only when no unfinished batch names the slot,
+       so such a read is outside the protocol.
+       It gives an error or data of either version, and which is free.
+   * - ``qe_batch_done`` while a replacement waits
+     - The replacement writes nothing into the slot before the pulse that
+       finishes the last batch naming it.
+       It may proceed in the cycle after that pulse or later, and the stream
+       input can stall meanwhile.
+   * - ``qe_batch_done`` in the cycle of a descriptor transfer
+     - The pulse finishes an earlier released batch, not the one
+       transferred in that cycle.
+   * - metadata of two messages in the metadata SRAM
+     - The rows of the next message wait until the walker has read all rows
+       of the current one, and ``s_axis_tready`` can fall meanwhile.
+       The two messages do not share the SRAM.
+   * - tails of several buffers in one body line
+     - Each tail gets a separate W beat, in buffer order.
+   * - error in the cycle of the ERROR_STATUS clear
+     - The error is recorded after the clear.
+   * - APB read of a counter while it counts
+     - The value before or after the count, which is free.
+   * - APB access while the ``clk_core`` domain is in reset
+     - The access ends with ``apb_pslverr``, reads 0 and has no effect.
+       An access pending when ``rst_n`` falls also ends with
+       ``apb_pslverr``, and a write in it may or may not have been
+       performed.
+       A region entry written so holds either its old or its new value.
+   * - ``presetn`` during an access, ``clk_core`` running
+     - The access is abandoned, and a write in it may or may not have been
+       performed.
+       The first access after ``presetn`` rises is performed normally.
+   * - stream beats, descriptors and dictionary requests during ``rst_n``
+     - ``s_axis_tready``, ``qe_dict_req_ready`` and ``qe_batch_valid`` are
+       low until all synchronous domains have left reset.
+       A request accepted before the reset gets no response, a descriptor
+       not yet transferred is dropped, and ``qe_batch_done`` pulses are
+       ignored.
+   * - ``rst_n`` during an AXI write burst
+     - ``m_axi_aresetn``, ``m_axi_awvalid`` and ``m_axi_wvalid`` fall at
+       once, and the burst stays open with fewer beats than its length.
+       The bridge must reset its write port on ``m_axi_aresetn``, which
+       cancels the open bursts and drops all pending responses.
+       Beats taken before the reset may have reached memory, and the rest
+       never arrive.
+       ``m_axi_bready`` is low in reset, and ``m_axi_bvalid`` is ignored.
+   * - first cycle after ``m_axi_aresetn`` rises
+     - The bridge sees no request on that edge.
+       The first AW after the reset starts a new burst, and no response to
+       a burst from before the reset may arrive.
+   * - bridge reset without ``m_axi_aresetn``
+     - Not allowed, because the block would wait for responses that never
+       come.
+   * - shift mode
+     - The functional outputs, ``m_axi_awvalid`` and ``m_axi_wvalid``
+       included, toggle with the chains, and ``clk_quarter_out`` carries
+       ``scan_clk``.

@@ -1,0 +1,1074 @@
+====================
+ipcd specification
+====================
+
+Design
+======
+
+The ipcd block deserializes an Arrow IPC stream for the query-offload card.
+It takes the stream of an ingress DMA engine as 128-bit AXI4-Stream beats,
+parses each encapsulated message, writes the buffers of each record batch
+into column regions of card memory through a 512-bit AXI4 write master,
+keeps up to 16 dictionaries for the query engine, and hands each record
+batch to the query engine as a 128-bit descriptor in stream order.
+The card's ASIC holds two instances, one for each ingress DMA engine.
+
+The block is one flat level with top module ``ipcd``.
+It is implemented in ASAP7 and signed off at the SS corner (0.63 V, 100 C)
+at 1.125 GHz, with hold also checked at the FF corner.
+It has about 50,000 standard cells and 13 SRAM macros.
+The ports, registers, stream format and descriptor are specified in the
+Interface document.
+The parameter ``EXTRACTORS`` sets the number of field extractors (4 planned,
+2 to 6 accepted).
+
+Data flow
+=========
+
+A message is a continuation marker, a 32-bit metadata length, the
+flatbuffer metadata padded to 8 bytes, and the body.
+The framer strips the prefix and writes the metadata into the metadata SRAM
+as 256-bit rows, two beats to a row.
+The walker follows the flatbuffer from its root through the vtables to the
+Message table and its header, and feeds the nodes and buffers vectors to the
+field extractors, which check one descriptor each per ``clk_half`` cycle.
+Checked buffers are held in the buffer queue until the whole message has
+been checked, and then pass in stream order to the command builder, which
+looks up the region of each buffer and turns it into write commands.
+Meanwhile the framer sends the body into the staging macros at 256 bits per
+``clk_half`` cycle, and the staging read side delivers 512 bits per
+``clk_quarter`` cycle to the realigner.
+The realigner starts each buffer at byte 0 of a write beat, and the write
+master writes it to its column region, or the scatter passes it to the
+dictionary store for a DictionaryBatch.
+The sequencer releases the descriptor of a record batch once all writes of
+the batch have their write responses and all dictionary batches ahead of it
+in the stream are complete.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 15 29 15 31 10
+
+   * - Unit
+     - Modules
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - clocks and resets
+     - ``ipcd_clocks``, ``ipcd_reset_sync``, ``ipcd_sync``,
+       ``ipcd_clock_gate``, ``ipcd_clock_mux``
+     - all
+     - dividers, test clock muxes, forwarded clock, reset synchronizers
+     - 300
+   * - framer
+     - ``ipcd_framer``
+     - ``clk_core``
+     - input skid register, marker and length, 8-byte realignment,
+       metadata rows, body words
+     - 3,000
+   * - walker
+     - ``ipcd_walker``, ``ipcd_reorder``, ``ipcd_buffer_queue``,
+       ``ipcd_ram_metadata``
+     - ``clk_core``
+     - metadata SRAM, hop engine, header decode, vector reader, reorder
+       point, buffer queue
+     - 4,000
+   * - field extractors
+     - ``ipcd_extractor``, ``EXTRACTORS`` copies
+     - ``clk_half``
+     - descriptor and node checks
+     - 6,000 each
+   * - scatter
+     - ``ipcd_scatter``, ``ipcd_command_builder``, ``ipcd_staging``,
+       ``ipcd_realigner``, ``ipcd_write_master``, ``ipcd_ram_staging``,
+       ``ipcd_ram_region``
+     - ``clk_core``, ``clk_half``, ``clk_quarter``
+     - region table, write commands, staging ring, realignment, AXI4 write
+       master
+     - 9,000
+   * - dictionary store
+     - ``ipcd_dictionary``, ``ipcd_ram_dictionary``
+     - ``clk_core``
+     - version state, delta append with rebasing, replacement, query read
+       port
+     - 4,000
+   * - slot table and sequencer
+     - ``ipcd_slot_table``, ``ipcd_sequencer``
+     - ``clk_core``
+     - current slot of each id, unfinished batch counts, batch queue,
+       message events, in-order release, counters
+     - 3,000
+   * - registers
+     - ``ipcd_registers``
+     - ``pclk``, ``clk_core``
+     - APB access, configuration, region table access, error capture,
+       interrupt
+     - 2,000
+
+The total is about 49,000 cells with four extractors.
+``EXTRACTORS`` is set within 2 to 6 after the first synthesis to come
+nearest 50,000 cells.
+
+.. open: cell count of the first synthesis and the EXTRACTORS value chosen
+
+Units
+=====
+
+Framer
+------
+
+The framer registers each input beat in a skid register, which also drives
+``s_axis_tready``.
+It finds the continuation marker and the metadata length of each message at
+byte 0 or byte 8 of a beat, because messages start on 8-byte
+boundaries.
+The next two stages realign the stream by 8 bytes where needed and pack it
+into 256-bit words.
+Metadata words go to the walker as rows, row r holding metadata bytes 32 r
+to 32 r + 31 with the bytes past the metadata length set to zero.
+The framer announces each message before its first row and holds the first
+body byte until the walker has given the body length.
+Body words then go to the staging write side on ``clk_half`` edges, word k
+holding body bytes 32 k to 32 k + 31.
+The last word of a body is marked, and the staging ring starts the next body
+on a new 64-byte line.
+
+The framer sends each body to staging, whatever the fate of its message.
+Lines that no write command claims are discarded by the scatter.
+When the walker reports that the next message cannot be found, the framer
+discards beats up to ``s_axis_tlast`` and records STREAM_LOST.
+After an end-of-stream marker it discards the rest of the stream up to
+``s_axis_tlast`` without an error.
+
+Walker and field extractors
+---------------------------
+
+The metadata SRAM is clocked by ``clk_core``.
+While metadata streams in, the framer writes a row in alternate core
+cycles and the walker reads in the other cycles, so the walk follows the rows
+as they arrive.
+A hop reads a row, selects the 32-bit offset in it, adds the offset to the
+current position and returns the result to the SRAM address.
+It takes two core cycles, which is one ``clk_half`` period: the read with
+the offset select into a register, then the add.
+The bounds check of a hop trails it by one cycle and does not feed the next
+address.
+
+The SRAM holds 64 rows (2,048 bytes).
+The walker decodes the Message table, the header table and the nested
+RecordBatch table of a DictionaryBatch from the first 2,048 bytes.
+Once the batch table has given the positions of the nodes and buffers
+vectors, the rows behind the walker are free, and the vectors stream through
+the 64 rows as a ring.
+The walker reads vector rows in rising address order, at up to twice the
+rate at which they arrive, and the framer overwrites only rows that the
+walker has passed.
+A batch of 64 columns with 128 buffers (about 3.2 KB of metadata) therefore
+passes.
+A table access beyond the first 2,048 bytes, an access beyond the metadata
+length, or a vector access to a row that has already been overwritten
+rejects the message with WALK_RANGE and drains it instead of waiting.
+The metadata of the next message enters the SRAM only after the walker has
+read all rows of the current one.
+
+Once the metadata is complete, the walker reads a row each core cycle.
+This gives two 16-byte vector elements per core cycle and four per
+``clk_half`` cycle, the rate of four extractors.
+With fewer extractors the vectors are checked at ``EXTRACTORS`` elements per
+``clk_half`` cycle, and above four the SRAM read rate sets the pace.
+Each extractor checks a buffer for alignment (offset a multiple of 8) and
+bounds (offset plus length within the body length), and a node for its null
+count.
+The reorder point collects the results round-robin, which restores vector
+order.
+After it, each buffer of nonzero length must start at or after the end of
+the previous nonzero buffer, because the staging ring is read once in body
+order.
+A batch whose buffers go backwards or overlap is rejected with ORDER.
+
+The buffer queue holds all checked buffers of a message (up to 128 entries
+of packed offset and length).
+The walker passes the message and its buffers to the command builder only
+after all nodes and buffers of the message have been checked.
+Zero-length buffers are not passed on.
+A Schema is drained once its header type is known.
+For a DictionaryBatch the walker passes only the offsets buffer (index 1)
+and the values buffer (index 2).
+
+The walker binds dictionary slots in stream order through the slot table.
+A record batch takes the current slot of each id, a delta takes the current
+slot of its id, and a replacement switches its id to the other slot when its
+header is walked.
+At the end of each record batch walk, accepted or rejected, the walker
+allocates the batch in the sequencer.
+
+Scatter
+-------
+
+The command builder on ``clk_core`` takes the checked buffers in stream
+order.
+Buffer i of a record batch goes to region i.
+The region table holds base, size and write offset for 128 regions in two
+128x64 macros.
+Macro 0 row r holds the base address bits 47 to 6 of region r.
+Macro 1 row r holds the write offset in 64-byte lines (bits 25 to 0) and the
+size in lines (bits 51 to 26).
+A buffer of n bytes takes ceil(n / 64) beats at the region's base plus its
+offset, and the offset then advances by that number of lines.
+A buffer that would pass the region's size is not written, the offset stays
+unchanged, and the batch gets REGION_LIMIT.
+The other buffers of that batch are still written.
+
+A one-line buffer takes one ``clk_quarter`` cycle on the W channel, which is
+four core cycles.
+The builder uses two of them for the region read and the offset write-back,
+leaves one for an APB access, and keeps one spare.
+An APB access cannot fall between the read and the write-back of one
+buffer.
+An offset just written is bypassed to the next buffer of the same region.
+The builder reads the region entry of the next buffer ahead of its command,
+so a short message does not wait for the macro read.
+Commands cross to ``clk_quarter`` through a queue.
+
+The eight staging macros form a ring of 128 lines of 64 bytes (8 KB).
+A 256-bit word written in one ``clk_half`` cycle fills one half of a line in
+four macros, and a line is read from all eight macros in one ``clk_quarter``
+cycle.
+Staging lines are read ahead of their command, so a command that arrives
+after its last line does not wait for the macro read.
+The realigner shifts a line by a multiple of 8 bytes and merges it with the
+previous line, so that each buffer starts at byte 0 of a write beat.
+Buffers padded to 64 bytes need no shift.
+
+The write master sends INCR bursts of 64-byte beats that do not cross a
+4 KB boundary, uses a single AXI ID, and can have several bursts
+outstanding.
+At 512 bits per ``clk_quarter`` cycle, the W channel carries the same 128
+bits per core cycle of the input, so it has no spare cycle.
+Each line must go out as one full beat with its AW sent ahead.
+When all bursts of a message have their write responses, the scatter sends the
+message's event to the sequencer in stream order.
+For a DictionaryBatch the scatter sends the realigned offsets and values
+lines to the dictionary store instead, and the event waits for the store's
+completion.
+
+Dictionary store
+----------------
+
+The values macro (256 rows of 16 bytes, 4 KB) and the offsets macro (256
+rows of two 64-bit entries, 512 entries) are divided among the 16
+dictionary ids by the DICT_VALUES and DICT_OFFSETS registers.
+Each id has two version slots, and slot s starts at the id's base row plus
+s times its rows per slot.
+Each entry holds the start and end byte offsets of one value as a 64-bit
+word, so the values of a delta can start on a 16-byte row boundary and need
+no byte rotation.
+
+A replacement clears the version state of its slot and writes entries from
+0 and values from row 0 of the slot.
+A delta appends to the current version of its id.
+Its values start at the next free row, and each of its entries is the pair
+o[i], o[i + 1] from the offsets buffer, rebased by 16 times the first row of
+the delta minus o[0], modulo 2^32.
+The macros have no write mask, so the offsets row that a delta shares with
+the previous one is read, merged and written back.
+Query engine reads wait while the store writes.
+The store reports the completion of each dictionary batch after its last
+line has been written.
+
+Slot table and sequencer
+------------------------
+
+The slot table keeps the current slot of each id and, for each id and slot,
+the number of unfinished record batches that name it.
+A record batch counts as unfinished from its walk, while it is queued in the
+sequencer, and after its release, until the query engine reports it
+finished with ``qe_batch_done``.
+At most 32 record batches are unfinished, and the walker waits before the
+33rd.
+
+The sequencer queues the allocated batches (16 or more), takes the message
+events in stream order, and releases each descriptor once its event has
+come.
+Because events follow stream order, all dictionary batches ahead of a record
+batch are complete by then.
+Each ``qe_batch_done`` pulse finishes the oldest released, unfinished batch
+and removes its counts from the slot table.
+The sequencer also drives the message counters and the error capture of the
+registers.
+
+Registers
+---------
+
+The register file lives in the ``clk_core`` domain.
+The ``pclk`` side registers the APB access, passes it to ``clk_core``
+through a request and acknowledge handshake, and holds ``apb_pready`` low
+until ``clk_core`` has performed it.
+Region entries are read and written in the region table macros through the
+command builder.
+``apb_irq`` is the level of ERROR_STATUS nonzero and IRQ_ENABLE set,
+synchronized into ``pclk``.
+
+Dictionary versions and release
+===============================
+
+Versions are bound in stream order by the walker and completed in stream
+order by the store, and the slot table keeps a slot from being overwritten
+while a batch that names it is unfinished.
+
+A record batch names the current slot of each of the 16 ids (the slot
+vector of its descriptor).
+A replacement waits at its header until no unfinished batch names the other
+slot of its id, including batches still queued in the sequencer, and then
+switches the id to that slot.
+A replacement may therefore reuse a superseded slot as soon as its count is
+zero, and two replacements of one id without a record batch between them
+proceed as soon as the query engine has finished the batches that named the
+older slot.
+The stream stalls while a replacement waits.
+A delta never waits.
+A record batch that follows a replacement at once names the new slot, and
+the sequencer's in-order release keeps its descriptor back until the
+replacement is complete.
+
+Each version slot is readable or not, and open or not.
+A readable slot answers query reads.
+An open slot accepts deltas, and its id has the valid bit set in the
+descriptors of later record batches.
+The valid bit of an id in a descriptor reflects all messages ahead of the
+batch in the stream.
+
+.. list-table:: Version state after a dictionary batch
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Outcome
+     - Replacement
+     - Delta
+   * - accepted
+     - new slot readable and open
+     - entries appended, slot stays readable and open
+   * - rejected by the walker, after binding
+     - new slot neither readable nor open
+     - slot keeps its data and stays readable, no longer open
+   * - DICT_OVERFLOW
+     - new slot neither readable nor open
+     - delta discarded, slot stays readable, no longer open
+   * - DICT_INVALID
+     - (does not occur)
+     - slot unchanged
+   * - DICT_ID
+     - no slot bound, nothing changes
+     - no slot bound, nothing changes
+
+A rejected dictionary batch counts as complete for the in-order release, so
+it does not block later record batches.
+Its id has no valid version until a replacement for it is accepted.
+A delta's entries become readable when its last line has been written, and a
+replacement's slot becomes readable at the same point.
+
+This version and release protocol is model-checked before its RTL is
+written (``make model``).
+The model follows one message a step with two ids, two batches and a
+capacity of two entries, and checks that each released batch reads a
+complete version, that the counts match the unfinished batches, and that the
+stream progresses.
+Each variant of the model that drops one of the rules above (the batch
+counts, the completion of a rejected batch, or a rejected delta keeping its
+slot readable) must fail one of these checks.
+
+.. open: state counts and run times of the version model and the pipeline model
+
+Limits
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Quantity
+     - Limit
+     - Beyond it
+   * - metadata length
+     - 16,384 bytes, a multiple of 8
+     - UNSUPPORTED (over the limit), STREAM_LOST (not a multiple of 8)
+   * - tables and vtables of a message
+     - within the first 2,048 bytes of metadata
+     - WALK_RANGE
+   * - body length
+     - below 2^32 bytes
+     - STREAM_LOST
+   * - buffers of a batch
+     - 128
+     - TOO_MANY
+   * - nodes of a batch
+     - 64
+     - TOO_MANY
+   * - buffers of a dictionary batch
+     - exactly 3
+     - DICT_LAYOUT
+   * - dictionary ids
+     - 0 to 15
+     - DICT_ID
+   * - version slots of an id
+     - 2
+     - replacement waits
+   * - entries of a slot
+     - 2 times the id's DICT_OFFSETS rows per slot
+     - DICT_OVERFLOW
+   * - values of a slot
+     - 16 bytes times the id's DICT_VALUES rows per slot
+     - DICT_OVERFLOW
+   * - unfinished record batches
+     - 32
+     - walker waits
+   * - regions
+     - 128
+     - (buffer i goes to region i)
+   * - region size
+     - the REGION_SIZE register, in 64-byte lines
+     - REGION_LIMIT
+   * - burst length
+     - 64 beats, within one 4 KB page
+     - (split)
+   * - sequence number
+     - modulo 256
+     - (wraps)
+
+Error handling
+==============
+
+A message ends in one of four ways.
+An accepted message is written in full.
+A rejected message is checked and found faulty, and nothing of it is
+written, except that a REGION_LIMIT, DICT_OVERFLOW or AXI_RESPONSE error may
+follow part of its writes.
+A drained message is a Schema or an unsupported message (UNSUPPORTED), and
+its body is discarded.
+A lost message leaves the framer unable to find the next message, so the
+rest of the stream up to ``s_axis_tlast`` is discarded and STREAM_LOST is
+recorded.
+The next beat after ``s_axis_tlast`` starts a new stream.
+
+A record batch that is not lost yields one descriptor with its error code,
+accepted or rejected, so the query engine sees each such batch of the
+stream.
+A walk that fails before the body length is known records its code and
+STREAM_LOST, and yields no descriptor.
+A message with several faults reports one of them, and a fault found by the
+walker takes precedence over one found later by the command builder, the
+store or the write response.
+The error codes, their capture in ERROR_CODE and the interrupt are listed in
+the Interface document.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 28 13 14 28
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ps)
+     - Domain holds
+   * - ``clk_core``
+     - port ``clk_core``, south-west corner, 1.125 GHz
+     - 0.888889
+     - 25
+     - framer, walker, command builder and region table, dictionary store,
+       slot table, sequencer, register file
+   * - ``clk_half``
+     - divide-by-2 register on ``clk_core``
+     - 1.777778
+     - 50
+     - field extractors, staging write side
+   * - ``clk_quarter``
+     - divide-by-4 register on ``clk_core``
+     - 3.555556
+     - 100
+     - staging read side, realigner, write master
+   * - ``clk_quarter_out``
+     - output port, from the ``clk_quarter`` tree
+     - 3.555556
+     - 100
+     - forwarded to the memory-fabric bridge
+   * - ``pclk``
+     - port ``pclk``, asynchronous, 100 MHz
+     - 10.0
+     - 300
+     - APB side of the registers
+   * - ``scan_clk``
+     - port ``scan_clk``, shift mode only
+     - 10.0
+     - 300
+     - all scan flops, through the test clock muxes
+
+Hold uncertainty is 8 ps on all clocks.
+A path between two clocks takes the larger setup uncertainty of the two.
+
+Divider and phase
+-----------------
+
+Two registers on ``clk_core`` hold the levels of ``clk_half`` and
+``clk_quarter``, and the generated clocks are defined on the buffer cell
+after each register.
+``clk_half`` toggles on each core edge, and ``clk_quarter`` is high for two
+core cycles and low for two.
+Both rise together on each fourth core edge, so each rising edge of
+``clk_quarter`` coincides with a rising edge of ``clk_half`` and of
+``clk_core``.
+
+The divider stops on a stop request, which is ``rst_n`` synchronized to
+``clk_core`` by two plain flops.
+A stop, once begun, lasts until both divided clocks are low, and it drives
+them low only at the end of a full high phase.
+No shortened pulse can therefore reach ``clk_quarter_out``.
+The divider stops within 6 core cycles of ``rst_n`` falling and restarts 4
+core cycles after ``rst_n`` rises, with both clocks rising on the same core
+edge.
+
+No unit uses the divided clocks as data.
+A copy of the divider in ``clk_core`` gives the phase signals
+``core_half_next`` (the current core cycle ends on a ``clk_half`` rising
+edge) and ``core_quarter_next`` (it also ends on a ``clk_quarter`` rising
+edge).
+In ``clk_half``, ``half_quarter_next`` marks a half cycle that ends on a
+``clk_quarter`` rising edge.
+
+Crossings among the synchronous clocks
+--------------------------------------
+
+A transfer from one of ``clk_core``, ``clk_half`` and ``clk_quarter`` to
+another uses a valid and ready pair with data.
+Valid and data are registers of the sender, and ready is a register of the
+receiver.
+A transfer happens on a rising edge of the slower clock when valid and ready
+were both 1 in the preceding cycle of the faster clock.
+Both sides compute this from the same registered values, and the faster side
+uses its phase signal.
+The sender never drops valid or changes data without a transfer.
+
+Each crossing is timed at its nearest edge pair, which is one period of the
+faster clock.
+None is false, and none needs a multicycle path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pair (either direction)
+     - Setup window (ps)
+     - Setup uncertainty (ps)
+   * - ``clk_core`` and ``clk_half``
+     - 888.9
+     - 50
+   * - ``clk_core`` and ``clk_quarter``
+     - 888.9
+     - 100
+   * - ``clk_half`` and ``clk_quarter``
+     - 1,777.8
+     - 100
+
+Crossings with pclk
+-------------------
+
+``pclk`` is asynchronous to the other clocks.
+Single bits cross through two-flop synchronizers (``ipcd_sync``) and data
+through a request and acknowledge handshake that samples the bus two
+receiving edges after the request.
+Each of these paths is bounded to one ``clk_core`` period with
+``set_max_delay -ignore_clock_latency``, so the data settles before the
+synchronized request arrives, and its hold check is removed because the two
+clocks have no edge pair.
+
+Resets
+======
+
+``rst_n`` resets the ``clk_core``, ``clk_half`` and ``clk_quarter`` domains
+together, and ``presetn`` resets the ``pclk`` domain.
+Each is asserted asynchronously and released through a two-stage
+synchronizer in each domain it reaches.
+Datapath flops use synchronous reset, because ASAP7 has no scan flop with an
+asynchronous reset.
+Only the synchronizer stages are asynchronous flops (``DFFASRHQNx1``), and
+they stay off the scan chains.
+In ``test_mode`` the synchronizers are held released.
+
+Reset sequence
+--------------
+
+When ``rst_n`` falls, the core, half and quarter resets and
+``m_axi_aresetn`` assert at once.
+``m_axi_awvalid`` and ``m_axi_wvalid`` are gated with the registered
+``m_axi_aresetn``, so they fall at once too, and the bridge cannot take a
+stale request on the first edge after the restart.
+The divider then stops with both divided clocks low, and
+``clk_quarter_out`` stops with them.
+Core flops are reset on each core edge while the reset lasts.
+
+When ``rst_n`` rises, the core reset is released after two core edges and
+the divider restarts on the fourth.
+The half and quarter resets are released only after two edges of their
+clocks with the clock running, so the synchronous-reset flops of those
+domains see at least two edges in reset.
+
+.. list-table:: Release after ``rst_n`` rises, in core cycles
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - At most
+   * - core reset released
+     - 2
+   * - first ``clk_half`` and ``clk_quarter`` edges
+     - 4
+   * - half reset released
+     - 6
+   * - quarter reset and ``m_axi_aresetn`` released
+     - 8
+   * - ``all_released`` set
+     - 9
+   * - first transfer accepted on any port
+     - 16
+
+One extra core cycle may be added to each figure for the asynchronous
+arrival of ``rst_n``.
+No port accepts a transfer until ``all_released`` is set.
+
+.. open: first-transfer figure from the framer, dictionary and sequencer RTL
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 8 ``clk_core`` cycles with
+``clk_core`` running.
+The stop request takes two cycles, the stop register one and the divider up
+to two more to come to rest, with one cycle for the asynchronous arrival of
+``rst_n``.
+These 6 cycles and a margin of 2 give the 8.
+The divided domains need no edge while their clocks are stopped, because
+their synchronizers assert asynchronously and hold the reset over two edges
+after the restart.
+While ``pclk`` runs, ``rst_n`` must also stay low for at least 3 ``pclk``
+cycles (30 ns), so that the APB side sees the core in reset and ends a
+pending access.
+
+``presetn`` must stay low for at least 2 ``pclk`` cycles with ``pclk``
+running, which also spans the two-stage synchronizer on the ``clk_core``
+side of the handshake.
+
+.. open: rst_n and presetn minimum lengths to be confirmed with the register block RTL
+
+Reset of one side alone
+-----------------------
+
+A reset of ``rst_n`` alone clears the whole stream path.
+Beats, messages, commands, unreleased descriptors and pending dictionary
+reads are dropped.
+The slot table returns all ids to slot 0 with no unfinished batch, all
+versions become unreadable and closed, and the sequence number restarts at
+0.
+The register file is cleared to its reset values, so the dictionary shares
+and IRQ_ENABLE must be written again.
+The region table macros are not cleared.
+They keep their entries, including offsets advanced by writes that the
+reset cut short, so each region in use must be written again before the
+next stream.
+APB accesses during the reset end with ``apb_pslverr``.
+The DMA engine must start the stream again from its first message.
+The query engine must forget the descriptors and dictionary reads of the old
+stream, and never report its batches finished.
+
+A reset of ``presetn`` alone clears the APB side of the registers and
+``apb_irq``.
+The register file and the stream are not affected.
+An access that was pending when ``presetn`` fell is abandoned, and a write
+in it may or may not have been performed.
+
+Test modes and scan
+===================
+
+The block has two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks and resets
+   * - ``func``
+     - 0
+     - 0
+     - functional clocks, resets active
+   * - ``shift``
+     - 1
+     - 1
+     - all clock muxes select ``scan_clk``, resets held inactive
+
+Scan is full scan with 16 chains shifting at 100 MHz through ``scan_in``
+and ``scan_out``.
+The scan ports stand in the RTL, with ``scan_out`` tied low until the flow
+stitches the chains.
+Chain lengths differ by at most 10%.
+Each chain stays within one functional clock tree where possible, and a
+lockup latch (``DLLx1``) joins two trees.
+The divider registers and the reset synchronizer stages are the only flops
+left off the chains, and no chain ends on the first stage of a
+synchronizer.
+Clock gates (``ipcd_clock_gate`` on ``ICGx1_ASAP7_75t_R``) take ``scan_en``
+as their test enable.
+The gated groups are the extractors, the staging write and read registers,
+the realigner and the dictionary write path.
+
+.. open: flop count and chain length after stitching
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 7 17 18 21
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Clocks
+     - Wrapper
+   * - metadata
+     - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - ``clk_core``
+     - ``ipcd_ram_metadata``
+   * - body staging
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+     - write ``clk_half``, read ``clk_quarter``
+     - ``ipcd_ram_staging``
+   * - region table
+     - ``fakeram7_128x64``
+     - 2
+     - 16.72 x 21.6
+     - ``clk_core``
+     - ``ipcd_ram_region``
+   * - dictionary values and offsets
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - ``clk_core``
+     - ``ipcd_ram_dictionary``
+
+The kit ships no usable simulation model for these macros, so the project
+has one behind each wrapper, with the pin names of the LEF.
+The single-port macros read with one cycle of latency and hold their output
+otherwise.
+The staging register file writes under a bit mask on ``clk_half`` and reads
+on ``clk_quarter``.
+All macro pins lie on the left edge on M4.
+The Liberty views are typical only, so the macros carry a 10% derate at
+all corners, and figures that rest on them are estimates.
+The macro instance inside each wrapper is named ``u_macro``.
+
+Body latency
+============
+
+The target is at most 24 core cycles from the last body beat in to the last
+W beat out, with no backpressure, for buffers padded to 64 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Clock
+     - Core cycles, at most
+   * - input skid register
+     - ``clk_core``
+     - 1
+   * - 8-byte realignment and packing to 256 bits
+     - ``clk_core``
+     - 2
+   * - wait for the ``clk_half`` edge into the staging write register
+     - ``clk_half``
+     - 2
+   * - staging write register into the macro
+     - ``clk_half``
+     - 2
+   * - wait for the ``clk_quarter`` read edge
+     - ``clk_quarter``
+     - 4
+   * - macro read into the read register
+     - ``clk_quarter``
+     - 4
+   * - realignment into the W register
+     - ``clk_quarter``
+     - 4
+   * - total
+     -
+     - 19
+
+The data path leaves 5 cycles for a write command that arrives after its
+last line.
+This happens for a one-line buffer at the end of a short message, where the
+command path (walk tail, checks, buffer queue, region lookup and the queue
+to ``clk_quarter``) runs beside the body.
+The region entry is prefetched and staging lines are read ahead of their
+command to keep that path inside the margin.
+The testbench measures it with short messages, and the latency requirement
+stays listed as unmet for this case if the figure exceeds 24.
+Any added stage on the data path comes out of the same margin.
+
+.. open: measured latency for 64-byte padding and for short messages
+
+With buffers padded only to 8 bytes, the last body line can hold the tails
+of up to eight buffers.
+Each tail goes to its region and needs a separate W beat, four core cycles
+apart, so k tails in the last line take about 19 + 4 (k - 1) core cycles.
+The 24-cycle figure cannot hold for k of 3 or more, and no write master of
+this width can do better.
+The testbench measures this case as well, and it stays listed as an unmet
+part of the latency requirement with its figure and this cause.
+
+Throughput is one 128-bit input beat per core cycle when buffers are padded
+to 64 bytes, which the W channel matches.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle 1.25 times as tall as wide, at 54% starting
+utilization counting cells and macros.
+With A the synthesized standard-cell area in um2, the core area is
+(A + 7,335) / 0.54, its width is the square root of that area over 1.25, and
+its height is 1.25 times the width.
+The macro area is the sum over the 13 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - ``fakeram7_64x256``
+     - 1
+     - 1,556.1
+     - 1,556.1
+   * - ``fakeregfile_128x64``
+     - 8
+     - 280.9
+     - 2,247.2
+   * - ``fakeram7_128x64``
+     - 2
+     - 361.2
+     - 722.3
+   * - ``fakeram_256x128``
+     - 2
+     - 1,404.5
+     - 2,809.0
+   * - total
+     - 13
+     -
+     - 7,334.6
+
+At about 0.14 um2 a cell, 50,000 cells occupy about 6,900 um2.
+The core area is then 26,360 um2, which gives about 145 um by 182 um.
+Width and height are rounded up to the site (0.054 um) and row (0.27 um)
+grid.
+Positions below are for this estimate and scale with the outline.
+
+.. open: cell area of the first synthesis and the resulting outline
+
+Macro placement
+---------------
+
+The macros cannot be rotated, because their pins lie on M4 along one
+vertical edge.
+They are placed unrotated or mirrored about the vertical axis, so that each
+pin edge faces the logic that uses it.
+The tall macros set the zones: a dictionary macro is 84 um tall and a column
+of four staging macros 134.4 um.
+
+Each input pin needs room for about five hold buffers.
+With five ``BUFx2`` cells (0.073 um2 each) on each input, the pin edge of
+the metadata SRAM (265 inputs on 46.8 um) needs 2.1 um of full rows, a
+staging macro (146 inputs on 33.6 um) 1.6 um, a region macro (74 inputs on
+21.6 um) 1.3 um and a dictionary macro (139 inputs on 84 um) 0.6 um.
+At a local density of 50% this is at most 4.1 um, so a 5 um strip in front
+of each pin edge is kept for the hold buffers and the logic of that
+macro's port.
+The macros of a column are stacked without gaps, and any channel beside a
+macro is either at least 14 um wide or blocked, because a shorter row
+segment gets no tap cell.
+
+.. list-table:: Zones at 145 um by 182 um (origin at the south-west corner)
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Zone
+     - Place
+     - Contents
+   * - east
+     - x from 93 um to the east edge, y from the south edge to about 137 um
+     - staging macros in two columns of four, the west column mirrored,
+       facing each other across a 20 um channel that holds the staging
+       write, read and realign registers, then a 15 um band along the east
+       edge with the W, AW and B registers, the ``m_axi_`` pins and
+       ``clk_quarter_out``
+   * - north-east
+     - above the east zone
+     - sequencer, slot table, ``qe_batch_`` registers and pins
+   * - north
+     - north edge, x from about 40 um to 93 um, y from 98 um
+     - the two dictionary macros, the west one mirrored, facing each other
+       across a 20 um channel, the dictionary logic, ``qe_dict_`` registers
+       and pins
+   * - west
+     - west edge
+     - metadata SRAM mirrored with its pins facing east, its top edge below
+       the dictionary macros (y about 50 um to 97 um), ``s_axis_`` pins,
+       skid register and framer below it
+   * - north-west
+     - west edge above the metadata SRAM
+     - extractors that do not fit the centre
+   * - centre
+     - east of the metadata SRAM, below the dictionaries
+     - walker, extractors, reorder point, buffer queue, the command builder
+       between the two region table macros, clock generator
+   * - south
+     - south edge
+     - APB registers and crossings, scan and reset pins, ``clk_core`` pin at
+       the south-west corner
+
+The east zone is 2 x 8.36 + 20 + 15 = 51.7 um wide.
+The north zone is 2 x 16.72 + 20 = 53.4 um wide.
+The staging columns leave 45 um above them for the north-east zone.
+Signals route on M1 to M7.
+
+Ports and boundary registers
+----------------------------
+
+Each data input is registered at its edge before any logic, and each
+output comes from a register at its edge.
+A ready input of an interface on which the block sends (``m_axi_awready``,
+``m_axi_wready``, ``qe_batch_ready``) cannot be registered first, because
+the beat it accepts must not be offered again on the next edge.
+Such a ready drives only the load enables of its interface's output
+registers, through one level of logic.
+On the east side this leaves 3,555.6 - 1,600 - 100 = 1,856 ps for the
+fan-out to about 580 enables.
+On the north side it leaves 888.9 - 490 - 25 = 374 ps for about 130.
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
+are the block's supply pins (VDD and VSS).
+The macros' supply pins lie on M4, and each macro is crossed by at least
+two M5 straps of each rail, which needs a pitch of at most 4 um over the
+staging macros.
+M8 and M9 straps are 1.6 um wide.
+
+The chip feeds the block through flip-chip bumps on its M9 straps.
+The static drop is judged with feed points that stand for those bumps, at
+most 3% of 0.63 V on each rail at SS.
+Each rail's bumps sit on a 50 um square grid, and the VSS grid is offset
+from the VDD grid by 25 um in both directions, so the nearest bumps of
+opposite rails are 35 um apart.
+VDD bumps lie at x = 12.5 + 50 a and y = 12.5 + 50 b um from the core's
+south-west corner, and VSS bumps at x = 37.5 + 50 a and y = 37.5 + 50 b um.
+The bump columns therefore alternate between the rails every 25 um.
+M9 straps run in pairs under each bump column, VDD at x - 4 um and VSS at
+x + 4 um, so both lie under a 16 um pad, which connects to the strap of its
+rail.
+The feed points of a bump are three points on its rail's M9 strap, at the
+bump's y and 6 um above and below it.
+At 145 um by 182 um this gives 12 VDD bumps and 9 VSS bumps.
+
+The pitch follows from the power density.
+The macros take 1.2 mW for each staging macro, 2.5 mW for each dictionary
+macro, 1.5 mW for the metadata SRAM and 0.8 mW for each region macro, 17.7
+mW in all.
+With the cells, the block is expected below 1.6 W/mm2.
+On an ASAP7 grid up to M9 at that density, bumps of one rail 50 um apart
+fed over the straps under a 16 um pad drop about 1.3%, against 2.7% for a
+single point per bump (notes of the sign-off tool, closing, section on
+ASAP7 at 20,000 cells and more).
+Drop grows with the square of the pitch, so 50 um keeps the block under
+half of its 3% share, and 100 um would exceed it.
+The package and the bumps themselves lie outside the block's share.
+
+.. open: power of the workload run and the resulting drop per rail
+
+Clock structure
+===============
+
+``clk_core`` enters at the south-west corner.
+A buffered trunk with a non-default rule (double width and spacing) takes it
+to the clock generator, which stands near the centroid of the registers in
+the centre.
+The three synchronous trees start there.
+The divider's clock-to-output delay is about 80 ps for an LVT flop at SS,
+and the ``clk_core`` branch starts after a pad of only 20 to 30 ps, so that
+core insertion stays under its target.
+The divided trees then arrive about 50 ps after the core tree, inside the
+crossing skew target.
+Macro clock pins hang on the register trees of their domains, so macros and
+their registers are clocked together.
+``clk_quarter_out`` is driven by a buffer (``u_quarter_out_buf``) on a leaf
+of the ``clk_quarter`` tree at the east edge, beside the ``m_axi_``
+registers.
+Clock buffers are LVT or SLVT, and clock wires are estimated with the
+resistance of M5.
+
+.. list-table:: Clock targets at SS
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Figure
+     - Target (ps)
+     - Plan (ps)
+   * - insertion delay, ``clk_core``
+     - 350
+     - about 330
+   * - insertion delay, ``clk_half`` and ``clk_quarter``
+     - 420
+     - about 380
+   * - skew within each domain
+     - 80
+     - (tree)
+   * - latency difference, launch to capture, at each crossing among the
+       three synchronous clocks
+     - 80
+     - about 50
+
+The project's clock report gives, for each directed pair of synchronous
+clocks, the path count, the worst setup and hold slack and the latency
+difference.
+The hand-off is complete when sign-off passes and that report meets the
+crossing skew target.
+
+.. open: insertion, skew and latency difference after the clock tree
+
+Implementation targets
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Limit
+   * - setup and hold, both modes, SS (hold also FF), 5% OCV
+     - met
+   * - SLVT share of cells
+     - at most 35%
