@@ -32,6 +32,7 @@ class Table:
         self.fields = fields
         self.child_order = child_order
         self.position = None
+        self.field_positions = {}
 
 
 class StructVector:
@@ -108,6 +109,7 @@ class FlatBuilder:
             width = field_width(kind)
             self.pad_to(width)
             field_offsets[slot] = len(self.data) - start
+            table.field_positions[slot] = len(self.data)
             if kind == "offset":
                 children[slot] = (len(self.data), value)
                 self.data += bytes(4)
@@ -287,7 +289,8 @@ def batch_parts(kinds, columns, padding, gaps=None):
 
 def record_batch_message(fields, columns, padding=64, gaps=None, edit_buffers=None,
                          edit_nodes=None, compression=False, buffers_first=False,
-                         root_gap=0, marker=CONTINUATION, body_length=None):
+                         root_gap=0, marker=CONTINUATION, body_length=None,
+                         buffers_beyond=False):
     kinds = [field.storage for field in fields]
     length, nodes, body, descriptors = batch_parts(kinds, columns, padding, gaps)
     if edit_buffers:
@@ -298,7 +301,17 @@ def record_batch_message(fields, columns, padding=64, gaps=None, edit_buffers=No
                                 compression, buffers_first)
     declared = len(body) if body_length is None else body_length
     metadata = message_metadata(HEADER_RECORD_BATCH, header, declared, root_gap)
+    if buffers_beyond:
+        metadata = point_beyond(metadata, header.field_positions[2])
     return encapsulate(metadata, body, marker)
+
+
+def point_beyond(metadata, position):
+    # aim a reference 8 bytes past the padded end of the metadata
+    edited = bytearray(metadata)
+    target = round_up(len(edited), 8) + 8
+    struct.pack_into("<I", edited, position, target - position)
+    return bytes(edited)
 
 
 def dictionary_message(dictionary_id, values, delta=False, padding=64, edit_buffers=None):

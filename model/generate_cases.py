@@ -233,6 +233,20 @@ def excess_nulls(nodes):
     nodes[2] = (nodes[2][0], nodes[2][0] + 1)
 
 
+def overrun_values(descriptors, body_length):
+    descriptors[2][1] = body_length - descriptors[2][0] + 8
+
+
+def drop_validity(descriptors, body_length):
+    del descriptors[0]
+
+
+def pad_buffers(descriptors, body_length):
+    # empty buffers at the end of the body, one more than the limit allows
+    while len(descriptors) <= model.BUFFER_LIMIT:
+        descriptors.append([body_length, 0])
+
+
 def errors_case():
     rng = random.Random(14)
     case = Case("errors")
@@ -328,12 +342,34 @@ def errors_case():
     good(stream)
     stream.end()
     case.streams.append(stream)
+    offset += index + 1
 
     stream = Stream(fields)
     stream.schema()
     stream.dictionary(0, tags)
     good(stream)
     stream.record_batch(columns(rows=0))
+    good(stream)
+    stream.end()
+    case.streams.append(stream)
+    offset += len(stream.messages)
+
+    # vector faults, then a rejected delta and a rejected replacement of the same id
+    stream = Stream(fields)
+    stream.schema()
+    stream.dictionary(0, tags)
+    good(stream)
+    index = stream.record_batch(columns(rows=2), well_formed=False, edit_buffers=pad_buffers)
+    expected[offset + index] = ("record_batch", model.TOO_MANY)
+    good(stream)
+    index = stream.record_batch(columns(rows=2), well_formed=False, buffers_beyond=True)
+    expected[offset + index] = ("record_batch", model.WALK_RANGE)
+    good(stream)
+    index = stream.dictionary(0, ["over"], delta=True, edit_buffers=overrun_values)
+    expected[offset + index] = ("dictionary_batch", model.OUT_OF_BOUNDS)
+    good(stream)
+    index = stream.dictionary(0, ["pair", "only"], edit_buffers=drop_validity)
+    expected[offset + index] = ("dictionary_batch", model.DICT_LAYOUT)
     good(stream)
     stream.end()
     case.streams.append(stream)

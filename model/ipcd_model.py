@@ -208,6 +208,14 @@ def read_vector(metadata, position):
     return count, position + 4
 
 
+def vector_count(metadata, batch, slot, walk):
+    try:
+        return read_vector(metadata, batch.reference(slot))
+    except WalkError as error:
+        walk.errors.append(error.code)
+        return 0, None
+
+
 def walk_message(data):
     walk = Walk()
     metadata = Metadata(data)
@@ -265,10 +273,14 @@ def walk_header(metadata, message, walk):
     walk.length = batch.scalar(0, "<q")
     if batch.present(3):
         walk.errors.append(COMPRESSED)
-    node_count, node_start = read_vector(metadata, batch.reference(1))
-    buffer_count, buffer_start = read_vector(metadata, batch.reference(2))
+
+    # a count that cannot be read stays 0 in the descriptor, the other one is kept
+    node_count, node_start = vector_count(metadata, batch, 1, walk)
+    buffer_count, buffer_start = vector_count(metadata, batch, 2, walk)
     walk.node_count = node_count
     walk.buffer_count = buffer_count
+    if node_start is None or buffer_start is None:
+        return
     if node_count > NODE_LIMIT or buffer_count > BUFFER_LIMIT:
         walk.errors.append(TOO_MANY)
         return
@@ -417,11 +429,21 @@ class Ipcd:
         self.beats = []
         self.log = []
         for address, data in apb_writes:
-            self.apb_write(address, data)
+            if self.apb_write(address, data):
+                raise ValueError("configuration write to unmapped address 0x%03x" % address)
 
     # registers
 
+    def apb_mapped(self, address):
+        address &= 0xFFC
+        return (address <= ADDRESS_REJECTED or 0x100 <= address < 0x180
+                or 0x800 <= address < 0x800 + 16 * REGIONS)
+
     def apb_write(self, address, data):
+        # returns pslverr, and a write to a read-only register is ignored
+        if not self.apb_mapped(address):
+            return 1
+        address &= 0xFFC
         if address == ADDRESS_IRQ_ENABLE:
             self.irq_enable = data & 1
         elif address == ADDRESS_ERROR_STATUS:
@@ -433,7 +455,7 @@ class Ipcd:
                 self.store.values_share[dictionary_id] = share
             else:
                 self.store.offsets_share[dictionary_id] = share
-        elif 0x800 <= address < 0x800 + 16 * REGIONS:
+        elif 0x800 <= address:
             region = (address - 0x800) // 16
             field = REGION_FIELDS[(address % 16) // 4]
             if field == "base_low":
@@ -446,10 +468,12 @@ class Ipcd:
                 self.region_size[region] = data >> 6
             else:
                 self.region_offset[region] = data >> 6
-        else:
-            raise ValueError("write to unmapped or read-only address 0x%03x" % address)
+        return 0
 
     def apb_read(self, address):
+        if not self.apb_mapped(address):
+            return 0
+        address &= 0xFFC
         if address == ADDRESS_ID:
             return ID_VALUE
         if address == ADDRESS_IRQ_ENABLE:
@@ -465,17 +489,15 @@ class Ipcd:
             shares = self.store.values_share if address % 8 == 0 else self.store.offsets_share
             base, rows = shares[dictionary_id]
             return base | rows << 8
-        if 0x800 <= address < 0x800 + 16 * REGIONS:
-            region = (address - 0x800) // 16
-            field = REGION_FIELDS[(address % 16) // 4]
-            if field == "base_low":
-                return self.region_base[region] & 0xFFFFFFC0
-            if field == "base_high":
-                return self.region_base[region] >> 32
-            if field == "size":
-                return self.region_size[region] << 6 & 0xFFFFFFFF
-            return self.region_offset[region] << 6 & 0xFFFFFFFF
-        raise ValueError("read of unmapped address 0x%03x" % address)
+        region = (address - 0x800) // 16
+        field = REGION_FIELDS[(address % 16) // 4]
+        if field == "base_low":
+            return self.region_base[region] & 0xFFFFFFC0
+        if field == "base_high":
+            return self.region_base[region] >> 32
+        if field == "size":
+            return self.region_size[region] << 6 & 0xFFFFFFFF
+        return self.region_offset[region] << 6 & 0xFFFFFFFF
 
     @property
     def irq(self):
@@ -519,30 +541,37 @@ class Ipcd:
     def frame(self, data):
         flags = {}
         position = 0
-        while position + 8 <= len(data):
+        while position < len(data):
+            if position + 8 > len(data):
+                self.lose(self.message_index)
+                break
             marker, meta_length = struct.unpack_from("<Ii", data, position)
             if marker != CONTINUATION:
-                self.lose(None)
+                self.lose(self.message_index)
                 break
             if meta_length == 0:
                 break
-            if meta_length < 0 or meta_length % 8 or position + 8 + meta_length > len(data):
-                self.lose(None)
+            if meta_length < 0 or meta_length % 8:
+                self.lose(self.message_index)
                 break
 
-            metadata = data[position + 8:position + 8 + meta_length]
+            # announced once the prefix is in, even if the stream ends inside the message
             index = self.message_index
             self.message_index += 1
             self.counters["messages"] += 1
+            if position + 8 + meta_length > len(data):
+                self.lose(index, STREAM_LOST)
+                break
+            metadata = data[position + 8:position + 8 + meta_length]
             walk = walk_message(metadata)
             if walk.lost:
-                self.lose(walk, index)
+                self.lose(index, walk.error)
                 break
 
             body_start = position + 8 + meta_length
             body_end = body_start + walk.body_length
             if body_end > len(data):
-                self.lose(None)
+                self.lose(index, STREAM_LOST)
                 break
             if walk.body_length:
                 for beat in range(body_start // BEAT_BYTES, (body_end - 1) // BEAT_BYTES + 1):
@@ -553,13 +582,12 @@ class Ipcd:
             position = body_end
         return flags
 
-    def lose(self, walk, index=None):
+    def lose(self, index, error=0):
         # the framer cannot find the next message, so it discards to tlast
-        message = self.message_index if index is None else index
-        self.record_error(STREAM_LOST, message)
-        self.log.append((message, "lost", STREAM_LOST))
-        if walk is not None:
-            self.finish_message(walk.error, index)
+        self.record_error(STREAM_LOST, index)
+        self.log.append((index, "lost", STREAM_LOST))
+        if error:
+            self.finish_message(error, index)
 
     def finish_message(self, error, index):
         self.counters["rejected"] += 1

@@ -232,6 +232,204 @@ def test_replacement_rejected_by_walker_is_bound():
     assert block.apb_read(model.ADDRESS_ERROR_CODE) == 0x205
 
 
+def misalign_values(descriptors, body_length):
+    descriptors[2][0] += 4
+
+
+def overrun_values(descriptors, body_length):
+    descriptors[2][1] = body_length - descriptors[2][0] + 8
+
+
+def drop_validity(descriptors, body_length):
+    del descriptors[0]
+
+
+def version_block(steps):
+    # each step is a dictionary batch of id 2 followed by a record batch that shows its valid bit
+    stream = Stream([Field("word", "utf8", dictionary=2)])
+    stream.schema()
+    for values, delta, options in steps:
+        stream.dictionary(2, values, delta, **options)
+        stream.record_batch([[0, None]])
+    stream.end()
+    shares = [(model.dict_values_address(2), 10 | 4 << 8), (model.dict_offsets_address(2), 20 | 2 << 8)]
+    apb = shares + region_writes(0, 0x1_0000) + region_writes(1, 0x2_0000)
+    return model.Ipcd(apb).run(stream.data)
+
+
+def id_bits(block):
+    return [(d.slot_vector >> 2 & 1, d.valid_vector >> 2 & 1) for d in block.descriptors]
+
+
+@pytest.mark.parametrize("delta, code", [
+    ((["f", "g", "h"], True, {}), model.DICT_OVERFLOW),
+    ((["f"], True, dict(edit_buffers=misalign_values)), model.MISALIGNED),
+    ((["f"], True, dict(edit_buffers=overrun_values)), model.OUT_OF_BOUNDS),
+    ((["f", "g"], True, dict(edit_buffers=drop_validity)), model.DICT_LAYOUT),
+], ids=["overflow", "misaligned", "out_of_bounds", "layout"])
+def test_rejected_delta_keeps_entries_and_closes_slot(delta, code):
+    block = version_block([(["ab", "cde"], False, {}), delta, (["x"], True, {}),
+                           (["fg"], False, {})])
+    assert [entry[1:] for entry in block.log if entry[1] == "dictionary_batch"] == [
+        ("dictionary_batch", 0), ("dictionary_batch", code),
+        ("dictionary_batch", model.DICT_INVALID), ("dictionary_batch", 0)]
+    assert id_bits(block) == [(1, 1), (1, 0), (1, 0), (0, 1)]
+    entries = [block.dictionary_read(2, 1, model.KIND_ENTRY, index) for index in range(3)]
+    assert entries == [(0, 0x2_00000000), (0, 0x5_00000002), (1, 0)]
+    assert block.dictionary_read(2, 1, model.KIND_VALUE, 0) == (0, 0x0000006564636261)
+    assert block.dictionary_read(2, 1, model.KIND_VALUE, 2) == (1, 0)
+    assert block.dictionary_read(2, 0, model.KIND_ENTRY, 0) == (0, 0x2_00000000)
+    assert block.apb_read(model.ADDRESS_DICTIONARY_BATCHES) == 2
+    assert block.apb_read(model.ADDRESS_REJECTED) == 2
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == code | 3 << 8
+
+
+@pytest.mark.parametrize("options, code", [
+    (dict(edit_buffers=misalign_values), model.MISALIGNED),
+    (dict(edit_buffers=overrun_values), model.OUT_OF_BOUNDS),
+    (dict(edit_buffers=drop_validity), model.DICT_LAYOUT),
+], ids=["misaligned", "out_of_bounds", "layout"])
+def test_replacement_rejected_by_walker_switches_slot(options, code):
+    block = version_block([(["ab", "cde"], False, {}), (["fg", "h"], False, options),
+                           (["i"], True, {}), (["jk"], False, {})])
+    assert [entry[2] for entry in block.log if entry[1] == "dictionary_batch"] == [
+        0, code, model.DICT_INVALID, 0]
+    assert id_bits(block) == [(1, 1), (0, 0), (0, 0), (1, 1)]
+    assert block.dictionary_read(2, 1, model.KIND_ENTRY, 0) == (0, 0x2_00000000)
+    assert block.dictionary_read(2, 1, model.KIND_VALUE, 0) == (0, 0x6B6A)
+    assert block.dictionary_read(2, 0, model.KIND_ENTRY, 0) == (1, 0)
+    assert block.dictionary_read(2, 0, model.KIND_VALUE, 0) == (1, 0)
+
+
+def test_replacement_rejected_by_walker_leaves_old_slot_readable():
+    block = version_block([(["ab", "cde"], False, {}), (["fg"], False, dict(edit_buffers=drop_validity))])
+    assert id_bits(block) == [(1, 1), (0, 0)]
+    assert block.dictionary_read(2, 1, model.KIND_ENTRY, 1) == (0, 0x5_00000002)
+    assert block.dictionary_read(2, 0, model.KIND_ENTRY, 0) == (1, 0)
+
+
+def test_dictionary_id_beyond_range_binds_nothing():
+    stream = Stream([Field("word", "utf8", dictionary=2)])
+    stream.schema()
+    stream.dictionary(2, ["ab"])
+    stream.record_batch([[0]])
+    stream.dictionary(18, ["cd"])
+    stream.dictionary(18, ["ef"], delta=True)
+    stream.record_batch([[0]])
+    stream.end()
+    shares = [(model.dict_values_address(2), 10 | 4 << 8), (model.dict_offsets_address(2), 20 | 2 << 8)]
+    block = model.Ipcd(shares + region_writes(0, 0x1_0000) + region_writes(1, 0x2_0000)).run(stream.data)
+    assert [(d.slot_vector, d.valid_vector) for d in block.descriptors] == [(1 << 2, 1 << 2)] * 2
+    assert [entry[2] for entry in block.log if entry[1] == "dictionary_batch"] == [
+        0, model.DICT_ID, model.DICT_ID]
+    assert block.apb_read(model.ADDRESS_REJECTED) == 2
+
+
+def test_buffers_vector_beyond_metadata():
+    fields = [Field("value", "int64", nullable=False)]
+    stream = Stream(fields)
+    stream.schema()
+    stream.record_batch([[1, 2, 3]], well_formed=False, buffers_beyond=True)
+    stream.record_batch([[4, 5]])
+    stream.end()
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data)
+    first, second = block.descriptors
+    assert (first.error, first.length, first.node_count, first.buffer_count) == (model.WALK_RANGE, 3, 1, 0)
+    assert (second.error, second.sequence) == (0, 1)
+    assert [beat.message for beat in block.writes] == [2]
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.WALK_RANGE | 1 << 8
+
+
+def padding_buffers(count):
+    def pad(descriptors, body_length):
+        descriptors += [[body_length, 0]] * (count - len(descriptors))
+    return pad
+
+
+def test_too_many_buffers():
+    fields = [Field("value", "int64", nullable=False)]
+    stream = Stream(fields)
+    stream.schema()
+    stream.record_batch([[1, 2]], well_formed=False, edit_buffers=padding_buffers(model.BUFFER_LIMIT + 1))
+    stream.record_batch([[3]], well_formed=False, edit_buffers=padding_buffers(model.BUFFER_LIMIT))
+    stream.end()
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data)
+    assert [(d.error, d.buffer_count & 0xFF, d.node_count) for d in block.descriptors] == [
+        (model.TOO_MANY, 0x81, 1), (0, 128, 1)]
+    assert len(block.writes) == 1
+
+
+def test_errors_case_vector_and_layout_faults():
+    case = generate_cases.errors_case()
+    block = case.run()
+    outcomes = {}
+    for index, kind, code in block.log:
+        outcomes.setdefault(index, (kind, code))
+    for code in (model.TOO_MANY, model.DICT_LAYOUT, model.WALK_RANGE):
+        index = next(i for i, fate in case.expected_log.items() if fate[1] == code)
+        assert outcomes[index][1] == code
+        assert outcomes[index + 1] == ("record_batch", 0)
+    too_many, walk_range = [d for d in block.descriptors if d.error in (model.TOO_MANY, model.WALK_RANGE)]
+    assert (too_many.buffer_count & 0xFF, too_many.node_count) == (0x81, 4)
+    assert (walk_range.buffer_count, walk_range.node_count) == (0, 4)
+    assert block.current_slot[0] == 0
+    assert block.descriptors[-1].valid_vector & 1 == 0
+    assert block.dictionary_read(0, 0, model.KIND_ENTRY, 0) == (1, 0)
+    assert block.dictionary_read(0, 1, model.KIND_ENTRY, 3)[0] == 0
+
+
+def test_counters_of_errors_case():
+    case = generate_cases.errors_case()
+    block = case.run()
+    faults = [code for kind, code in case.expected_log.values() if code]
+    # the bad marker ends no announced message
+    assert block.apb_read(model.ADDRESS_REJECTED) == len(faults) - 1
+    assert block.apb_read(model.ADDRESS_RECORD_BATCHES) == len(block.descriptors)
+    assert [d.sequence for d in block.descriptors] == list(range(len(block.descriptors)))
+    # the framer announces nothing from a bad marker, or after a lost walk, up to tlast
+    announced = sum(len(stream.messages) for stream in case.streams) - 4
+    assert block.apb_read(model.ADDRESS_MESSAGES) == announced
+
+
+def test_error_code_index_counts_from_reset():
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000))
+    block.run(small_stream(8).data)
+    bad = small_stream(8).data
+    block.apb_write(model.ADDRESS_ERROR_STATUS, 0xFFFF)
+    block.run(struct.pack("<I", 7) + bad[4:])
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST | 2 << 8
+    assert block.apb_read(model.ADDRESS_MESSAGES) == 2
+
+
+@pytest.mark.parametrize("place, messages, rejected", [
+    ("prefix", 1, 0), ("metadata", 2, 1), ("body", 2, 1)])
+def test_stream_cut_inside_message(place, messages, rejected):
+    stream = small_stream(8)
+    schema_bytes = len(stream.parts[0])
+    end = {"prefix": schema_bytes + 4, "metadata": schema_bytes + 24,
+           "body": len(stream.data) - 8 - 32}[place]
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data[:end])
+    assert block.apb_read(model.ADDRESS_MESSAGES) == messages
+    assert block.apb_read(model.ADDRESS_REJECTED) == rejected
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST | 1 << 8
+    assert block.descriptors == [] and block.writes == []
+
+
+def test_apb_unmapped_and_read_only():
+    block = model.Ipcd()
+    assert block.apb_write(model.ADDRESS_ID, 0) == 0
+    assert block.apb_write(model.ADDRESS_MESSAGES, 5) == 0
+    assert block.apb_read(model.ADDRESS_ID) == model.ID_VALUE
+    assert block.apb_read(model.ADDRESS_MESSAGES) == 0
+    assert block.apb_write(0x024, 1) == 1
+    assert (block.apb_mapped(0x024), block.apb_read(0x024)) == (False, 0)
+    assert block.apb_read(0x002) == model.ID_VALUE
+    block.apb_write(model.region_address(5, "size") | 3, 0x12345)
+    assert block.apb_read(model.region_address(5, "size")) == 0x12340
+    with pytest.raises(ValueError):
+        model.Ipcd([(0x200, 1)])
+
+
 def test_misaligned_batch_writes_nothing():
     fields = [Field("value", "int64", nullable=False)]
     stream = Stream(fields)
