@@ -1,0 +1,20 @@
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# synthesis: gatesyn at the slow corner
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# layout: the OpenROAD flow scripts on laypnr, from gatesyn's netlist
+# the flow would synthesize again on every call, so make is told that its netlist and constraints are current
+layout_results = $(CURDIR)/build/flow/results/asap7/ipcd/base
+layout_logs = $(CURDIR)/build/flow/logs/asap7/ipcd/base
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/build/flow OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
+  -o $(layout_results)/1_2_yosys.v -o $(layout_results)/1_2_yosys.sdc
+
+# laypnr only warns when a constraint names nothing (STA-0349 to STA-0369 for objects, STA-0470 to STA-0479 for
+# an exception left empty), so the log of the first session that reads the SDC is searched for these
+layout_unmatched = grep -H -E '\[WARNING STA-0(349|3[56][0-9]|47[0-9])\]'
+
+# equivalence: eqcheck, of the flow's last netlist against the RTL
+equivalence = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh
