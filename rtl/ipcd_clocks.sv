@@ -1,0 +1,169 @@
+module ipcd_clocks (
+  input  logic clk_core_in,
+  input  logic pclk_in,
+  input  logic scan_clk,
+  input  logic test_mode,
+  input  logic rst_n,
+  input  logic presetn,
+  output logic clk_core,
+  output logic clk_half,
+  output logic clk_quarter,
+  output logic pclk,
+  output logic core_reset,
+  output logic half_reset,
+  output logic quarter_reset,
+  output logic pclk_reset,
+  output logic all_released,
+  output logic core_half_next,
+  output logic core_quarter_next,
+  output logic half_quarter_next,
+  output logic clk_quarter_out,
+  output logic m_axi_aresetn
+);
+
+  logic stop_request;
+  logic stop;
+  logic at_rest;
+  logic half_level;
+  logic quarter_level;
+  logic half_buffered;
+  logic quarter_buffered;
+  logic shadow_half;
+  logic shadow_quarter;
+  logic shadow_half_next;
+  logic shadow_quarter_next;
+  logic stop_next;
+  logic divided_reset_n;
+
+  // core clock
+  ipcd_clock_mux u_core_mux (
+    .clk0    (clk_core_in),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_core)
+  );
+
+  // divider stop request
+  ipcd_sync #(.STAGES(2)) u_stop_sync (
+    .clk   (clk_core),
+    .reset (1'b0),
+    .d     (~rst_n),
+    .q     (stop_request)
+  );
+
+  // a stop, once begun, runs until both divided clocks rest low, so a
+  // short request can never cut a low phase
+  assign at_rest = ~shadow_half & ~shadow_quarter;
+  assign stop_next = stop_request | (stop & ~at_rest);
+
+  always_ff @(posedge clk_core) begin
+    stop <= stop_next;
+  end
+
+  // divider
+  // the flops hold the clock levels, so a stop can take both low without
+  // shortening a high phase; the assignment blocks so that in simulation the
+  // divided clocks change ahead of the core registers, as in silicon
+  always_ff @(posedge clk_core_in) begin
+    {quarter_level, half_level} = stop ? {quarter_level & half_level, 1'b0}
+                                       : {~(quarter_level ^ half_level), ~half_level};
+  end
+
+  BUFx4_ASAP7_75t_R u_half_buf (
+    .A (half_level),
+    .Y (half_buffered)
+  );
+
+  BUFx4_ASAP7_75t_R u_quarter_buf (
+    .A (quarter_level),
+    .Y (quarter_buffered)
+  );
+
+  ipcd_clock_mux u_half_mux (
+    .clk0    (half_buffered),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_half)
+  );
+
+  ipcd_clock_mux u_quarter_mux (
+    .clk0    (quarter_buffered),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_quarter)
+  );
+
+  ipcd_clock_mux u_pclk_mux (
+    .clk0    (pclk_in),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (pclk)
+  );
+
+  // forwarded clock
+  BUFx4_ASAP7_75t_R u_quarter_out_buf (
+    .A (clk_quarter),
+    .Y (clk_quarter_out)
+  );
+
+  // phase signals, from a copy of the divider
+  assign shadow_half_next = stop ? 1'b0 : ~shadow_half;
+  assign shadow_quarter_next = stop ? (shadow_quarter & shadow_half) : ~(shadow_quarter ^ shadow_half);
+
+  always_ff @(posedge clk_core) begin
+    shadow_half <= shadow_half_next;
+    shadow_quarter <= shadow_quarter_next;
+    core_half_next <= ~shadow_half_next & ~stop_next;
+    core_quarter_next <= ~shadow_half_next & ~shadow_quarter_next & ~stop_next;
+  end
+
+  // a half cycle that begins as clk_quarter falls ends as it rises
+  always_ff @(posedge clk_half) begin
+    half_quarter_next <= shadow_quarter;
+  end
+
+  // reset synchronizers
+  // the divided domains also stay in reset while the divider is stopped, so
+  // a short rst_n pulse can never let them out before their clocks stop
+  assign divided_reset_n = rst_n & ~stop;
+
+  ipcd_reset_sync u_core_reset_sync (
+    .clk        (clk_core),
+    .reset_in_n (rst_n),
+    .test_mode  (test_mode),
+    .reset      (core_reset),
+    .reset_n    ()
+  );
+
+  ipcd_reset_sync u_half_reset_sync (
+    .clk        (clk_half),
+    .reset_in_n (divided_reset_n),
+    .test_mode  (test_mode),
+    .reset      (half_reset),
+    .reset_n    ()
+  );
+
+  ipcd_reset_sync u_quarter_reset_sync (
+    .clk        (clk_quarter),
+    .reset_in_n (divided_reset_n),
+    .test_mode  (test_mode),
+    .reset      (quarter_reset),
+    .reset_n    (m_axi_aresetn)
+  );
+
+  ipcd_reset_sync u_pclk_reset_sync (
+    .clk        (pclk),
+    .reset_in_n (presetn),
+    .test_mode  (test_mode),
+    .reset      (pclk_reset),
+    .reset_n    ()
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset)
+      all_released <= 1'b0;
+    else
+      all_released <= ~half_reset & ~quarter_reset;
+  end
+
+endmodule
