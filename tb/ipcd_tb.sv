@@ -1,0 +1,1616 @@
+`timescale 1ns/1ps
+
+module ipcd_tb;
+
+  // bench inputs change just after the edge that launches them
+  localparam real SKEW = 0.05;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_WRITES = 32768;
+  localparam int MAX_DESCRIPTORS = 4096;
+  localparam int MAX_DICT_READS = 4096;
+  localparam int MAX_REGISTERS = 1024;
+  localparam int MAX_MESSAGES = 8192;
+  localparam int DICT_QUEUE = 8192;
+  localparam int DICT_OUTSTANDING = 256;
+  localparam int ERROR_LIMIT = 25;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam real CORE_RESET_PCLK_NS = 30.0;
+  localparam int APB_RESET_CYCLES = 2;
+  localparam int FIRST_BEAT_CYCLES = 17;
+  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int APB_WAIT_LIMIT = 400;
+  localparam int SETTLE_CYCLES = 200;
+  localparam logic [31:0] ID_VALUE = 32'h4950_4344;
+  localparam logic [11:0] UNMAPPED_ADDRESS = 12'h024;
+
+  localparam int DICT_EXACT = 0;
+  localparam int DICT_LOOSE = 1;
+  localparam int DICT_INVALID = 2;
+
+  // clocks and static inputs
+  real  period_ns = 0.888889;
+  logic clk_core;
+  logic pclk;
+  logic scan_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    real period;
+    period = 0.888889;
+    void'($value$plusargs("period_ns=%f", period));
+    period_ns = period;
+    high_ns = $floor(period * 500.0 + 0.5) / 1000.0;
+    low_ns = $floor(period * 1000.0 + 0.5) / 1000.0 - high_ns;
+    clk_core = 1'b0;
+    forever begin
+      #(low_ns) clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  // pclk starts at an offset that has no simple ratio to the core period
+  initial begin
+    pclk = 1'b0;
+    #(3.217);
+    forever begin
+      #5.0 pclk = 1'b1;
+      #5.0 pclk = 1'b0;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  // design under test
+  logic         rst_n;
+  logic         presetn;
+  logic [15:0]  scan_out;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic [127:0] s_axis_tdata;
+  logic [15:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic         qe_batch_valid;
+  logic         qe_batch_ready;
+  logic [127:0] qe_batch_data;
+  logic         qe_batch_done;
+  logic         qe_dict_req_valid;
+  logic         qe_dict_req_ready;
+  logic [3:0]   qe_dict_req_id;
+  logic         qe_dict_req_slot;
+  logic         qe_dict_req_kind;
+  logic [8:0]   qe_dict_req_index;
+  logic         qe_dict_rsp_valid;
+  logic [63:0]  qe_dict_rsp_data;
+  logic         qe_dict_rsp_error;
+  logic         clk_quarter_out;
+  logic         m_axi_aresetn;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [47:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [511:0] m_axi_wdata;
+  logic [63:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [1:0]   m_axi_bresp;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+
+  ipcd dut (
+    .clk_core          (clk_core),
+    .pclk              (pclk),
+    .scan_clk          (scan_clk),
+    .rst_n             (rst_n),
+    .presetn           (presetn),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .s_axis_tvalid     (s_axis_tvalid),
+    .s_axis_tready     (s_axis_tready),
+    .s_axis_tdata      (s_axis_tdata),
+    .s_axis_tkeep      (s_axis_tkeep),
+    .s_axis_tlast      (s_axis_tlast),
+    .qe_batch_valid    (qe_batch_valid),
+    .qe_batch_ready    (qe_batch_ready),
+    .qe_batch_data     (qe_batch_data),
+    .qe_batch_done     (qe_batch_done),
+    .qe_dict_req_valid (qe_dict_req_valid),
+    .qe_dict_req_ready (qe_dict_req_ready),
+    .qe_dict_req_id    (qe_dict_req_id),
+    .qe_dict_req_slot  (qe_dict_req_slot),
+    .qe_dict_req_kind  (qe_dict_req_kind),
+    .qe_dict_req_index (qe_dict_req_index),
+    .qe_dict_rsp_valid (qe_dict_rsp_valid),
+    .qe_dict_rsp_data  (qe_dict_rsp_data),
+    .qe_dict_rsp_error (qe_dict_rsp_error),
+    .clk_quarter_out   (clk_quarter_out),
+    .m_axi_aresetn     (m_axi_aresetn),
+    .m_axi_awvalid     (m_axi_awvalid),
+    .m_axi_awready     (m_axi_awready),
+    .m_axi_awaddr      (m_axi_awaddr),
+    .m_axi_awlen       (m_axi_awlen),
+    .m_axi_awsize      (m_axi_awsize),
+    .m_axi_awburst     (m_axi_awburst),
+    .m_axi_wvalid      (m_axi_wvalid),
+    .m_axi_wready      (m_axi_wready),
+    .m_axi_wdata       (m_axi_wdata),
+    .m_axi_wstrb       (m_axi_wstrb),
+    .m_axi_wlast       (m_axi_wlast),
+    .m_axi_bvalid      (m_axi_bvalid),
+    .m_axi_bready      (m_axi_bready),
+    .m_axi_bresp       (m_axi_bresp),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .apb_irq           (apb_irq)
+  );
+
+  // nothing is judged before the first reset has been asserted
+  bit reset_seen = 1'b0;
+
+  // write slave and query engine
+  logic [1:0]  slave_mode;
+  logic [31:0] slave_seed;
+  int          slave_error_beat;
+  int          slave_beats;
+  int          slave_bursts;
+  int          slave_outstanding;
+  int          slave_errors;
+
+  ipcd_tb_axi_slave u_slave (
+    .clk            (clk_quarter_out),
+    .aresetn        (m_axi_aresetn),
+    .armed          (reset_seen),
+    .mode           (slave_mode),
+    .seed           (slave_seed),
+    .error_beat     (slave_error_beat),
+    .awvalid        (m_axi_awvalid),
+    .awready        (m_axi_awready),
+    .awaddr         (m_axi_awaddr),
+    .awlen          (m_axi_awlen),
+    .awsize         (m_axi_awsize),
+    .awburst        (m_axi_awburst),
+    .wvalid         (m_axi_wvalid),
+    .wready         (m_axi_wready),
+    .wdata          (m_axi_wdata),
+    .wstrb          (m_axi_wstrb),
+    .wlast          (m_axi_wlast),
+    .bvalid         (m_axi_bvalid),
+    .bready         (m_axi_bready),
+    .bresp          (m_axi_bresp),
+    .beats_accepted (slave_beats),
+    .bursts_accepted(slave_bursts),
+    .outstanding    (slave_outstanding),
+    .error_count    (slave_errors)
+  );
+
+  logic        sink_random;
+  logic [31:0] sink_seed;
+  int          sink_taken;
+  int          sink_finished;
+  int          sink_unfinished;
+  int          sink_errors;
+
+  ipcd_tb_batch_sink u_sink (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .armed       (reset_seen),
+    .random_mode (sink_random),
+    .seed        (sink_seed),
+    .batch_valid (qe_batch_valid),
+    .batch_ready (qe_batch_ready),
+    .batch_data  (qe_batch_data),
+    .batch_done  (qe_batch_done),
+    .taken       (sink_taken),
+    .finished    (sink_finished),
+    .unfinished  (sink_unfinished),
+    .error_count (sink_errors)
+  );
+
+  // errors and end of run
+  int    error_count = 0;
+  string test_name = "workload";
+  string case_name = "workload";
+  string case_folder = "tests/cases";
+  int    seed_value = 1;
+  int    core_reset_min = CORE_RESET_CYCLES;
+  bit    register_rules = 1'b0;
+
+  function automatic int total_errors();
+    return error_count + slave_errors + sink_errors;
+  endfunction
+
+  task automatic finish_run();
+    int errors;
+    errors = total_errors();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish(0);
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $fatal(1, "test %s failed", test_name);
+    end
+  endtask
+
+  task automatic report(input string message);
+    if (!reset_seen)
+      return;
+    error_count = error_count + 1;
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    if (total_errors() >= ERROR_LIMIT) begin
+      $display("error limit reached");
+      finish_run();
+    end
+  endtask
+
+  // test vectors
+  logic [159:0] stream_file [0:MAX_BEATS];
+  logic [655:0] write_file [0:MAX_WRITES];
+  logic [127:0] descriptor_file [0:MAX_DESCRIPTORS];
+  logic [99:0]  dict_file [0:MAX_DICT_READS];
+  logic [43:0]  register_file [0:MAX_REGISTERS];
+  logic [43:0]  config_file [0:MAX_REGISTERS];
+  int stream_count = 0;
+  int write_count = 0;
+  int descriptor_count = 0;
+  int dict_count = 0;
+  int register_count = 0;
+  int config_count = 0;
+
+  logic [127:0] descriptor_expected [0:MAX_DESCRIPTORS-1];
+  logic [31:0]  register_expected [0:MAX_REGISTERS-1];
+  logic [31:0]  register_care [0:MAX_REGISTERS-1];
+  logic [31:0]  config_shadow [0:1023];
+  logic         config_known [0:1023];
+
+  // returns the hex digits of the first record, 0 when there is none, -1 for a missing file
+  task automatic record_digits(input string path, output int digits);
+    integer fd;
+    integer got;
+    logic [8*2048-1:0] line;
+    int lines;
+    int count;
+    bit comment;
+    digits = -1;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return;
+    digits = 0;
+    lines = 0;
+    while (lines < 2) begin
+      line = '0;
+      got = $fgets(line, fd);
+      if (got <= 0)
+        break;
+      count = 0;
+      comment = 1'b0;
+      for (int i = 0; i < 2048; i++) begin
+        logic [7:0] character;
+        character = line[8 * i +: 8];
+        if (character == "/")
+          comment = 1'b1;
+        if ((character >= "0" && character <= "9") || (character >= "a" && character <= "f") ||
+            (character >= "A" && character <= "F"))
+          count = count + 1;
+      end
+      if (comment || count == 0)
+        continue;
+      lines = lines + 1;
+      if (lines == 2)
+        digits = count;
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic check_file(input string suffix, input int width, output string path, output bit usable);
+    int digits;
+    path = {case_folder, "/", case_name, ".", suffix, ".hex"};
+    record_digits(path, digits);
+    usable = 1'b0;
+    if (digits < 0)
+      report($sformatf("cannot open %s", path));
+    else if (digits > 0 && digits != width / 4)
+      report($sformatf("%s has %0d hex digits a record, expected %0d", path, digits, width / 4));
+    else
+      usable = 1'b1;
+  endtask
+
+  task automatic load_case(input string name);
+    string path;
+    bit usable;
+    case_name = name;
+    stream_count = 0;
+    write_count = 0;
+    descriptor_count = 0;
+    dict_count = 0;
+    register_count = 0;
+    config_count = 0;
+
+    check_file("in", 160, path, usable);
+    if (usable) begin
+      $readmemh(path, stream_file);
+      stream_count = int'(stream_file[0]);
+    end
+    check_file("wr", 656, path, usable);
+    if (usable) begin
+      $readmemh(path, write_file);
+      write_count = int'(write_file[0]);
+    end
+    check_file("desc", 128, path, usable);
+    if (usable) begin
+      $readmemh(path, descriptor_file);
+      descriptor_count = int'(descriptor_file[0]);
+    end
+    check_file("dict", 100, path, usable);
+    if (usable) begin
+      $readmemh(path, dict_file);
+      dict_count = int'(dict_file[0]);
+    end
+    check_file("regs", 44, path, usable);
+    if (usable) begin
+      $readmemh(path, register_file);
+      register_count = int'(register_file[0]);
+    end
+    check_file("apb", 44, path, usable);
+    if (usable) begin
+      $readmemh(path, config_file);
+      config_count = int'(config_file[0]);
+    end
+
+    if (stream_count < 0 || stream_count > MAX_BEATS ||
+        write_count < 0 || write_count > MAX_WRITES ||
+        descriptor_count < 0 || descriptor_count > MAX_DESCRIPTORS ||
+        dict_count < 0 || dict_count > MAX_DICT_READS ||
+        register_count < 0 || register_count > MAX_REGISTERS ||
+        config_count < 0 || config_count > MAX_REGISTERS) begin
+      report($sformatf("case %s is larger than the testbench holds", name));
+      finish_run();
+    end
+    if (stream_count == 0)
+      report($sformatf("case %s has no stream beats", name));
+
+    for (int i = 0; i < descriptor_count; i++)
+      descriptor_expected[i] = descriptor_file[i + 1];
+    for (int i = 0; i < register_count; i++) begin
+      register_expected[i] = register_file[i + 1][31:0];
+      register_care[i] = 32'hFFFF_FFFF;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      config_shadow[i] = '0;
+      config_known[i] = 1'b0;
+    end
+    for (int i = 0; i < config_count; i++) begin
+      config_shadow[config_file[i + 1][43:34]] = config_file[i + 1][31:0];
+      config_known[config_file[i + 1][43:34]] = 1'b1;
+    end
+    $display("case %s: %0d beats, %0d write beats, %0d descriptors, %0d dictionary reads, %0d register reads, %0d configuration writes",
+             name, stream_count, write_count, descriptor_count, dict_count, register_count, config_count);
+    parse_stream();
+  endtask
+
+  // message boundaries in the stream, for the latency figures and the write response test
+  int beat_message [0:MAX_BEATS-1];
+  int message_type [0:MAX_MESSAGES-1];
+  int message_count = 0;
+
+  function automatic logic [7:0] stream_byte(input longint position);
+    longint beat;
+    beat = position >>> 4;
+    if (position < 0 || beat >= longint'(stream_count))
+      return 8'h00;
+    return stream_file[int'(beat) + 1][8 * int'(position & 15) +: 8];
+  endfunction
+
+  function automatic logic [15:0] stream_half(input longint position);
+    return {stream_byte(position + 1), stream_byte(position)};
+  endfunction
+
+  function automatic logic [31:0] stream_word(input longint position);
+    return {stream_half(position + 2), stream_half(position)};
+  endfunction
+
+  function automatic logic [63:0] stream_double(input longint position);
+    return {stream_word(position + 4), stream_word(position)};
+  endfunction
+
+  task automatic stream_end(input int first_beat, output longint limit, output int last_beat);
+    int kept;
+    last_beat = stream_count - 1;
+    for (int i = first_beat; i < stream_count; i++) begin
+      if (stream_file[i + 1][144]) begin
+        last_beat = i;
+        break;
+      end
+    end
+    kept = 0;
+    for (int i = 0; i < 16; i++)
+      if (stream_file[last_beat + 1][128 + i])
+        kept = kept + 1;
+    limit = longint'(last_beat) * 16 + kept;
+  endtask
+
+  task automatic parse_stream();
+    longint position;
+    longint limit;
+    longint meta;
+    longint table_position;
+    longint vtable;
+    longint body_start;
+    longint body_length;
+    int last_beat;
+    int message;
+    int guard;
+    int vtable_size;
+    int type_offset;
+    int length_offset;
+    logic [31:0] marker;
+    logic [31:0] length;
+
+    for (int i = 0; i < stream_count; i++)
+      beat_message[i] = -1;
+    message = 0;
+    position = 0;
+    guard = 0;
+    stream_end(0, limit, last_beat);
+    while (position < longint'(stream_count) * 16 && guard < 4 * MAX_MESSAGES) begin
+      guard = guard + 1;
+      if (position + 8 > limit) begin
+        position = longint'(last_beat + 1) * 16;
+        if (last_beat + 1 < stream_count)
+          stream_end(last_beat + 1, limit, last_beat);
+        continue;
+      end
+      marker = stream_word(position);
+      length = stream_word(position + 4);
+      if (marker != 32'hFFFF_FFFF) begin
+        position = limit;
+        continue;
+      end
+      if (length == 0) begin
+        position = position + 8;
+        continue;
+      end
+
+      meta = position + 8;
+      table_position = meta + longint'(stream_word(meta));
+      vtable = table_position - longint'(signed'(stream_word(table_position)));
+      type_offset = 0;
+      length_offset = 0;
+      if (vtable >= meta && vtable + 4 <= meta + longint'(length) && table_position < meta + longint'(length)) begin
+        vtable_size = int'(stream_half(vtable));
+        if (vtable_size >= 8)
+          type_offset = int'(stream_half(vtable + 6));
+        if (vtable_size >= 12)
+          length_offset = int'(stream_half(vtable + 10));
+      end
+      if (message < MAX_MESSAGES)
+        message_type[message] = (type_offset != 0) ? int'(stream_byte(table_position + type_offset)) : 0;
+      body_length = (length_offset != 0) ? longint'(stream_double(table_position + length_offset)) : 0;
+      body_start = meta + longint'(length);
+      if (body_length < 0 || body_start + body_length > limit) begin
+        position = limit;
+        message = message + 1;
+        continue;
+      end
+      if (body_length > 0 && message < MAX_MESSAGES)
+        for (longint beat = body_start >>> 4; beat <= (body_start + body_length - 1) >>> 4; beat++)
+          beat_message[int'(beat)] = message;
+      position = body_start + body_length;
+      message = message + 1;
+    end
+    message_count = message;
+  endtask
+
+  // stream source
+  logic [159:0] stream_beat;
+  bit     stream_run = 1'b0;
+  int     stream_limit = 0;
+  int     stream_gap = 0;
+  int     stream_index = 0;
+  real    accept_time [0:MAX_BEATS-1];
+  logic [31:0] stream_random = 32'h2545_F491;
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  initial begin
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tlast = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    int next_index;
+    bit hold;
+    logic [31:0] state;
+    next_index = stream_index;
+    hold = 1'b0;
+    state = next_random(stream_random);
+    stream_random <= state;
+    if (!rst_n) begin
+      next_index = 0;
+    end else if (s_axis_tvalid && s_axis_tready) begin
+      accept_time[stream_index] = $realtime;
+      next_index = stream_index + 1;
+    end else if (s_axis_tvalid) begin
+      hold = 1'b1;
+    end
+    stream_index <= next_index;
+    if (!hold) begin
+      if (stream_run && next_index < stream_limit && next_index < stream_count &&
+          (next_index == 0 || int'(state % 100) >= stream_gap)) begin
+        stream_beat = stream_file[next_index + 1];
+        s_axis_tvalid <= #(SKEW) 1'b1;
+        s_axis_tdata <= #(SKEW) stream_beat[127:0];
+        s_axis_tkeep <= #(SKEW) stream_beat[143:128];
+        s_axis_tlast <= #(SKEW) stream_beat[144];
+      end else begin
+        s_axis_tvalid <= #(SKEW) 1'b0;
+      end
+    end
+  end
+
+  // write beat scoreboard; a W beat may come before its AW, so beats wait here for their address
+  localparam int WRITE_QUEUE = 512;
+
+  int           write_index = 0;
+  real          last_write_time [0:MAX_MESSAGES-1];
+  logic [47:0]  burst_address [0:WRITE_QUEUE-1];
+  int           burst_tail = 0;
+  int           burst_current = 0;
+  int           beat_in_burst = 0;
+  logic [576:0] beat_queue [0:WRITE_QUEUE-1];
+  real          beat_time [0:WRITE_QUEUE-1];
+  int           beat_head = 0;
+  int           beat_tail = 0;
+
+  task automatic check_write(input int index, input logic [47:0] address, input logic [576:0] beat, input real accepted);
+    logic [655:0] expected;
+    int wrong;
+    if (index >= write_count) begin
+      report($sformatf("write beat %0d at %h beyond the %0d expected", index, address, write_count));
+      return;
+    end
+    expected = write_file[index + 1];
+    wrong = 0;
+    for (int i = 0; i < 64; i++)
+      if (expected[512 + i] && beat[8 * i +: 8] !== expected[8 * i +: 8])
+        wrong = wrong + 1;
+    if (address !== expected[623:576])
+      report($sformatf("write beat %0d (message %0d) at %h, expected %h", index, expected[655:640], address,
+                       expected[623:576]));
+    if (beat[575:512] !== expected[575:512])
+      report($sformatf("write beat %0d (message %0d) strobes %h, expected %h", index, expected[655:640],
+                       beat[575:512], expected[575:512]));
+    if (wrong != 0)
+      report($sformatf("write beat %0d (message %0d) at %h has %0d wrong bytes", index, expected[655:640],
+                       expected[623:576], wrong));
+    if (expected[639] && int'(expected[655:640]) < MAX_MESSAGES)
+      last_write_time[int'(expected[655:640])] = accepted;
+  endtask
+
+  always @(posedge clk_quarter_out or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= 0;
+      burst_tail <= 0;
+      burst_current <= 0;
+      beat_in_burst <= 0;
+      beat_head <= 0;
+      beat_tail <= 0;
+    end else if (m_axi_aresetn) begin
+      int bursts;
+      int beats;
+      int head;
+      int current;
+      int offset;
+      int index;
+      bursts = burst_tail;
+      beats = beat_tail;
+      head = beat_head;
+      current = burst_current;
+      offset = beat_in_burst;
+      index = write_index;
+      if (m_axi_awvalid && m_axi_awready) begin
+        burst_address[bursts % WRITE_QUEUE] = m_axi_awaddr;
+        bursts = bursts + 1;
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        beat_queue[beats % WRITE_QUEUE] = {m_axi_wlast, m_axi_wstrb, m_axi_wdata};
+        beat_time[beats % WRITE_QUEUE] = $realtime;
+        beats = beats + 1;
+        if (beats - head > WRITE_QUEUE)
+          report("too many W beats ahead of their AW for the testbench");
+      end
+      while (head < beats && current < bursts) begin
+        check_write(index, burst_address[current % WRITE_QUEUE] + 48'(64 * offset), beat_queue[head % WRITE_QUEUE],
+                    beat_time[head % WRITE_QUEUE]);
+        index = index + 1;
+        if (beat_queue[head % WRITE_QUEUE][576]) begin
+          current = current + 1;
+          offset = 0;
+        end else begin
+          offset = offset + 1;
+        end
+        head = head + 1;
+      end
+      burst_tail <= bursts;
+      beat_tail <= beats;
+      beat_head <= head;
+      burst_current <= current;
+      beat_in_burst <= offset;
+      write_index <= index;
+    end
+  end
+
+  // descriptor scoreboard
+  int descriptor_index = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      descriptor_index <= 0;
+    end else if (qe_batch_valid && qe_batch_ready) begin
+      logic [127:0] expected;
+      if (descriptor_index >= descriptor_count) begin
+        report($sformatf("descriptor %0d beyond the %0d expected: %h", descriptor_index, descriptor_count, qe_batch_data));
+      end else begin
+        expected = descriptor_expected[descriptor_index];
+        if (qe_batch_data !== expected)
+          report($sformatf("descriptor %0d is %h, expected %h (sequence %0d, error %0d, expected error %0d)",
+                           descriptor_index, qe_batch_data, expected, expected[127:120], qe_batch_data[115:112],
+                           expected[115:112]));
+      end
+      descriptor_index <= descriptor_index + 1;
+    end
+  end
+
+  // dictionary reads
+  logic [99:0] dict_queue [0:DICT_QUEUE-1];
+  int          dict_queue_mode [0:DICT_QUEUE-1];
+  int          dict_head = 0;
+  int          dict_tail = 0;
+  int          dict_fill = 0;
+  bit          dict_random = 1'b0;
+  logic [99:0] dict_presented = '0;
+  int          dict_presented_mode = 0;
+  logic [99:0] dict_open [0:DICT_OUTSTANDING-1];
+  int          dict_open_mode [0:DICT_OUTSTANDING-1];
+  int          dict_open_head = 0;
+  int          dict_open_tail = 0;
+  int          dict_responses = 0;
+  int          dict_loose_hits = 0;
+  logic [31:0] dict_random_state = 32'h6C07_8965;
+
+  initial begin
+    qe_dict_req_valid = 1'b0;
+    qe_dict_req_id = '0;
+    qe_dict_req_slot = 1'b0;
+    qe_dict_req_kind = 1'b0;
+    qe_dict_req_index = '0;
+  end
+
+  always @(posedge clk_core) begin
+    int open_head;
+    int open_tail;
+    int queue_head;
+    logic [99:0] request;
+    logic [99:0] expected;
+    logic [31:0] state;
+    bit present;
+    int mode;
+
+    open_head = dict_open_head;
+    open_tail = dict_open_tail;
+    queue_head = dict_head;
+    state = next_random(dict_random_state);
+    dict_random_state <= state;
+
+    // responses, in request order; a reset drops every open request
+    if (!rst_n) begin
+      open_head = 0;
+      open_tail = 0;
+    end else begin
+      if (qe_dict_rsp_valid) begin
+        dict_responses <= dict_responses + 1;
+        if (open_head == open_tail) begin
+          report("dictionary response without a request");
+        end else begin
+          expected = dict_open[open_head % DICT_OUTSTANDING];
+          mode = dict_open_mode[open_head % DICT_OUTSTANDING];
+          open_head = open_head + 1;
+          if (qe_dict_rsp_error === 1'b1 && qe_dict_rsp_data !== 64'd0)
+            report($sformatf("dictionary error response with data %h", qe_dict_rsp_data));
+          if ($isunknown({qe_dict_rsp_error, qe_dict_rsp_data}))
+            report("dictionary response unknown");
+          if (mode == DICT_EXACT && ({qe_dict_rsp_error, qe_dict_rsp_data} !== {expected[92], expected[63:0]}))
+            report($sformatf("dictionary read id %0d slot %0d kind %0d index %0d gave error %0d data %h, expected error %0d data %h",
+                             expected[91:88], expected[84], expected[80], expected[72:64], qe_dict_rsp_error,
+                             qe_dict_rsp_data, expected[92], expected[63:0]));
+          if (mode == DICT_INVALID && ({qe_dict_rsp_error, qe_dict_rsp_data} !== {1'b1, 64'd0}))
+            report($sformatf("dictionary read after reset gave error %0d data %h, expected an invalid version",
+                             qe_dict_rsp_error, qe_dict_rsp_data));
+          if (mode == DICT_LOOSE && {qe_dict_rsp_error, qe_dict_rsp_data} === {expected[92], expected[63:0]})
+            dict_loose_hits <= dict_loose_hits + 1;
+        end
+      end
+      if (qe_dict_req_valid && qe_dict_req_ready) begin
+        dict_open[open_tail % DICT_OUTSTANDING] <= dict_presented;
+        dict_open_mode[open_tail % DICT_OUTSTANDING] <= dict_presented_mode;
+        open_tail = open_tail + 1;
+      end
+    end
+    dict_open_head <= open_head;
+    dict_open_tail <= open_tail;
+
+    // requests are held until accepted, also through a reset
+    present = 1'b0;
+    if (!(qe_dict_req_valid && !(qe_dict_req_ready && rst_n))) begin
+      if (queue_head != dict_tail) begin
+        request = dict_queue[queue_head % DICT_QUEUE];
+        mode = dict_queue_mode[queue_head % DICT_QUEUE];
+        queue_head = queue_head + 1;
+        present = 1'b1;
+      end else if (dict_random && rst_n && state[2:0] == 3'd0) begin
+        if (dict_count > 0)
+          request = dict_file[1 + int'((state >> 8) % dict_count)];
+        else
+          request = {8'd0, state[31:28], 3'd0, state[27], 3'd0, state[26], 7'd0, state[25:17], 64'd0};
+        if (state[3])
+          request[72:64] = state[16:8];
+        mode = DICT_LOOSE;
+        present = 1'b1;
+      end
+      if (present) begin
+        qe_dict_req_valid <= #(SKEW) 1'b1;
+        qe_dict_req_id <= #(SKEW) request[91:88];
+        qe_dict_req_slot <= #(SKEW) request[84];
+        qe_dict_req_kind <= #(SKEW) request[80];
+        qe_dict_req_index <= #(SKEW) request[72:64];
+        dict_presented <= request;
+        dict_presented_mode <= mode;
+      end else begin
+        qe_dict_req_valid <= #(SKEW) 1'b0;
+      end
+    end
+    dict_head <= queue_head;
+  end
+
+  task automatic dict_push(input logic [99:0] request, input int mode);
+    dict_queue[dict_fill % DICT_QUEUE] = request;
+    dict_queue_mode[dict_fill % DICT_QUEUE] = mode;
+    dict_fill = dict_fill + 1;
+    dict_tail <= #(SKEW) dict_fill;
+  endtask
+
+  // reset rules at the ports
+  int  core_reset_edges = 0;
+  int  since_release = 0;
+  bit  first_beat_pending = 1'b0;
+  bit  x_armed = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      if (core_reset_edges >= 1) begin
+        if (s_axis_tready !== 1'b0)
+          report("s_axis_tready high during reset");
+        if (qe_dict_req_ready !== 1'b0)
+          report("qe_dict_req_ready high during reset");
+        if (qe_batch_valid !== 1'b0)
+          report("qe_batch_valid high during reset");
+        if (qe_dict_rsp_valid !== 1'b0)
+          report("qe_dict_rsp_valid high during reset");
+      end
+      if ((x_armed || core_reset_edges >= 2) && m_axi_aresetn !== 1'b0)
+        report("m_axi_aresetn high while rst_n is asserted");
+      core_reset_edges <= core_reset_edges + 1;
+      since_release <= 0;
+      first_beat_pending <= 1'b1;
+    end else begin
+      core_reset_edges <= 0;
+      since_release <= since_release + 1;
+      if (first_beat_pending && s_axis_tvalid && s_axis_tready)
+        first_beat_pending <= 1'b0;
+      else if (first_beat_pending && since_release >= FIRST_BEAT_CYCLES) begin
+        if (stream_run)
+          report($sformatf("first beat not accepted within %0d core cycles of reset release", FIRST_BEAT_CYCLES));
+        first_beat_pending <= 1'b0;
+      end
+    end
+    if (m_axi_aresetn === 1'b0 && (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0))
+      report("m_axi_awvalid or m_axi_wvalid high while m_axi_aresetn is low");
+  end
+
+  always @(negedge rst_n) begin
+    #(0.05);
+    if (x_armed && !rst_n && m_axi_aresetn !== 1'b0)
+      report("m_axi_aresetn not asserted with rst_n");
+  end
+
+  // no unknown control output once the first reset has acted
+  always @(posedge clk_core) begin
+    if (x_armed) begin
+      if ($isunknown({s_axis_tready, qe_batch_valid, qe_dict_req_ready, qe_dict_rsp_valid, m_axi_aresetn,
+                      m_axi_awvalid, m_axi_wvalid, m_axi_bready, clk_quarter_out}))
+        report($sformatf("unknown control output: tready %b batch_valid %b dict_ready %b rsp_valid %b aresetn %b awvalid %b wvalid %b bready %b clk_quarter_out %b",
+                         s_axis_tready, qe_batch_valid, qe_dict_req_ready, qe_dict_rsp_valid, m_axi_aresetn,
+                         m_axi_awvalid, m_axi_wvalid, m_axi_bready, clk_quarter_out));
+      if (qe_batch_valid === 1'b1 && $isunknown(qe_batch_data))
+        report("descriptor data unknown while valid");
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (x_armed && $isunknown({apb_pready, apb_pslverr, apb_irq}))
+      report($sformatf("unknown APB output: pready %b pslverr %b irq %b", apb_pready, apb_pslverr, apb_irq));
+  end
+
+  // APB master
+  int presetn_low_edges = 0;
+  int apb_completions = 0;
+
+  initial begin
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (presetn_low_edges >= 1 && apb_psel && apb_penable && apb_pready === 1'b1)
+        report("APB transfer completed while presetn is asserted");
+      if (presetn_low_edges >= 1 && x_armed && apb_irq !== 1'b0)
+        report("apb_irq high while presetn is asserted");
+      presetn_low_edges <= presetn_low_edges + 1;
+    end else begin
+      presetn_low_edges <= 0;
+    end
+  end
+
+  // at_edge starts the setup phase on the current edge; an access cut by presetn leaves an access phase
+  // presented through the reset, which must not complete
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data, input bit at_edge,
+                            output logic [31:0] read_data, output logic error, output bit completed);
+    int waits;
+    completed = 1'b0;
+    read_data = '0;
+    error = 1'b0;
+    if (!at_edge) begin
+      @(posedge pclk);
+      while (!presetn)
+        @(posedge pclk);
+    end
+    apb_psel <= #(SKEW) 1'b1;
+    apb_penable <= #(SKEW) 1'b0;
+    apb_pwrite <= #(SKEW) write;
+    apb_paddr <= #(SKEW) address;
+    apb_pwdata <= #(SKEW) data;
+    @(posedge pclk);
+    if (!presetn) begin
+      apb_penable <= #(SKEW) 1'b1;
+      return;
+    end
+    apb_penable <= #(SKEW) 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn)
+        return;
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        completed = 1'b1;
+        apb_completions <= #(SKEW) apb_completions + 1;
+        apb_psel <= #(SKEW) 1'b0;
+        apb_penable <= #(SKEW) 1'b0;
+        if (!write && error !== 1'b1 && $isunknown(read_data))
+          report($sformatf("APB read of %h returned unknown data", address));
+        return;
+      end
+      waits = waits + 1;
+      if (waits > APB_WAIT_LIMIT) begin
+        report($sformatf("APB access to %h not completed after %0d pclk cycles", address, waits));
+        apb_psel <= #(SKEW) 1'b0;
+        apb_penable <= #(SKEW) 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic error;
+    bit completed;
+    apb_access(1'b1, address, data, 1'b0, read_data, error, completed);
+    if (completed && error !== 1'b0)
+      report($sformatf("APB write of %h to %h gave pslverr", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+    bit completed;
+    apb_access(1'b0, address, 32'd0, 1'b0, data, error, completed);
+  endtask
+
+  // read-back masks of the writable fields
+  function automatic logic [31:0] register_mask(input logic [11:0] address);
+    if (address == 12'h004)
+      return 32'h0000_0001;
+    if (address >= 12'h100 && address < 12'h180)
+      return 32'h0000_FFFF;
+    if (address >= 12'h800)
+      return (address[3:0] == 4'h4) ? 32'h0000_FFFF : 32'hFFFF_FFC0;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  task automatic first_apb_access(input bit at_edge);
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    int tries;
+    tries = 0;
+    do begin
+      apb_access(1'b0, 12'h000, 32'd0, at_edge && tries == 0, data, error, completed);
+      tries = tries + 1;
+      if (completed && error === 1'b0 && data !== ID_VALUE)
+        report($sformatf("ID read %h after reset", data));
+    end while (completed && error === 1'b1 && tries < 8);
+    if (!completed || error !== 1'b0)
+      report("APB accesses still refused after reset release");
+  endtask
+
+  task automatic apply_config();
+    for (int i = 0; i < config_count; i++)
+      apb_write(config_file[i + 1][43:32], config_file[i + 1][31:0]);
+  endtask
+
+  // random reads during traffic check what cannot change, and counters never go back
+  logic [31:0] counter_seen [0:15];
+  logic [31:0] apb_random_state = 32'h0BAD_5EED;
+
+  task automatic random_apb_read();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic error;
+    logic [31:0] state;
+    int pick;
+    state = next_random(apb_random_state);
+    apb_random_state = state;
+    pick = int'(state % 8);
+    if (pick < 3 && config_count > 0)
+      address = config_file[1 + int'((state >> 8) % config_count)][43:32];
+    else if (pick < 6)
+      address = 12'h010 + 12'(4 * int'((state >> 8) % 5));
+    else if (pick == 6)
+      address = 12'h000;
+    else
+      address = UNMAPPED_ADDRESS;
+    apb_read(address, data, error);
+    if (address == UNMAPPED_ADDRESS) begin
+      if (error !== 1'b1 || data !== 32'd0)
+        report($sformatf("unmapped read gave pslverr %b data %h", error, data));
+    end else if (error !== 1'b0) begin
+      report($sformatf("APB read of %h during traffic gave pslverr", address));
+    end else if (address == 12'h000) begin
+      if (data !== ID_VALUE)
+        report($sformatf("ID read %h during traffic", data));
+    end else if (address >= 12'h010 && address <= 12'h020) begin
+      if (data < counter_seen[address[5:2]])
+        report($sformatf("counter %h went back from %0d to %0d", address, counter_seen[address[5:2]], data));
+      counter_seen[address[5:2]] = data;
+    end else if (address >= 12'h800 && address[3:0] == 4'hC) begin
+      if ((data & register_mask(address)) < (config_shadow[address[11:2]] & register_mask(address)))
+        report($sformatf("region offset %h read %h below its start %h", address, data, config_shadow[address[11:2]]));
+    end else if (config_known[address[11:2]]) begin
+      if ((data & register_mask(address)) !== (config_shadow[address[11:2]] & register_mask(address)))
+        report($sformatf("register %h read %h during traffic, written %h", address, data, config_shadow[address[11:2]]));
+    end
+  endtask
+
+  // progress watchdog
+  int  idle_cycles = 0;
+  longint progress_last = 0;
+  real time_limit_ns = 4.0e6;
+
+  always @(posedge clk_core) begin
+    longint progress;
+    progress = longint'(stream_index) + 3 * longint'(write_index) + 5 * longint'(descriptor_index) +
+               7 * longint'(dict_responses) + 11 * longint'(apb_completions) + 13 * longint'(sink_finished) +
+               17 * longint'(core_reset_edges);
+    if (progress != progress_last)
+      idle_cycles <= 0;
+    else
+      idle_cycles <= idle_cycles + 1;
+    progress_last <= progress;
+    if (idle_cycles > WATCHDOG_CYCLES) begin
+      report($sformatf("watchdog: no progress for %0d core cycles (beats %0d of %0d, writes %0d of %0d, descriptors %0d of %0d)",
+                       idle_cycles, stream_index, stream_count, write_index, write_count, descriptor_index,
+                       descriptor_count));
+      finish_run();
+    end
+    if ($realtime > time_limit_ns) begin
+      report("watchdog: simulated time limit reached");
+      finish_run();
+    end
+  end
+
+  // pass control
+  int  core_cycle = 0;
+  real pass_start_ns = 0.0;
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
+
+  function automatic bit pass_complete();
+    return stream_index >= stream_count && write_index >= write_count && descriptor_index >= descriptor_count &&
+           slave_outstanding == 0 && sink_unfinished == 0 && !s_axis_tvalid;
+  endfunction
+
+  task automatic set_traffic(input bit random_traffic);
+    stream_gap <= #(SKEW) random_traffic ? 30 : 0;
+    slave_mode <= #(SKEW) random_traffic ? 2'd1 : 2'd0;
+    sink_random <= #(SKEW) random_traffic;
+  endtask
+
+  // called in the last cycle of a reset, so that every port is offered a transfer in the first cycle after it
+  task automatic prepare_pass();
+    stream_run <= #(SKEW) 1'b1;
+    stream_limit <= #(SKEW) 1;
+    for (int i = 0; i < 16; i++)
+      counter_seen[i] = '0;
+    if (dict_head == dict_tail)
+      dict_push({8'd1, 4'd0, 4'd0, 4'd0, 16'd0, 64'd0}, DICT_INVALID);
+  endtask
+
+  // the register file is back at its reset values after rst_n
+  task automatic begin_pass(input bit at_edge);
+    logic [31:0] data;
+    logic error;
+    first_apb_access(at_edge);
+    apb_read(12'h004, data, error);
+    if (error !== 1'b0 || data !== 32'd0)
+      report($sformatf("IRQ_ENABLE %h after reset, pslverr %b", data, error));
+    apb_read(12'h008, data, error);
+    if (error !== 1'b0 || data !== 32'd0)
+      report($sformatf("ERROR_STATUS %h after reset, pslverr %b", data, error));
+    apply_config();
+    @(posedge clk_core);
+    stream_limit <= #(SKEW) stream_count;
+    pass_start_ns = $realtime;
+  endtask
+
+  task automatic wait_pass(input bit random_apb);
+    while (!pass_complete()) begin
+      if (random_apb)
+        random_apb_read();
+      else
+        @(posedge clk_core);
+    end
+  endtask
+
+  task automatic settle();
+    int writes;
+    int descriptors;
+    writes = write_index;
+    descriptors = descriptor_index;
+    repeat (SETTLE_CYCLES) @(posedge clk_core);
+    if (write_index != writes || descriptor_index != descriptors)
+      report("write beats or descriptors after the expected end");
+    if (beat_head != beat_tail || burst_current != burst_tail)
+      report($sformatf("%0d W beats without an AW and %0d AW without W beats at the end", beat_tail - beat_head,
+                       burst_tail - burst_current));
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] status;
+    logic [31:0] enable;
+    int waits;
+
+    // dictionary contents
+    for (int i = 0; i < dict_count; i++)
+      dict_push(dict_file[i + 1], DICT_EXACT);
+    @(posedge clk_core);
+    waits = 0;
+    while ((dict_head != dict_tail || dict_open_head != dict_open_tail || qe_dict_req_valid) && waits < 100000) begin
+      @(posedge clk_core);
+      waits = waits + 1;
+    end
+    if (waits >= 100000)
+      report("dictionary reads not answered");
+
+    // registers
+    status = '0;
+    enable = '0;
+    for (int i = 0; i < register_count; i++) begin
+      apb_read(register_file[i + 1][43:32], data, error);
+      if (error !== 1'b0)
+        report($sformatf("register %h read gave pslverr", register_file[i + 1][43:32]));
+      else if ((data & register_care[i]) !== (register_expected[i] & register_care[i]))
+        report($sformatf("register %h is %h, expected %h", register_file[i + 1][43:32], data, register_expected[i]));
+      if (register_file[i + 1][43:32] == 12'h008)
+        status = data;
+      if (register_file[i + 1][43:32] == 12'h004)
+        enable = data;
+    end
+    apb_read(UNMAPPED_ADDRESS, data, error);
+    if (error !== 1'b1 || data !== 32'd0)
+      report($sformatf("unmapped read gave pslverr %b data %h", error, data));
+    apb_read(12'h008, status, error);
+    apb_read(12'h004, enable, error);
+    repeat (4) @(posedge pclk);
+    if (apb_irq !== (status != 0 && enable[0]))
+      report($sformatf("apb_irq %b with ERROR_STATUS %h and IRQ_ENABLE %h", apb_irq, status, enable));
+    if (!register_rules)
+      return;
+
+    // a write to ID is ignored, and ERROR_STATUS clears by writing ones
+    apb_write(12'h000, 32'hFFFF_FFFF);
+    apb_read(12'h000, data, error);
+    if (error !== 1'b0 || data !== ID_VALUE)
+      report($sformatf("ID reads %h after a write to it", data));
+    apb_write(12'h008, status);
+    apb_read(12'h008, data, error);
+    if (error !== 1'b0 || data !== 32'd0)
+      report($sformatf("ERROR_STATUS %h after writing back %h", data, status));
+    repeat (4) @(posedge pclk);
+    if (apb_irq !== 1'b0)
+      report("apb_irq still high after ERROR_STATUS was cleared");
+  endtask
+
+  task automatic run_clean_pass(input bit random_apb);
+    begin_pass(1'b0);
+    wait_pass(random_apb);
+    dict_random = 1'b0;
+    settle();
+    final_checks();
+  endtask
+
+  // resets
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b0;
+    repeat (cycles - 1) @(posedge clk_core);
+    prepare_pass();
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b1;
+  endtask
+
+  task automatic both_reset_pulse();
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b0;
+    presetn <= #(SKEW) 1'b0;
+    fork
+      begin
+        repeat (core_reset_min - 1) @(posedge clk_core);
+        prepare_pass();
+        @(posedge clk_core);
+        rst_n <= #(SKEW) 1'b1;
+      end
+      begin
+        #(10.0 * APB_RESET_CYCLES);
+        @(posedge pclk);
+        presetn <= #(SKEW) 1'b1;
+      end
+    join
+  endtask
+
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // figures
+  int  body_last_beat [0:MAX_MESSAGES-1];
+
+  task automatic body_figures(output real beats_per_cycle, output int latency, output int measured);
+    int worst;
+    longint beats;
+    longint cycles;
+    int first;
+    int message;
+    beats = 0;
+    cycles = 0;
+    first = -1;
+    for (int i = 0; i < stream_count; i++) begin
+      if (stream_file[i + 1][152]) begin
+        if (first < 0)
+          first = i;
+        if (stream_file[i + 1][153]) begin
+          beats = beats + (i - first + 1);
+          cycles = cycles + longint'($floor((accept_time[i] - accept_time[first]) / period_ns + 0.5)) + 1;
+          first = -1;
+        end
+      end
+    end
+    beats_per_cycle = (cycles > 0) ? real'(beats) / real'(cycles) : 0.0;
+
+    for (int m = 0; m < MAX_MESSAGES; m++)
+      body_last_beat[m] = -1;
+    for (int i = 0; i < stream_count; i++) begin
+      message = beat_message[i];
+      if (stream_file[i + 1][152] && message < 0)
+        report($sformatf("body beat %0d lies in no message of the stream", i));
+      if (message >= 0 && message < MAX_MESSAGES)
+        body_last_beat[message] = i;
+    end
+    latency = 0;
+    measured = 0;
+    worst = -1;
+    for (int i = 0; i < write_count; i++) begin
+      message = int'(write_file[i + 1][655:640]);
+      if (write_file[i + 1][639] && message < MAX_MESSAGES) begin
+        if (body_last_beat[message] < 0 || !stream_file[body_last_beat[message] + 1][153]) begin
+          report($sformatf("message %0d has writes but no last body beat in the stream", message));
+        end else begin
+          int cycles_to_write;
+          cycles_to_write = int'($floor((last_write_time[message] - accept_time[body_last_beat[message]]) / period_ns + 0.5));
+          measured = measured + 1;
+          if (cycles_to_write > latency) begin
+            latency = cycles_to_write;
+            worst = message;
+          end
+        end
+      end
+    end
+    if (measured == 0)
+      report("no message with body writes to measure latency on");
+    else
+      $display("latency measured on %0d messages, largest on message %0d", measured, worst);
+  endtask
+
+  // write response test: one burst of a clean record batch answers SLVERR
+  task automatic inject_write_error(output bit armed);
+    int batch;
+    int target;
+    int message;
+    armed = 1'b0;
+    target = -1;
+    for (int i = 0; i < write_count && target < 0; i++) begin
+      message = int'(write_file[i + 1][655:640]);
+      if (message < message_count && message_type[message] == 3) begin
+        batch = 0;
+        for (int m = 0; m < message; m++)
+          if (message_type[m] == 3)
+            batch = batch + 1;
+        if (batch < descriptor_count && descriptor_expected[batch][115:112] == 4'd0 &&
+            descriptor_expected[batch][127:120] == 8'(batch))
+          target = i;
+      end
+    end
+    if (target < 0) begin
+      report($sformatf("case %s has no clean record batch with writes for the write response test", case_name));
+      return;
+    end
+    descriptor_expected[batch][115:112] = 4'd13;
+    for (int i = 0; i < register_count; i++) begin
+      case (register_file[i + 1][43:32])
+        12'h008: register_expected[i] = register_expected[i] | 32'h0000_2000;
+        12'h00C: begin
+          if (register_expected[i][3:0] == 4'd0) begin
+            register_expected[i] = {8'd0, write_file[target + 1][655:640], 8'd13};
+          end else begin
+            register_care[i] = 32'd0;
+          end
+        end
+        12'h020: register_expected[i] = register_expected[i] + 1;
+        default: ;
+      endcase
+    end
+    slave_error_beat <= #(SKEW) target;
+    $display("write response test: SLVERR on the burst of write beat %0d, message %0d, batch %0d",
+             target, int'(write_file[target + 1][655:640]), batch);
+    armed = 1'b1;
+  endtask
+
+  // runs
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    int sweep;
+
+    // long reset in mid-traffic with an APB access while clk_core is in reset
+    wait_until_writes(write_count / 2);
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b0;
+    apb_access(1'b0, 12'h000, 32'd0, 1'b0, data, error, completed);
+    if (!completed || error !== 1'b1 || data !== 32'd0)
+      report($sformatf("APB read during clk_core reset: completed %0d pslverr %b data %h", completed, error, data));
+    wait_core_cycles(core_reset_min);
+    prepare_pass();
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b1;
+    run_clean_pass(1'b0);
+
+    // minimum length in mid-traffic
+    core_reset_pulse(core_reset_min);
+    begin_pass(1'b0);
+    wait_until_writes((3 * write_count) / 4);
+    core_reset_pulse(core_reset_min);
+    run_clean_pass(1'b0);
+
+    // in each cycle of a burst held by awready and wready
+    for (sweep = 0; sweep < 8; sweep++) begin
+      slave_mode <= #(SKEW) 2'd2;
+      core_reset_pulse(core_reset_min);
+      begin_pass(1'b0);
+      while (m_axi_awvalid !== 1'b1 && !pass_complete())
+        @(posedge clk_core);
+      wait_core_cycles(sweep);
+      slave_mode <= #(SKEW) 2'd0;
+      core_reset_pulse(core_reset_min);
+      run_clean_pass(1'b0);
+    end
+  endtask
+
+  task automatic wait_until_writes(input int count);
+    while (write_index < count && !pass_complete())
+      @(posedge clk_core);
+    if (write_count == 0)
+      while (stream_index < stream_count / 2)
+        @(posedge clk_core);
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic error;
+    bit completed;
+    int access_cycles;
+    logic [31:0] enable;
+    real start;
+
+    enable = config_known[1] ? config_shadow[1] : 32'd0;
+    stream_gap <= #(SKEW) 30;
+    begin_pass(1'b0);
+
+    // access length through the crossing
+    start = $realtime;
+    apb_read(12'h010, data, error);
+    access_cycles = int'($floor(($realtime - start) / 10.0 + 0.5)) + 1;
+    $display("APB access takes %0d pclk cycles", access_cycles);
+
+    // alone in mid-traffic, then in each cycle of an access
+    for (int sweep = -1; sweep <= access_cycles; sweep++) begin
+      if (sweep < 0) begin
+        @(posedge pclk);
+        presetn <= #(SKEW) 1'b0;
+        apb_psel <= #(SKEW) 1'b1;
+        apb_penable <= #(SKEW) 1'b1;
+        repeat (APB_RESET_CYCLES) @(posedge pclk);
+        presetn <= #(SKEW) 1'b1;
+      end else begin
+        fork
+          apb_access(sweep[0], sweep[0] ? 12'h004 : 12'h010, enable, 1'b0, read_data, error, completed);
+          begin
+            repeat (sweep + 1) @(posedge pclk);
+            presetn <= #(SKEW) 1'b0;
+            apb_psel <= #(SKEW) 1'b1;
+            apb_penable <= #(SKEW) 1'b1;
+            repeat (APB_RESET_CYCLES) @(posedge pclk);
+            presetn <= #(SKEW) 1'b1;
+          end
+        join
+      end
+      apb_access(1'b0, 12'h000, 32'd0, 1'b1, data, error, completed);
+      if (!completed || error !== 1'b0 || data !== ID_VALUE)
+        report($sformatf("first APB access after presetn: completed %0d pslverr %b data %h", completed, error, data));
+      apb_read(12'h004, data, error);
+      if (error !== 1'b0 || (data & 32'h1) !== (enable & 32'h1))
+        report($sformatf("IRQ_ENABLE %h after presetn, expected %h", data, enable));
+    end
+
+    wait_pass(1'b0);
+    settle();
+    final_checks();
+  endtask
+
+  task automatic run_reset_both();
+    int duration;
+    int point;
+    int trigger_beat;
+    logic [31:0] state;
+
+    set_traffic(1'b1);
+    begin_pass(1'b0);
+    wait_pass(1'b0);
+    duration = int'($floor(($realtime - pass_start_ns) / period_ns));
+    settle();
+    final_checks();
+
+    // both resets at a random cycle of random traffic
+    state = next_random(32'(seed_value) ^ 32'h9E37_79B9);
+    for (int round = 0; round < 3; round++) begin
+      state = next_random(state);
+      slave_seed <= #(SKEW) state;
+      sink_seed <= #(SKEW) state ^ 32'h5555_AAAA;
+      both_reset_pulse();
+      begin_pass(1'b0);
+      state = next_random(state);
+      wait_core_cycles(1 + int'(state % (duration > 0 ? duration : 1)));
+      both_reset_pulse();
+      run_clean_pass(1'b0);
+    end
+
+    // rst_n swept over four core cycles at three points of the stream
+    set_traffic(1'b0);
+    trigger_beat = -1;
+    for (int i = 0; i < write_count && trigger_beat < 0; i++) begin
+      int message;
+      message = int'(write_file[i + 1][655:640]);
+      for (int b = 0; b < stream_count; b++)
+        if (beat_message[b] == message)
+          trigger_beat = b;
+    end
+    if (trigger_beat < 0)
+      trigger_beat = stream_count / 2;
+    for (point = 0; point < 3; point++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        both_reset_pulse();
+        begin_pass(1'b0);
+        case (point)
+          0: while (stream_index <= trigger_beat && !pass_complete()) @(posedge clk_core);
+          1: while (write_index < 1 && !pass_complete()) @(posedge clk_core);
+          default: while (qe_batch_valid !== 1'b1 && !pass_complete()) @(posedge clk_core);
+        endcase
+        wait_core_cycles(offset);
+        core_reset_pulse(core_reset_min);
+        run_clean_pass(1'b0);
+      end
+    end
+  endtask
+
+  initial begin
+    real beats_per_cycle;
+    int latency;
+    int measured;
+    bit armed;
+    string bresp_case;
+
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    slave_mode = 2'd0;
+    slave_seed = 32'h1;
+    slave_error_beat = -1;
+    sink_random = 1'b0;
+    sink_seed = 32'h1;
+    for (int i = 0; i < 16; i++)
+      counter_seen[i] = '0;
+    for (int i = 0; i < MAX_MESSAGES; i++)
+      last_write_time[i] = 0.0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed_value));
+    void'($value$plusargs("cases=%s", case_folder));
+    bresp_case = "short";
+    void'($value$plusargs("bresp_case=%s", bresp_case));
+    slave_seed = 32'(seed_value) * 32'd2654435761 + 32'd1;
+    sink_seed = 32'(seed_value) * 32'd40503 + 32'd7;
+    stream_random = 32'(seed_value) * 32'd69069 + 32'd12345;
+    dict_random_state = 32'(seed_value) * 32'd1103515245 + 32'd3;
+    apb_random_state = 32'(seed_value) * 32'd214013 + 32'd11;
+
+    case (test_name)
+      "workload", "random_ready": case_name = "workload";
+      "padding8", "dictionary", "errors", "wide", "short": case_name = test_name;
+      "reset_core", "reset_apb", "reset_both": case_name = "reset";
+      default: begin
+        report($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    // rst_n must also span three pclk cycles while pclk runs
+    core_reset_min = int'($ceil(CORE_RESET_PCLK_NS / period_ns));
+    if (core_reset_min < CORE_RESET_CYCLES)
+      core_reset_min = CORE_RESET_CYCLES;
+    $display("test %s, case %s, seed %0d, core period %0.6f ns, rst_n minimum %0d core cycles", test_name, case_name,
+             seed_value, period_ns, core_reset_min);
+    load_case(case_name);
+    if (total_errors() != 0)
+      finish_run();
+
+    if (test_name == "random_ready")
+      set_traffic(1'b1);
+    if (test_name == "dictionary")
+      dict_random = 1'b1;
+
+    // power-on reset of both domains, asserted after time 0 so that the synchronizers see an edge
+    #(1.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    reset_seen = 1'b1;
+    fork
+      begin
+        repeat (15) @(posedge clk_core);
+        prepare_pass();
+        @(posedge clk_core);
+        rst_n <= #(SKEW) 1'b1;
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        presetn <= #(SKEW) 1'b1;
+      end
+    join
+    repeat (2) @(posedge clk_core);
+    x_armed = 1'b1;
+
+    case (test_name)
+      "reset_core": begin
+        begin_pass(1'b0);
+        run_reset_core();
+      end
+      "reset_apb": run_reset_apb();
+      "reset_both": run_reset_both();
+      default: begin
+        register_rules = 1'b1;
+        run_clean_pass(test_name == "random_ready");
+        register_rules = 1'b0;
+        dict_random = 1'b0;
+        if (test_name == "workload") begin
+          body_figures(beats_per_cycle, latency, measured);
+          $display("FIGURE body_beats_per_cycle %0.4f", beats_per_cycle);
+          $display("FIGURE body_latency_cycles %0d", latency);
+        end
+        if (test_name == "padding8") begin
+          body_figures(beats_per_cycle, latency, measured);
+          $display("FIGURE body_latency_8byte_cycles %0d", latency);
+        end
+        if (test_name == "short") begin
+          body_figures(beats_per_cycle, latency, measured);
+          $display("FIGURE body_latency_short_cycles %0d", latency);
+        end
+        if (test_name == "errors") begin
+          stream_run <= #(SKEW) 1'b0;
+          @(posedge clk_core);
+          load_case(bresp_case);
+          both_reset_pulse();
+          inject_write_error(armed);
+          if (armed)
+            run_clean_pass(1'b0);
+          slave_error_beat <= #(SKEW) -1;
+        end
+      end
+    endcase
+
+    $display("last pass: %0d write beats in %0d bursts", slave_beats, slave_bursts);
+    $display("run: %0d descriptors taken, %0d dictionary responses, %0d random reads matching the final contents",
+             sink_taken, dict_responses, dict_loose_hits);
+    $display("FIGURE cycles %0d", core_cycle);
+    finish_run();
+  end
+
+endmodule
