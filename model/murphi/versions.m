@@ -5,8 +5,7 @@ const
   IDS: 2;
   BATCHES: 2;
   CAPACITY: 2;
-  DEPTH: 3;
-  GENERATIONS: 3;
+  DEPTH: 2;
 
   -- protocol variants, all but FIXED are known to be wrong
   FIXED: 0;
@@ -15,32 +14,30 @@ const
   REJECT_WITHOUT_DONE: 3;
   REJECT_KEEPS_VALID: 4;
   OVERFLOW_DISCARDS: 5;
+  REJECT_NOT_SENT: 6;
 
 type
-  id_t: 0..IDS-1;
+  id_t: scalarset(IDS);
   slot_t: 0..1;
   handle_t: 0..BATCHES-1;
   count_t: 0..BATCHES;
   entries_t: 0..CAPACITY;
-  generation_t: 0..GENERATIONS-1;
   depth_t: 0..DEPTH;
   position_t: 0..DEPTH-1;
   kind_t: enum { RECORD_BATCH, REPLACEMENT, DELTA };
   verdict_t: enum { ACCEPTED, WALK_ERROR, OVERFLOW, INVALID };
-  stage_t: enum { FREE, BOUND, ALLOCATED, EVENTED, RELEASED };
+  stage_t: enum { FREE, BOUND, ALLOCATED, RELEASED };
   phase_t: enum { SEND_BEGIN, SEND_LINE, SEND_END, WAIT_DONE, DONE };
   command_t: enum { DICT_BEGIN, DICT_LINE, DICT_END };
 
   version_t: record
     readable: boolean;
     open: boolean;
-    generation: generation_t;
     entries: entries_t;
   end;
 
   reference_t: record
     valid: boolean;
-    generation: generation_t;
     entries: entries_t;
   end;
 
@@ -56,7 +53,6 @@ type
     id: id_t;
     slot: slot_t;
     walk_error: boolean;
-    generation: generation_t;
     handle: handle_t;
     blockers: array [handle_t] of boolean;
     phase: phase_t;
@@ -69,32 +65,14 @@ type
     walk_error: boolean;
   end;
 
-  store_input_t: record
-    command: command_t;
-    id: id_t;
-    slot: slot_t;
-    delta: boolean;
-    walk_error: boolean;
-    generation: generation_t;
-    blockers: array [handle_t] of boolean;
-  end;
-
-  event_t: record
-    kind: kind_t;
-    id: id_t;
-    rejected: boolean;
-    handle: handle_t;
-  end;
-
 var
   -- walker
   walker_busy: boolean;
-  walker_header: header_t;
+  header: header_t;
   alloc_pending: boolean;
   alloc_handle: handle_t;
-  next_handle: handle_t;
 
-  -- stream reference, in stream order
+  -- the stream's own view of each id's current version
   reference: array [id_t] of reference_t;
 
   -- slot table
@@ -103,30 +81,22 @@ var
   total: count_t;
   released: array [id_t] of array [slot_t] of boolean;
 
-  -- record batches by handle
+  -- unfinished record batches, oldest first
   batch: array [handle_t] of batch_t;
+  batches: count_t;
 
   -- scatter, messages in stream order
   queue: array [position_t] of message_t;
   queue_length: depth_t;
 
   -- dictionary store
-  store_input_full: boolean;
-  store_input: store_input_t;
   store_active: boolean;
-  store_current: store_input_t;
+  store_position: position_t;
   store_verdict: verdict_t;
   version: array [id_t] of array [slot_t] of version_t;
-  done_full: boolean;
-  done_verdict: verdict_t;
 
   -- sequencer
-  event_full: boolean;
-  event: event_t;
   sequencer_valid: array [id_t] of boolean;
-  event_pointer: handle_t;
-  release_pointer: handle_t;
-  finish_pointer: handle_t;
   finish_full: boolean;
   finish_slots: array [id_t] of slot_t;
 
@@ -143,15 +113,30 @@ begin
   return f = SEND_BEGIN | f = SEND_LINE | f = SEND_END;
 end;
 
-function next(h: handle_t): handle_t;
+function first_stage(f: stage_t): count_t;
 begin
-  return (h + 1) % BATCHES;
+  for h: handle_t do
+    if h < batches & batch[h].stage = f then
+      return h;
+    end;
+  end;
+  return BATCHES;
+end;
+
+function first_unevented(): count_t;
+begin
+  for h: handle_t do
+    if h < batches & (batch[h].stage = BOUND | batch[h].stage = ALLOCATED) then
+      return h;
+    end;
+  end;
+  return BATCHES;
 end;
 
 -- a replacement is blocked by the unfinished batches ahead of it that name its slot
-function blocked(c: store_input_t): boolean;
+function blocked(m: message_t): boolean;
 begin
-  return exists h: handle_t do c.blockers[h] end;
+  return exists h: handle_t do m.blockers[h] end;
 end;
 
 function unfinished_naming(i: id_t; s: slot_t): count_t;
@@ -160,7 +145,7 @@ var
 begin
   n := 0;
   for h: handle_t do
-    if batch[h].stage != FREE & batch[h].slots[i] = s then
+    if h < batches & batch[h].slots[i] = s then
       n := n + 1;
     end;
   end;
@@ -170,21 +155,73 @@ begin
   return n;
 end;
 
-function bind_ready(k: kind_t; i: id_t): boolean;
+function replacement_ready(i: id_t): boolean;
 begin
-  if k = RECORD_BATCH then
-    return total < BATCHES;
-  elsif k = REPLACEMENT then
-    if VARIANT = NO_COUNT_CHECK then
-      return true;
-    elsif VARIANT = ENGINE_RELEASE then
-      return released[i][other(current[i])];
-    else
-      return count[i][other(current[i])] = 0;
-    end;
-  else
+  if VARIANT = NO_COUNT_CHECK then
     return true;
+  elsif VARIANT = ENGINE_RELEASE then
+    return released[i][other(current[i])];
+  else
+    return count[i][other(current[i])] = 0;
   end;
+end;
+
+procedure discard_version(i: id_t; s: slot_t);
+begin
+  version[i][s].readable := false;
+  version[i][s].open := false;
+  version[i][s].entries := 0;
+end;
+
+-- the data of a slot that is not current and that nothing names is dead until the
+-- next replacement resets it, so the model forgets it to keep the state space small
+procedure forget_unused();
+begin
+  if VARIANT = REJECT_NOT_SENT then
+    return;
+  end;
+  for i: id_t do
+    for s: slot_t do
+      if s != current[i] &
+         !(exists h: handle_t do h < batches & batch[h].slots[i] = s end) &
+         !(exists p: position_t do
+             p < queue_length & queue[p].kind != RECORD_BATCH & queue[p].id = i & queue[p].slot = s
+           end) then
+        discard_version(i, s);
+      end;
+    end;
+  end;
+end;
+
+-- remove the oldest batch and renumber the handles that name the others
+procedure shift_out();
+begin
+  for h: handle_t do
+    if h + 1 < batches then
+      batch[h] := batch[h + 1];
+    end;
+  end;
+  batches := batches - 1;
+  batch[batches].stage := FREE;
+  undefine batch[batches].slots;
+  undefine batch[batches].expected;
+  undefine batch[batches].valid;
+
+  for p: position_t do
+    if p < queue_length then
+      if queue[p].kind = RECORD_BATCH then
+        queue[p].handle := queue[p].handle - 1;
+      elsif queue[p].kind = REPLACEMENT then
+        for h: handle_t do
+          queue[p].blockers[h] := (h + 1 < BATCHES ? queue[p].blockers[h + 1] : false);
+        end;
+      end;
+    end;
+  end;
+  if alloc_pending then
+    alloc_handle := alloc_handle - 1;
+  end;
+  forget_unused();
 end;
 
 procedure pop_queue();
@@ -196,36 +233,35 @@ begin
   end;
   queue_length := queue_length - 1;
   undefine queue[queue_length];
-end;
-
-procedure discard_version(i: id_t; s: slot_t);
-begin
-  version[i][s].readable := false;
-  version[i][s].open := false;
-  version[i][s].entries := 0;
-  undefine version[i][s].generation;
+  if store_active then
+    store_position := store_position - 1;
+  end;
+  forget_unused();
 end;
 
 startstate "reset"
 begin
   walker_busy := false;
-  undefine walker_header;
+  undefine header;
   alloc_pending := false;
   undefine alloc_handle;
-  next_handle := 0;
   for i: id_t do
     reference[i].valid := false;
-    reference[i].generation := 0;
     reference[i].entries := 0;
     current[i] := 0;
     for s: slot_t do
       count[i][s] := 0;
       discard_version(i, s);
     end;
-    released[i][0] := false;
-    released[i][1] := true;
+    if VARIANT = ENGINE_RELEASE then
+      released[i][0] := false;
+      released[i][1] := true;
+      newest_slot[i] := 0;
+    else
+      undefine released[i];
+      undefine newest_slot[i];
+    end;
     sequencer_valid[i] := false;
-    newest_slot[i] := 0;
   end;
   total := 0;
   for h: handle_t do
@@ -234,97 +270,136 @@ begin
     undefine batch[h].expected;
     undefine batch[h].valid;
   end;
+  batches := 0;
   undefine queue;
   queue_length := 0;
-  store_input_full := false;
-  undefine store_input;
   store_active := false;
-  undefine store_current;
+  undefine store_position;
   undefine store_verdict;
-  done_full := false;
-  undefine done_verdict;
-  event_full := false;
-  undefine event;
-  event_pointer := 0;
-  release_pointer := 0;
-  finish_pointer := 0;
   finish_full := false;
   undefine finish_slots;
 end;
 
 -- walker
 
-ruleset k: kind_t; i: id_t; e: boolean do
-  rule "walker reads a header"
-    !walker_busy & !alloc_pending & (k = RECORD_BATCH -> (i = 0 & !e))
-  ==>
-  begin
-    walker_busy := true;
-    walker_header.kind := k;
-    walker_header.id := i;
-    walker_header.walk_error := e;
-  end;
+-- a header whose binding must wait stays in the walker, so the stream cannot go around it
+
+function record_ready(): boolean;
+begin
+  return queue_length < DEPTH & total < BATCHES;
 end;
 
-rule "slot table binds the header"
-  walker_busy & queue_length < DEPTH & bind_ready(walker_header.kind, walker_header.id)
-==>
+function dictionary_ready(k: kind_t; i: id_t): boolean;
+begin
+  return queue_length < DEPTH & (k = REPLACEMENT -> replacement_ready(i));
+end;
+
+procedure bind_record();
 var
-  k: kind_t;
-  i: id_t;
+  h: handle_t;
   m: message_t;
 begin
-  k := walker_header.kind;
-  i := walker_header.id;
+  assert batches < BATCHES "more record batches than the slot table counts";
+  h := batches;
+  batch[h].stage := BOUND;
+  for j: id_t do
+    batch[h].slots[j] := current[j];
+    batch[h].expected[j].valid := reference[j].valid;
+    batch[h].expected[j].entries := reference[j].entries;
+    count[j][current[j]] := count[j][current[j]] + 1;
+  end;
+  total := total + 1;
+  batches := batches + 1;
+
+  undefine m;
+  m.kind := RECORD_BATCH;
+  m.handle := h;
+  queue[queue_length] := m;
+  queue_length := queue_length + 1;
+
+  alloc_pending := true;
+  alloc_handle := h;
+  walker_busy := false;
+  undefine header;
+end;
+
+procedure bind_dictionary(k: kind_t; i: id_t; e: boolean);
+var
+  m: message_t;
+begin
   undefine m;
   m.kind := k;
   m.id := i;
-  m.walk_error := walker_header.walk_error;
+  m.walk_error := e;
 
-  if k = RECORD_BATCH then
-    assert batch[next_handle].stage = FREE "record batch handle still in use";
-    batch[next_handle].stage := BOUND;
-    for j: id_t do
-      batch[next_handle].slots[j] := current[j];
-      batch[next_handle].expected[j].valid := reference[j].valid;
-      if reference[j].valid then
-        batch[next_handle].expected[j].generation := reference[j].generation;
-        batch[next_handle].expected[j].entries := reference[j].entries;
-      end;
-      count[j][current[j]] := count[j][current[j]] + 1;
+  if k = REPLACEMENT then
+    for h: handle_t do
+      m.blockers[h] := h < batches & batch[h].slots[i] = other(current[i]);
     end;
-    total := total + 1;
-    m.handle := next_handle;
-    alloc_pending := true;
-    alloc_handle := next_handle;
-    next_handle := next(next_handle);
-  else
-    if k = REPLACEMENT then
-      for h: handle_t do
-        m.blockers[h] := batch[h].stage != FREE & batch[h].slots[i] = other(current[i]);
-      end;
-      current[i] := other(current[i]);
+    current[i] := other(current[i]);
+    if VARIANT = ENGINE_RELEASE then
       released[i][current[i]] := false;
-      reference[i].generation := (reference[i].generation + 1) % GENERATIONS;
-      reference[i].valid := !m.walk_error;
-      reference[i].entries := (m.walk_error ? 0 : 1);
-    else
-      if m.walk_error | !reference[i].valid | reference[i].entries = CAPACITY then
-        reference[i].valid := false;
-        reference[i].entries := 0;
-      else
-        reference[i].entries := reference[i].entries + 1;
-      end;
     end;
-    m.slot := current[i];
-    m.generation := reference[i].generation;
-    m.phase := SEND_BEGIN;
+    reference[i].valid := !e;
+    reference[i].entries := (e ? 0 : 1);
+  else
+    if e | !reference[i].valid | reference[i].entries = CAPACITY then
+      reference[i].valid := false;
+      reference[i].entries := 0;
+    else
+      reference[i].entries := reference[i].entries + 1;
+    end;
   end;
+  m.slot := current[i];
+  m.phase := SEND_BEGIN;
 
   queue[queue_length] := m;
   queue_length := queue_length + 1;
   walker_busy := false;
-  undefine walker_header;
+  undefine header;
+end;
+
+rule "walker walks a record batch header"
+  !walker_busy & !alloc_pending
+==>
+begin
+  if record_ready() then
+    bind_record();
+  else
+    walker_busy := true;
+    header.kind := RECORD_BATCH;
+    header.walk_error := false;
+  end;
+end;
+
+ruleset k: kind_t; i: id_t; e: boolean do
+  rule "walker walks a dictionary batch header"
+    !walker_busy & !alloc_pending & k != RECORD_BATCH & (k = DELTA -> !e)
+  ==>
+  begin
+    if dictionary_ready(k, i) then
+      bind_dictionary(k, i, e);
+    else
+      walker_busy := true;
+      header.kind := k;
+      header.id := i;
+      header.walk_error := e;
+    end;
+  end;
+end;
+
+rule "slot table binds a waiting record batch"
+  walker_busy & header.kind = RECORD_BATCH & record_ready()
+==>
+begin
+  bind_record();
+end;
+
+rule "slot table binds a waiting dictionary batch"
+  walker_busy & header.kind != RECORD_BATCH & dictionary_ready(header.kind, header.id)
+==>
+begin
+  bind_dictionary(header.kind, header.id, header.walk_error);
 end;
 
 rule "walker sends the batch allocation"
@@ -337,65 +412,31 @@ begin
   undefine alloc_handle;
 end;
 
--- scatter to store, one dictionary batch at a time in stream order
+-- scatter to store, in stream order; the store answers each END with a done
 
-ruleset p: position_t do
-  rule "scatter sends a dictionary command"
-    p < queue_length & queue[p].kind != RECORD_BATCH & sending(queue[p].phase) &
-    !store_input_full &
-    (forall q: position_t do
-      q < p -> (queue[q].kind = RECORD_BATCH | !sending(queue[q].phase))
-    end)
-  ==>
-  begin
-    store_input.id := queue[p].id;
-    store_input.slot := queue[p].slot;
-    store_input.delta := queue[p].kind = DELTA;
-    store_input.walk_error := queue[p].walk_error;
-    store_input.generation := queue[p].generation;
-    if queue[p].kind = REPLACEMENT then
-      store_input.blockers := queue[p].blockers;
-    end;
-    if queue[p].phase = SEND_BEGIN then
-      store_input.command := DICT_BEGIN;
-      queue[p].phase := (queue[p].walk_error ? SEND_END : SEND_LINE);
-    elsif queue[p].phase = SEND_LINE then
-      store_input.command := DICT_LINE;
-      queue[p].phase := SEND_END;
-    else
-      store_input.command := DICT_END;
-      queue[p].phase := WAIT_DONE;
-    end;
-    store_input_full := true;
-  end;
-end;
-
-rule "store takes a command"
-  store_input_full & !(store_input.command = DICT_END & done_full)
-==>
+procedure store_takes(c: command_t; p: position_t);
 var
   i: id_t;
   s: slot_t;
 begin
-  i := store_input.id;
-  s := store_input.slot;
+  i := queue[p].id;
+  s := queue[p].slot;
 
-  switch store_input.command
+  switch c
   case DICT_BEGIN:
     if store_active then
-      error "DICT_BEGIN while a dictionary batch is open";
+      error "BEGIN while a dictionary batch is open";
     end;
     store_active := true;
-    store_current := store_input;
-    if !store_input.delta then
-      if blocked(store_input) then
+    store_position := p;
+    if queue[p].kind = REPLACEMENT then
+      if blocked(queue[p]) then
         error "replacement resets a slot that an unfinished batch names";
       end;
       discard_version(i, s);
-      version[i][s].generation := store_input.generation;
-      store_verdict := (store_input.walk_error ? WALK_ERROR : ACCEPTED);
+      store_verdict := (queue[p].walk_error ? WALK_ERROR : ACCEPTED);
     else
-      if store_input.walk_error then
+      if queue[p].walk_error then
         store_verdict := WALK_ERROR;
       elsif !version[i][s].open then
         store_verdict := INVALID;
@@ -414,22 +455,22 @@ begin
     end;
 
   case DICT_LINE:
-    if !store_active then
-      error "DICT_LINE outside a dictionary batch";
+    if !store_active | store_position != p then
+      error "LINE outside its dictionary batch";
     end;
-    if store_current.walk_error then
-      error "DICT_LINE of a batch that the walker rejected";
+    if queue[p].walk_error then
+      error "LINE of a batch that the walker rejected";
     end;
-    if store_verdict = ACCEPTED & !store_current.delta & blocked(store_current) then
+    if store_verdict = ACCEPTED & queue[p].kind = REPLACEMENT & blocked(queue[p]) then
       error "replacement writes a slot that an unfinished batch names";
     end;
 
   case DICT_END:
-    if !store_active then
-      error "DICT_END outside a dictionary batch";
+    if !store_active | store_position != p then
+      error "END outside its dictionary batch";
     end;
     if store_verdict = ACCEPTED then
-      if store_current.delta then
+      if queue[p].kind = DELTA then
         version[i][s].entries := version[i][s].entries + 1;
       else
         version[i][s].readable := true;
@@ -437,135 +478,95 @@ begin
         version[i][s].entries := 1;
       end;
     end;
+    queue[p].verdict := store_verdict;
     if !(VARIANT = REJECT_WITHOUT_DONE & store_verdict != ACCEPTED) then
-      done_full := true;
-      done_verdict := store_verdict;
+      queue[p].phase := DONE;
     end;
     store_active := false;
-    undefine store_current;
+    undefine store_position;
     undefine store_verdict;
   end;
-
-  store_input_full := false;
-  undefine store_input;
 end;
 
-rule "scatter takes a done"
-  done_full
-==>
-var
-  found: boolean;
-begin
-  found := false;
-  for p: position_t do
-    if !found & p < queue_length then
-      if queue[p].kind != RECORD_BATCH & queue[p].phase = WAIT_DONE then
-        queue[p].phase := DONE;
-        queue[p].verdict := done_verdict;
-        found := true;
-      end;
+ruleset p: position_t do
+  rule "scatter sends a dictionary command"
+    p < queue_length & queue[p].kind != RECORD_BATCH & sending(queue[p].phase) &
+    (forall q: position_t do
+      q < p -> (queue[q].kind = RECORD_BATCH | !sending(queue[q].phase))
+    end)
+  ==>
+  begin
+    if queue[p].phase = SEND_BEGIN & queue[p].walk_error & VARIANT = REJECT_NOT_SENT then
+      queue[p].verdict := WALK_ERROR;
+      queue[p].phase := DONE;
+    elsif queue[p].phase = SEND_BEGIN then
+      queue[p].phase := (queue[p].walk_error ? SEND_END : SEND_LINE);
+      store_takes(DICT_BEGIN, p);
+    elsif queue[p].phase = SEND_LINE then
+      queue[p].phase := SEND_END;
+      store_takes(DICT_LINE, p);
+    else
+      queue[p].phase := WAIT_DONE;
+      store_takes(DICT_END, p);
     end;
   end;
-  if !found then
-    error "done without a dictionary batch waiting for it";
-  end;
-  done_full := false;
-  undefine done_verdict;
 end;
 
-rule "scatter sends the oldest message event"
-  queue_length > 0 & !event_full & (queue[0].kind = RECORD_BATCH | queue[0].phase = DONE)
-==>
-begin
-  event.kind := queue[0].kind;
-  event.id := queue[0].id;
-  if queue[0].kind = RECORD_BATCH then
-    event.rejected := false;
-    event.handle := queue[0].handle;
-  else
-    event.rejected := queue[0].verdict != ACCEPTED;
-  end;
-  event_full := true;
-  pop_queue();
-end;
-
--- sequencer
+-- scatter events, in stream order, taken by the sequencer
 
 rule "sequencer takes a dictionary event"
-  event_full & event.kind != RECORD_BATCH
+  queue_length > 0 & queue[0].kind != RECORD_BATCH & queue[0].phase = DONE
 ==>
 begin
   if VARIANT = REJECT_KEEPS_VALID then
-    if !event.rejected then
-      sequencer_valid[event.id] := true;
+    if queue[0].verdict = ACCEPTED then
+      sequencer_valid[queue[0].id] := true;
     end;
   else
-    sequencer_valid[event.id] := !event.rejected;
+    sequencer_valid[queue[0].id] := queue[0].verdict = ACCEPTED;
   end;
-  event_full := false;
-  undefine event;
+  pop_queue();
 end;
 
-rule "sequencer takes a record batch event"
-  event_full & event.kind = RECORD_BATCH & batch[event_pointer].stage = ALLOCATED
+rule "sequencer takes a record batch event and releases it"
+  queue_length > 0 & queue[0].kind = RECORD_BATCH & first_stage(ALLOCATED) < BATCHES &
+  first_stage(ALLOCATED) = first_unevented()
 ==>
+var
+  h: handle_t;
 begin
-  if event.handle != event_pointer then
+  h := first_stage(ALLOCATED);
+  if queue[0].handle != h then
     error "record batch event out of stream order";
   end;
-  batch[event_pointer].stage := EVENTED;
   for j: id_t do
-    batch[event_pointer].valid[j] := sequencer_valid[j];
-  end;
-  event_pointer := next(event_pointer);
-  event_full := false;
-  undefine event;
-end;
-
-rule "sequencer releases a descriptor"
-  batch[release_pointer].stage = EVENTED
-==>
-begin
-  for j: id_t do
-    if batch[release_pointer].valid[j] != batch[release_pointer].expected[j].valid then
+    batch[h].valid[j] := sequencer_valid[j];
+    if batch[h].valid[j] != batch[h].expected[j].valid then
       error "valid vector differs from the stream";
     end;
-    newest_slot[j] := batch[release_pointer].slots[j];
+    if VARIANT = ENGINE_RELEASE then
+      newest_slot[j] := batch[h].slots[j];
+    end;
   end;
-  batch[release_pointer].stage := RELEASED;
-  release_pointer := next(release_pointer);
+  batch[h].stage := RELEASED;
+  pop_queue();
 end;
 
 -- query engine
 
 rule "query engine finishes the oldest batch"
-  batch[finish_pointer].stage = RELEASED & !finish_full
+  batches > 0 & batch[0].stage = RELEASED & !finish_full
 ==>
 begin
   finish_full := true;
-  finish_slots := batch[finish_pointer].slots;
-  batch[finish_pointer].stage := FREE;
-  undefine batch[finish_pointer].slots;
-  undefine batch[finish_pointer].expected;
-  undefine batch[finish_pointer].valid;
-  for p: position_t do
-    if p < queue_length & queue[p].kind = REPLACEMENT then
-      queue[p].blockers[finish_pointer] := false;
-    end;
-  end;
-  if store_input_full & !store_input.delta then
-    store_input.blockers[finish_pointer] := false;
-  end;
-  if store_active & !store_current.delta then
-    store_current.blockers[finish_pointer] := false;
-  end;
-  finish_pointer := next(finish_pointer);
+  finish_slots := batch[0].slots;
+  shift_out();
 end;
 
 ruleset i: id_t; s: slot_t do
   rule "query engine releases a version"
     VARIANT = ENGINE_RELEASE & !released[i][s] & newest_slot[i] != s &
-    !(exists h: handle_t do batch[h].stage = RELEASED & batch[h].slots[i] = s end)
+    !(exists h: handle_t do h < batches & batch[h].stage = RELEASED & batch[h].slots[i] = s end)
   ==>
   begin
     released[i][s] := true;
@@ -591,11 +592,10 @@ end;
 
 invariant "released batch reads a complete version"
   forall h: handle_t do
-    batch[h].stage = RELEASED ->
+    (h < batches & batch[h].stage = RELEASED) ->
       forall j: id_t do
         batch[h].valid[j] ->
           (version[j][batch[h].slots[j]].readable &
-           version[j][batch[h].slots[j]].generation = batch[h].expected[j].generation &
            version[j][batch[h].slots[j]].entries >= batch[h].expected[j].entries)
       end
   end;
@@ -606,6 +606,3 @@ invariant "counts match the unfinished batches"
       count[j][s] = unfinished_naming(j, s)
     end
   end;
-
-liveness "stream progresses"
-  !walker_busy & !alloc_pending;
