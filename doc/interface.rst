@@ -414,7 +414,7 @@ Bytes after the last kept byte of the ``s_axis_tlast`` beat are ignored.
      - 0xFFFFFFFF
    * - 4
      - metadata length L, int32
-     - a multiple of 8, padding included, at most 16,384 bytes
+     - a multiple of 8, padding included, at most 16,376 bytes
    * - 8
      - metadata
      - L bytes, a flatbuffer with root table Message
@@ -582,6 +582,11 @@ Record batch descriptor
 
 Descriptors are released in stream order.
 A field that the walker did not reach before rejecting the batch is 0.
+The walker reads the batch length, then the compression field, then the
+positions and counts of the nodes and buffers vectors in one step.
+A batch rejected with COMPRESSED therefore has a buffer count and a node
+count of 0, and so has a batch whose vector position or count lies beyond
+the metadata (WALK_RANGE).
 
 Dictionary read port
 ====================
@@ -625,9 +630,10 @@ Error codes
      - Message
    * - 1
      - STREAM_LOST
-     - bad continuation marker, a metadata length that is negative or not a
-       multiple of 8, a walk that fails before the body length is known, a
-       body length of 2^32 or more, or a stream that ends inside a message
+     - bad continuation marker, a metadata length that is negative, not a
+       multiple of 8 or 16,384 bytes or more, a walk that fails before the
+       body length is known, a body length of 2^32 or more, or a stream that
+       ends inside a message
      - lost
    * - 2
      - WALK_RANGE
@@ -636,7 +642,7 @@ Error codes
      - rejected
    * - 3
      - UNSUPPORTED
-     - header type other than 1, 2 and 3, or metadata over 16,384 bytes
+     - header type other than 1, 2 and 3
      - drained
    * - 4
      - COMPRESSED
@@ -795,8 +801,12 @@ the ``clk_core`` domain, and ``presetn`` leaves them unchanged.
 
 The message index in ERROR_CODE counts messages from 0 after reset, as
 MESSAGES counts them.
-For a STREAM_LOST found at a continuation marker it is the index that the
-next message would have had.
+Every error of a message is captured with that message's index, also when
+it is found after later messages have been counted (AXI_RESPONSE, for
+example).
+For a STREAM_LOST found at a continuation marker or at a metadata length of
+16,384 bytes or more it is the index that the next message would have had,
+because such a message is not counted.
 An error that arrives in the cycle in which a write clears the last set bit
 of ERROR_STATUS is recorded after the clear, so it sets its bit and is
 captured in ERROR_CODE.

@@ -232,9 +232,11 @@ The protocol that passes has these rules, which the RTL follows.
 * A dictionary batch that the walker rejects after binding must still
   reach the store, or a later delta can be appended to a stale slot and
   accepted.
-  The scatter sends it as BEGIN with 1023 entries, which no slot holds, and
-  END, so the store rejects it as DICT_OVERFLOW, and the event keeps the
-  walker's error.
+  The scatter sends it as BEGIN with ``dict_reject`` set, followed at once
+  by END.
+  The store marks the version as for any other rejection and writes
+  nothing, and its done reports the batch rejected with error 0, so the
+  event keeps the walker's error.
 * A delta's entries and a replacement's slot become readable at END.
   A read during a delta returns the committed entries and an error for the
   new ones.

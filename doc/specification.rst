@@ -137,6 +137,10 @@ The framer sends each body to staging, whatever the fate of its message.
 Lines that no write command claims are discarded by the scatter.
 When the walker reports that the next message cannot be found, the framer
 discards beats up to ``s_axis_tlast`` and records STREAM_LOST.
+The length that the framer passes to the walker has 14 bits, so a metadata
+length of 16,384 bytes or more is never announced.
+The framer treats it as a bad marker, records STREAM_LOST and discards
+beats up to ``s_axis_tlast``.
 After an end-of-stream marker it discards the rest of the stream up to
 ``s_axis_tlast`` without an error.
 
@@ -170,6 +174,15 @@ length, or a vector access to a row that has already been overwritten
 rejects the message with WALK_RANGE and drains it instead of waiting.
 The metadata of the next message enters the SRAM only after the walker has
 read all rows of the current one.
+
+The walker reads a batch table in a fixed order: the length, then the
+compression field, then the positions and counts of both vectors in one
+step.
+A compression field rejects the batch with COMPRESSED before the counts are
+read, and a vector position or count beyond the metadata rejects it with
+WALK_RANGE before either count is kept.
+Both counts of such a batch are 0 in its descriptor, because a field that
+the walker did not reach is 0.
 
 Once the metadata is complete, the walker reads a row each core cycle.
 This gives two 16-byte vector elements per core cycle and four per
@@ -390,8 +403,8 @@ Limits
      - Limit
      - Beyond it
    * - metadata length
-     - 16,384 bytes, a multiple of 8
-     - UNSUPPORTED (over the limit), STREAM_LOST (not a multiple of 8)
+     - 16,376 bytes, a multiple of 8
+     - STREAM_LOST
    * - tables and vtables of a message
      - within the first 2,048 bytes of metadata
      - WALK_RANGE
@@ -608,11 +621,14 @@ The divider then stops with both divided clocks low, and
 ``clk_quarter_out`` stops with them.
 Core flops are reset on each core edge while the reset lasts.
 
-When ``rst_n`` rises, the core reset is released after two core edges and
-the divider restarts on the fourth.
+When ``rst_n`` rises, the core reset synchronizer is released after two
+core edges and the divider restarts on the fourth.
 The half and quarter resets are released only after two edges of their
 clocks with the clock running, so the synchronous-reset flops of those
 domains see at least two edges in reset.
+The core domain stays in reset until ``all_released`` is set.
+Until their clocks have run, the half and quarter registers hold unknown
+values, and the core logic that samples them must not act on them.
 
 .. list-table:: Release after ``rst_n`` rises, in core cycles
    :header-rows: 1
@@ -620,7 +636,7 @@ domains see at least two edges in reset.
 
    * - Event
      - At most
-   * - core reset released
+   * - core reset synchronizer released
      - 2
    * - first ``clk_half`` and ``clk_quarter`` edges
      - 4
@@ -628,7 +644,7 @@ domains see at least two edges in reset.
      - 6
    * - quarter reset and ``m_axi_aresetn`` released
      - 8
-   * - ``all_released`` set
+   * - ``all_released`` set, core reset released
      - 9
    * - first transfer accepted on any port
      - 16

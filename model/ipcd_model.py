@@ -208,12 +208,15 @@ def read_vector(metadata, position):
     return count, position + 4
 
 
-def vector_count(metadata, batch, slot, walk):
+def vector_counts(metadata, batch, walk):
+    # both counts are read in one step, so a fault in either leaves both at 0
     try:
-        return read_vector(metadata, batch.reference(slot))
+        nodes = read_vector(metadata, batch.reference(1))
+        buffers = read_vector(metadata, batch.reference(2))
     except WalkError as error:
         walk.errors.append(error.code)
-        return 0, None
+        return None
+    return nodes, buffers
 
 
 def walk_message(data):
@@ -235,7 +238,7 @@ def walk_message(data):
         return walk
     walk.body_length = body_length
 
-    if len(data) > METADATA_LIMIT or header_type not in (SCHEMA, DICTIONARY_BATCH, RECORD_BATCH):
+    if header_type not in (SCHEMA, DICTIONARY_BATCH, RECORD_BATCH):
         walk.errors.append(UNSUPPORTED)
         return walk
     walk.message_type = header_type
@@ -271,16 +274,18 @@ def walk_header(metadata, message, walk):
         batch = header
 
     walk.length = batch.scalar(0, "<q")
+
+    # the walker stops at a header fault before it reaches the vector counts
     if batch.present(3):
         walk.errors.append(COMPRESSED)
+        return
 
-    # a count that cannot be read stays 0 in the descriptor, the other one is kept
-    node_count, node_start = vector_count(metadata, batch, 1, walk)
-    buffer_count, buffer_start = vector_count(metadata, batch, 2, walk)
+    counts = vector_counts(metadata, batch, walk)
+    if counts is None:
+        return
+    (node_count, node_start), (buffer_count, buffer_start) = counts
     walk.node_count = node_count
     walk.buffer_count = buffer_count
-    if node_start is None or buffer_start is None:
-        return
     if node_count > NODE_LIMIT or buffer_count > BUFFER_LIMIT:
         walk.errors.append(TOO_MANY)
         return
@@ -551,7 +556,8 @@ class Ipcd:
                 break
             if meta_length == 0:
                 break
-            if meta_length < 0 or meta_length % 8:
+            # the framer's length field holds 14 bits, so a longer message is never announced
+            if meta_length < 0 or meta_length % 8 or meta_length >= METADATA_LIMIT:
                 self.lose(self.message_index)
                 break
 

@@ -33,7 +33,7 @@ module ipcd_clocks (
   logic shadow_half_next;
   logic shadow_quarter_next;
   logic stop_next;
-  logic divided_reset_n;
+  logic core_sync_reset;
 
   // core clock
   ipcd_clock_mux u_core_mux (
@@ -123,21 +123,19 @@ module ipcd_clocks (
   end
 
   // reset synchronizers
-  // the divided domains also stay in reset while the divider is stopped, so
-  // a short rst_n pulse can never let them out before their clocks stop
-  assign divided_reset_n = rst_n & ~stop;
-
+  // the divided ones clear from rst_n itself, because a clear gated with the
+  // stop can sit low from power-up with no edge for the flops to act on
   ipcd_reset_sync u_core_reset_sync (
     .clk        (clk_core),
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
-    .reset      (core_reset),
+    .reset      (core_sync_reset),
     .reset_n    ()
   );
 
   ipcd_reset_sync u_half_reset_sync (
     .clk        (clk_half),
-    .reset_in_n (divided_reset_n),
+    .reset_in_n (rst_n),
     .test_mode  (test_mode),
     .reset      (half_reset),
     .reset_n    ()
@@ -145,7 +143,7 @@ module ipcd_clocks (
 
   ipcd_reset_sync u_quarter_reset_sync (
     .clk        (clk_quarter),
-    .reset_in_n (divided_reset_n),
+    .reset_in_n (rst_n),
     .test_mode  (test_mode),
     .reset      (quarter_reset),
     .reset_n    (m_axi_aresetn)
@@ -159,11 +157,15 @@ module ipcd_clocks (
     .reset_n    ()
   );
 
+  // the core domain stays in reset until the divided domains have had their
+  // two edges in reset, because it samples their registers
   always_ff @(posedge clk_core) begin
-    if (core_reset)
+    if (core_sync_reset)
       all_released <= 1'b0;
     else
       all_released <= ~half_reset & ~quarter_reset;
   end
+
+  assign core_reset = core_sync_reset | (~all_released & ~test_mode);
 
 endmodule

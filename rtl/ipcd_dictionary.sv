@@ -2,6 +2,7 @@ module ipcd_dictionary (
   input  logic         clk_core,
   input  logic         core_reset,
   input  logic         core_quarter_next,
+  input  logic         all_released,
   input  logic         scan_en,
 
   input  logic         dict_valid,
@@ -10,6 +11,7 @@ module ipcd_dictionary (
   input  logic [3:0]   dict_id,
   input  logic         dict_slot,
   input  logic         dict_delta,
+  input  logic         dict_reject,
   input  logic [9:0]   dict_entries,
   input  logic [12:0]  dict_values_bytes,
   input  logic [511:0] dict_data,
@@ -70,6 +72,7 @@ module ipcd_dictionary (
   logic [3:0]   line_id;
   logic         line_slot;
   logic         line_delta;
+  logic         line_reject;
   logic [9:0]   line_entries;
   logic [12:0]  line_values_bytes;
   logic [6:0]   line_bytes;
@@ -80,6 +83,7 @@ module ipcd_dictionary (
   // dictionary batch being written
   logic [4:0]   batch_index;
   logic         batch_delta;
+  logic         batch_reject;
   logic         batch_accepted;
   logic [3:0]   batch_error;
   logic [9:0]   batch_entries;
@@ -169,6 +173,7 @@ module ipcd_dictionary (
     line_id <= dict_id;
     line_slot <= dict_slot;
     line_delta <= dict_delta;
+    line_reject <= dict_reject;
     line_entries <= dict_entries;
     line_values_bytes <= dict_values_bytes;
     line_bytes <= dict_bytes;
@@ -257,6 +262,12 @@ module ipcd_dictionary (
   assign check_overflow = (check_entries_total > {2'b00, batch_entry_limit}) || (check_rows_total > {3'b000, batch_row_limit});
   assign check_invalid = batch_delta & ~batch_open;
 
+  // a batch that the walker rejected after binding its slot is checked like any
+  // other, so that the version table marks it, but nothing of it is written
+  logic       check_refused;
+
+  assign check_refused = check_invalid | check_overflow | batch_reject;
+
   // writer state
   always_comb begin
     state_next = state;
@@ -278,7 +289,7 @@ module ipcd_dictionary (
         endcase
 
       WRITER_CHECK:
-        state_next = (~check_invalid & ~check_overflow & batch_first_entry[0]) ? WRITER_MERGE_READ : WRITER_IDLE;
+        state_next = (~check_refused & batch_first_entry[0]) ? WRITER_MERGE_READ : WRITER_IDLE;
 
       WRITER_MERGE_READ:
         state_next = WRITER_MERGE_WAIT;
@@ -327,6 +338,7 @@ module ipcd_dictionary (
     else if (state == WRITER_START && line_kind == KIND_BEGIN) begin
       batch_index <= {line_id, line_slot};
       batch_delta <= line_delta;
+      batch_reject <= line_reject;
       batch_entries <= line_entries;
       batch_value_rows <= 10'((line_values_bytes + 13'd15) >> 4);
       batch_first_entry <= line_delta ? version_entries[{line_id, line_slot}] : 10'd0;
@@ -341,13 +353,20 @@ module ipcd_dictionary (
       low_valid <= 1'b0;
     end
     else if (state == WRITER_CHECK) begin
-      batch_accepted <= ~check_invalid & ~check_overflow;
-      batch_error <= check_invalid ? ERROR_DICT_INVALID : (check_overflow ? ERROR_DICT_OVERFLOW : 4'd0);
+      batch_accepted <= ~check_refused;
+      if (batch_reject)
+        batch_error <= 4'd0;
+      else if (check_invalid)
+        batch_error <= ERROR_DICT_INVALID;
+      else if (check_overflow)
+        batch_error <= ERROR_DICT_OVERFLOW;
+      else
+        batch_error <= 4'd0;
       batch_values_start <= batch_values_start + batch_first_row;
       entry_index <= batch_first_entry;
       entries_done <= 10'd0;
       rows_done <= 8'd0;
-      low_valid <= ~check_invalid & ~check_overflow & batch_first_entry[0];
+      low_valid <= ~check_refused & batch_first_entry[0];
     end
     else if (state == WRITER_START && line_kind == KIND_OFFSETS && !rebase_known) begin
       rebase <= {20'd0, batch_first_row, 4'd0} - line_data[31:0];
@@ -455,7 +474,7 @@ module ipcd_dictionary (
         version_readable[batch_index] <= 1'b0;
         version_open[batch_index] <= 1'b0;
       end
-      else if (check_invalid || check_overflow) begin
+      else if (check_refused) begin
         version_open[batch_index] <= 1'b0;
       end
     end
@@ -494,7 +513,11 @@ module ipcd_dictionary (
   end
 
   always_ff @(posedge clk_core) begin
-    if (state == WRITER_COMMIT && !dict_done_valid) begin
+    if (core_reset) begin
+      dict_done_rejected <= 1'b0;
+      dict_done_error <= 4'd0;
+    end
+    else if (state == WRITER_COMMIT && !dict_done_valid) begin
       dict_done_rejected <= ~batch_accepted;
       dict_done_error <= batch_error;
     end
@@ -505,7 +528,7 @@ module ipcd_dictionary (
     if (core_reset)
       dict_ready <= 1'b0;
     else
-      dict_ready <= (state_next == WRITER_IDLE) & ~dict_transfer & ~(done_next & (dict_kind == KIND_END));
+      dict_ready <= all_released & (state_next == WRITER_IDLE) & ~dict_transfer & ~(done_next & dict_valid & (dict_kind == KIND_END));
   end
 
   // query requests, registered at the port
@@ -533,7 +556,7 @@ module ipcd_dictionary (
     if (core_reset)
       qe_dict_req_ready <= 1'b0;
     else
-      qe_dict_req_ready <= (state_next == WRITER_IDLE) & ~dict_transfer & ~op_load;
+      qe_dict_req_ready <= all_released & (state_next == WRITER_IDLE) & ~dict_transfer & ~op_load;
   end
 
   assign request_accepted = request_valid & request_presented;
@@ -604,9 +627,17 @@ module ipcd_dictionary (
     qe_dict_rsp_error <= read_error;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!core_reset)
+`ifndef SYNTHESIS
+  // checks, from the first reset on, because the state before it is arbitrary
+  bit checking = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (core_reset)
+      checking <= 1'b1;
+    else if (checking) begin
       assert (!(op_valid && lookup_valid && !lookup_error));
+    end
   end
+`endif
 
 endmodule

@@ -35,7 +35,8 @@ module ipcd_registers (
   input  logic         count_dictionary_batch,
   input  logic         count_rejected,
   input  logic         error_valid,
-  input  logic [3:0]   error_code
+  input  logic [3:0]   error_code,
+  input  logic [23:0]  error_message
 );
 
   typedef enum logic [1:0] {
@@ -200,7 +201,8 @@ module ipcd_registers (
     .count_dictionary_batch (count_dictionary_batch),
     .count_rejected         (count_rejected),
     .error_valid            (error_valid),
-    .error_code             (error_code)
+    .error_code             (error_code),
+    .error_message          (error_message)
   );
 
 endmodule

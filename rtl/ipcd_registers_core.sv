@@ -32,7 +32,8 @@ module ipcd_registers_core (
   input  logic         count_dictionary_batch,
   input  logic         count_rejected,
   input  logic         error_valid,
-  input  logic [3:0]   error_code
+  input  logic [3:0]   error_code,
+  input  logic [23:0]  error_message
 );
 
   localparam logic [31:0] ID_VALUE = 32'h49504344;
@@ -125,7 +126,13 @@ module ipcd_registers_core (
   end
 
   // a sequencer error and a lost stream in one cycle: the sequencer's message is the older
-  assign error_first_code = (error_valid && error_code != 4'd0) ? error_code : 4'd1;
+  // a lost stream takes the framer's own count, which a lost message reaches as it leaves
+  logic        sequencer_error;
+  logic [23:0] error_first_message;
+
+  assign sequencer_error = error_valid && error_code != 4'd0;
+  assign error_first_code = sequencer_error ? error_code : 4'd1;
+  assign error_first_message = sequencer_error ? error_message : messages[23:0];
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -139,7 +146,7 @@ module ipcd_registers_core (
         irq_enable <= data[0];
       error_status <= error_kept | error_set;
       if (error_kept == '0 && error_set != '0)
-        error_first <= {messages[23:0], 4'd0, error_first_code};
+        error_first <= {error_first_message, 4'd0, error_first_code};
       irq_level <= irq_enable && error_status != '0;
     end
   end

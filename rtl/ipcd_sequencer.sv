@@ -2,6 +2,7 @@ module ipcd_sequencer (
   input  logic         clk_core,
   input  logic         core_reset,
   input  logic         core_quarter_next,
+  input  logic         all_released,
 
   input  logic         alloc_valid,
   output logic         alloc_ready,
@@ -28,7 +29,8 @@ module ipcd_sequencer (
   output logic         count_dictionary_batch,
   output logic         count_rejected,
   output logic         error_valid,
-  output logic [3:0]   error_code
+  output logic [3:0]   error_code,
+  output logic [23:0]  error_message
 );
 
   localparam logic [1:0] TYPE_DICTIONARY = 2'd1;
@@ -76,6 +78,7 @@ module ipcd_sequencer (
 
   logic        done_registered;
   logic        finish;
+  logic [23:0] message_count;
 
   // allocation
   assign alloc_transfer = alloc_valid & alloc_ready;
@@ -112,11 +115,14 @@ module ipcd_sequencer (
   assign unevented = (queue_write + 5'(alloc_transfer)) != (queue_event + 5'(held_record));
 
   // a record batch event waits until its allocation is queued
+  // ready stays low until the quarter domain is out of reset, because its
+  // event registers hold no known value before their first clk_quarter edge
   always_ff @(posedge clk_core) begin
     if (core_reset)
       event_ready <= 1'b0;
     else
-      event_ready <= ~event_transfer & ~event_held & ((event_message_type != TYPE_RECORD) | unevented);
+      event_ready <= all_released & ~event_transfer & ~event_held
+                     & (~event_valid | (event_message_type != TYPE_RECORD) | unevented);
   end
 
   always_ff @(posedge clk_core) begin
@@ -239,6 +245,14 @@ module ipcd_sequencer (
       finish_slot_vector <= slot_vectors[slot_finish[4:0]];
   end
 
+  // message index, one event per message in stream order
+  always_ff @(posedge clk_core) begin
+    if (core_reset)
+      message_count <= 24'd0;
+    else if (event_held)
+      message_count <= message_count + 24'd1;
+  end
+
   // status pulses
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -247,21 +261,30 @@ module ipcd_sequencer (
       count_rejected <= 1'b0;
       error_valid <= 1'b0;
       error_code <= 4'd0;
+      error_message <= 24'd0;
     end
     else begin
       count_record_batch <= pop;
       count_dictionary_batch <= event_held & (held_type == TYPE_DICTIONARY) & (held_error == 4'd0);
       count_rejected <= event_held & (held_error != 4'd0);
       error_valid <= event_held & (held_error != 4'd0);
-      error_code <= held_error;
+      error_code <= event_held ? held_error : 4'd0;
+      error_message <= message_count;
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
+`ifndef SYNTHESIS
+  // checks, from the first reset on, because the state before it is arbitrary
+  bit checking = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (core_reset)
+      checking <= 1'b1;
+    else if (checking) begin
       assert (!(alloc_transfer && slot_write - slot_finish == 6'(UNFINISHED)));
       assert (!(held_record && queue_event == queue_write));
     end
   end
+`endif
 
 endmodule

@@ -89,9 +89,17 @@ module ipcd_slot_table (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!core_reset)
+`ifndef SYNTHESIS
+  // checks, from the first reset on, because the state before it is arbitrary
+  bit checking = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (core_reset)
+      checking <= 1'b1;
+    else if (checking) begin
       assert (!(finish_valid && total == 6'd0));
+    end
   end
+`endif
 
 endmodule

@@ -334,10 +334,39 @@ def test_buffers_vector_beyond_metadata():
     stream.end()
     block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data)
     first, second = block.descriptors
-    assert (first.error, first.length, first.node_count, first.buffer_count) == (model.WALK_RANGE, 3, 1, 0)
+    # both counts are read in one step, so neither is kept
+    assert (first.error, first.length, first.node_count, first.buffer_count) == (model.WALK_RANGE, 3, 0, 0)
     assert (second.error, second.sequence) == (0, 1)
     assert [beat.message for beat in block.writes] == [2]
     assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.WALK_RANGE | 1 << 8
+
+
+def test_compressed_batch_has_no_counts():
+    fields = [Field("value", "int64", nullable=False)]
+    stream = Stream(fields)
+    stream.schema()
+    stream.record_batch([[1, 2, 3]], well_formed=False, compression=True)
+    stream.record_batch([[4, 5]])
+    stream.end()
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data)
+    first, second = block.descriptors
+    assert (first.error, first.length, first.node_count, first.buffer_count) == (model.COMPRESSED, 3, 0, 0)
+    assert second.error == 0
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.COMPRESSED | 1 << 8
+
+
+@pytest.mark.parametrize("length", [model.METADATA_LIMIT, model.METADATA_LIMIT + 8, 2 ** 31 - 8])
+def test_metadata_length_beyond_field_is_lost(length):
+    good = small_stream(4).data
+    schema_bytes = len(small_stream(4).parts[0])
+    prefix = struct.pack("<Ii", model.CONTINUATION, length)
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000))
+    block.run([good[:schema_bytes] + prefix + bytes(64), good])
+    # the schema is announced, the long message is not, the next stream decodes
+    assert block.apb_read(model.ADDRESS_MESSAGES) == 1 + 2
+    assert block.apb_read(model.ADDRESS_REJECTED) == 0
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST | 1 << 8
+    assert [d.error for d in block.descriptors] == [0]
 
 
 def padding_buffers(count):
@@ -371,7 +400,7 @@ def test_errors_case_vector_and_layout_faults():
         assert outcomes[index + 1] == ("record_batch", 0)
     too_many, walk_range = [d for d in block.descriptors if d.error in (model.TOO_MANY, model.WALK_RANGE)]
     assert (too_many.buffer_count & 0xFF, too_many.node_count) == (0x81, 4)
-    assert (walk_range.buffer_count, walk_range.node_count) == (0, 4)
+    assert (walk_range.buffer_count, walk_range.node_count) == (0, 0)
     assert block.current_slot[0] == 0
     assert block.descriptors[-1].valid_vector & 1 == 0
     assert block.dictionary_read(0, 0, model.KIND_ENTRY, 0) == (1, 0)
