@@ -138,6 +138,7 @@ module ipcd #(
   logic         dict_delta;
   logic [9:0]   dict_entries;
   logic [12:0]  dict_values_bytes;
+  logic         dict_reject;
   logic [511:0] dict_data;
   logic [6:0]   dict_bytes;
   logic         dict_done_valid;
@@ -173,6 +174,7 @@ module ipcd #(
   logic         count_rejected;
   logic         error_valid;
   logic [3:0]   error_code;
+  logic [23:0]  error_message;
 
   // the flow stitches the chains
   assign scan_out = '0;
@@ -326,6 +328,7 @@ module ipcd #(
     .dict_delta         (dict_delta),
     .dict_entries       (dict_entries),
     .dict_values_bytes  (dict_values_bytes),
+    .dict_reject        (dict_reject),
     .dict_data          (dict_data),
     .dict_bytes         (dict_bytes),
     .dict_done_valid    (dict_done_valid),
@@ -371,6 +374,7 @@ module ipcd #(
     .clk_core              (clk_core_internal),
     .core_reset            (core_reset),
     .core_quarter_next     (core_quarter_next),
+    .all_released          (all_released),
     .scan_en               (scan_en),
     .dict_valid            (dict_valid),
     .dict_ready            (dict_ready),
@@ -380,6 +384,7 @@ module ipcd #(
     .dict_delta            (dict_delta),
     .dict_entries          (dict_entries),
     .dict_values_bytes     (dict_values_bytes),
+    .dict_reject           (dict_reject),
     .dict_data             (dict_data),
     .dict_bytes            (dict_bytes),
     .dict_done_valid       (dict_done_valid),
@@ -405,6 +410,7 @@ module ipcd #(
     .clk_core               (clk_core_internal),
     .core_reset             (core_reset),
     .core_quarter_next      (core_quarter_next),
+    .all_released           (all_released),
     .alloc_valid            (alloc_valid),
     .alloc_ready            (alloc_ready),
     .alloc_length           (alloc_length),
@@ -426,7 +432,8 @@ module ipcd #(
     .count_dictionary_batch (count_dictionary_batch),
     .count_rejected         (count_rejected),
     .error_valid            (error_valid),
-    .error_code             (error_code)
+    .error_code             (error_code),
+    .error_message          (error_message)
   );
 
   ipcd_registers u_registers (
@@ -462,7 +469,8 @@ module ipcd #(
     .count_dictionary_batch (count_dictionary_batch),
     .count_rejected         (count_rejected),
     .error_valid            (error_valid),
-    .error_code             (error_code)
+    .error_code             (error_code),
+    .error_message          (error_message)
   );
 
 endmodule

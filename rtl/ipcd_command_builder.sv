@@ -510,11 +510,13 @@ module ipcd_command_builder (
       push_data[5:2] = item_error;
       push_data[6] = 1'b1;
       push_data[8:7] = item_message_type;
-      push_data[9] = item_message_type == TYPE_DICTIONARY && !item_rejected;
+      push_data[9] = item_message_type == TYPE_DICTIONARY;
       push_data[35:10] = item_body_lines;
       push_data[102:99] = item_dict_id;
       push_data[103] = item_dict_slot;
       push_data[104] = item_dict_delta;
+      // a rejected batch still opens and closes its bound slot in the store
+      push_data[128] = item_rejected;
     end else if (accept_region) begin
       push = 1'b1;
       push_data[0] = 1'b1;

@@ -13,6 +13,9 @@ module ipcd_realigner (
   input  logic         command_valid,
   input  logic [140:0] command_data,
   output logic         command_pop,
+  input  logic         command_even,
+  input  logic         command_ahead,
+  input  logic [26:0]  command_unissued,
 
   output logic         m_axi_wvalid,
   input  logic         m_axi_wready,
@@ -28,6 +31,7 @@ module ipcd_realigner (
   output logic         dict_delta,
   output logic [9:0]   dict_entries,
   output logic [12:0]  dict_values_bytes,
+  output logic         dict_reject,
   output logic [511:0] dict_data,
   output logic [6:0]   dict_bytes
 );
@@ -39,7 +43,7 @@ module ipcd_realigner (
   localparam logic [1:0] KIND_OFFSETS = 2'd1;
   localparam logic [1:0] KIND_VALUES = 2'd2;
   localparam logic [1:0] KIND_END = 2'd3;
-  localparam int SIDE = 103;
+  localparam int SIDE = 104;
 
   // command fields
   logic         command_has_buffer;
@@ -105,6 +109,9 @@ module ipcd_realigner (
   logic         need_b;
   logic         a_match;
   logic         b_match;
+  logic [26:0]  beats_left;
+  logic         shared;
+  logic         issued;
   logic         fire;
   logic         finish;
   logic         emit_end;
@@ -158,7 +165,13 @@ module ipcd_realigner (
   // a beat within one line can come from line b while line a is dropped
   assign a_match = line_a_valid & (head_line == source_line) & (~need_b | line_b_valid);
   assign b_match = line_a_valid & line_b_valid & (head_line + 27'd1 == source_line) & ~need_b;
-  assign fire = source_valid & ~skid_valid & (a_match | b_match);
+
+  // a buffer whose later bursts are still being issued goes out only as far
+  // as its issued addresses, so no W beat is offered ahead of its AW
+  assign beats_left = {1'b0, source_remaining[31:6]} + {26'd0, |source_remaining[5:0]};
+  assign shared = buffer_active ? command_ahead : command_even;
+  assign issued = (source_dest != DEST_AXI) | ~shared | (beats_left > command_unissued);
+  assign fire = source_valid & ~skid_valid & (a_match | b_match) & issued;
   assign finish = skip_buffer | (fire & last_beat);
   assign emit_end = end_pending & ~skid_valid;
   assign command_pop = (take_message & ~command_has_buffer) | skip_buffer | (fire & ~buffer_active);
@@ -262,6 +275,7 @@ module ipcd_realigner (
   assign upstream_valid_d = (fire & source_dest[1]) | (take_message & command_dict_active) | emit_end;
   assign upstream_valid = upstream_valid_w | upstream_valid_d;
   assign upstream_side = {
+    take_message & command_dict_active & command_data[128],
     beat_wlast,
     beat_strobe,
     upstream_kind,
@@ -330,6 +344,7 @@ module ipcd_realigner (
   assign m_axi_wdata = out_data;
   assign m_axi_wstrb = out_side[101:38];
   assign m_axi_wlast = out_side[102];
+  assign dict_reject = out_side[103];
   assign dict_valid = out_valid_d;
   assign dict_data = out_data;
   assign dict_kind = out_side[37:36];

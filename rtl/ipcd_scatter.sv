@@ -48,6 +48,7 @@ module ipcd_scatter (
   output logic         dict_delta,
   output logic [9:0]   dict_entries,
   output logic [12:0]  dict_values_bytes,
+  output logic         dict_reject,
   output logic [511:0] dict_data,
   output logic [6:0]   dict_bytes,
   input  logic         dict_done_valid,
@@ -83,9 +84,13 @@ module ipcd_scatter (
   logic         issue_valid;
   logic [140:0] issue_data;
   logic         issue_pop;
+  logic         issue_started;
+  logic [26:0]  issue_unissued;
   logic         write_valid;
   logic [140:0] write_data;
   logic         write_pop;
+  logic         write_even;
+  logic         write_ahead;
   logic         line_drop;
   logic         line_a_valid;
   logic [511:0] line_a;
@@ -132,9 +137,12 @@ module ipcd_scatter (
     .issue_valid   (issue_valid),
     .issue_data    (issue_data),
     .issue_pop     (issue_pop),
+    .issue_started (issue_started),
     .write_valid   (write_valid),
     .write_data    (write_data),
-    .write_pop     (write_pop)
+    .write_pop     (write_pop),
+    .write_even    (write_even),
+    .write_ahead   (write_ahead)
   );
 
   ipcd_staging u_staging (
@@ -167,6 +175,9 @@ module ipcd_scatter (
     .command_valid     (write_valid),
     .command_data      (write_data),
     .command_pop       (write_pop),
+    .command_even      (write_even),
+    .command_ahead     (write_ahead),
+    .command_unissued  (issue_unissued),
     .m_axi_wvalid      (m_axi_wvalid),
     .m_axi_wready      (m_axi_wready),
     .m_axi_wdata       (m_axi_wdata),
@@ -180,6 +191,7 @@ module ipcd_scatter (
     .dict_delta        (dict_delta),
     .dict_entries      (dict_entries),
     .dict_values_bytes (dict_values_bytes),
+    .dict_reject       (dict_reject),
     .dict_data         (dict_data),
     .dict_bytes        (dict_bytes)
   );
@@ -191,6 +203,8 @@ module ipcd_scatter (
     .command_valid      (issue_valid),
     .command_data       (issue_data),
     .command_pop        (issue_pop),
+    .command_started    (issue_started),
+    .command_unissued   (issue_unissued),
     .m_axi_awvalid      (m_axi_awvalid),
     .m_axi_awready      (m_axi_awready),
     .m_axi_awaddr       (m_axi_awaddr),

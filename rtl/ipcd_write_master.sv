@@ -6,6 +6,8 @@ module ipcd_write_master (
   input  logic         command_valid,
   input  logic [140:0] command_data,
   output logic         command_pop,
+  output logic         command_started,
+  output logic [26:0]  command_unissued,
 
   output logic         m_axi_awvalid,
   input  logic         m_axi_awready,
@@ -126,6 +128,10 @@ module ipcd_write_master (
   assign issue = command_write & ~aw_skid_valid & ~burst_full & slot_free;
   assign passes = command_valid & (~command_write | (issue & final_burst));
   assign command_pop = passes & (~command_last | slot_free);
+
+  // beats of the head command still without an address after this edge
+  assign command_started = burst_active | issue;
+  assign command_unissued = issue ? (source_remaining - {20'd0, burst_beats}) : source_remaining;
 
   always_ff @(posedge clk_quarter) begin
     if (quarter_reset) begin
