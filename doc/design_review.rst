@@ -9,6 +9,9 @@ Each row gives a case that failed, its severity, the change that followed,
 and the test or run that covers it.
 Rows R1 to R11 come from the plan, and rows R12 to R17 from the unit
 interfaces.
+The runs named in the last column are those of the testbench, and
+``versions.m`` and ``pipeline.m`` are the two Murphi models of the protocol
+models document.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,8 @@ interfaces.
      - The region table moved to ``clk_core`` in the command builder after
        the reorder point, with four core cycles a line for the read, the
        write-back, APB and a spare, and a bypass of an offset just written.
-     - throughput run with 40 or more one-line columns at 64-byte padding,
-       one beat per core cycle
+     - ``wide`` (batches of 48 one-line buffers, checked for content only) and
+       ``workload`` (throughput figure), open for throughput
    * - R2
      - A record batch walked right after a replacement named the slot that
        was current at its walk, which was still the old one, so the query
@@ -39,8 +42,8 @@ interfaces.
        A replacement switches its id when its header is walked, deltas and
        descriptors take their slot from the table, and the in-order release
        covers completion.
-     - replacement followed at once by a short record batch, and by a
-       delta, and the model check of the version protocol
+     - ``dictionary`` (replacement followed at once by a short batch and a
+       delta), ``versions.m`` and ``pipeline.m`` variant 1
    * - R3
      - A 2,048-byte metadata limit rejects batches of more than about 40
        nullable columns (41 columns take 2,068 bytes), so regions 80 to 127
@@ -52,8 +55,8 @@ interfaces.
        rising address order.
        A table beyond the first 2,048 bytes or a row already overwritten
        rejects the message with WALK_RANGE.
-     - 64-column batch using all 128 regions, and an error run with a root offset
-       beyond 2 KB
+     - ``wide`` (all 128 regions, 3.2 KB of metadata) and ``errors`` (root
+       offset beyond 2 KB in 2.4 KB of metadata)
    * - R4
      - With ``m_axi_wready`` registered, a beat accepted at edge k is offered
        again at edge k + 1.
@@ -61,8 +64,8 @@ interfaces.
      - ``m_axi_awready``, ``m_axi_wready`` and ``qe_batch_ready`` drive only
        their output registers' load enables through one logic level, in
        1,856 ps on the east side and 374 ps on the north side.
-     - random ready patterns on each sending port with handshake checkers, and
-       north and east port paths in timing
+     - ``random_ready`` with the slave's and the sink's handshake checks, and
+       the placed timing of the ready paths (routed timing not yet run)
    * - R5
      - With 8-byte padding the last body line can hold several buffer tails,
        each needing a separate W beat four core cycles apart.
@@ -73,7 +76,7 @@ interfaces.
        The 24-cycle target is measured with 64-byte padding, the condition
        of the throughput requirement, and the 8-byte case stays listed as
        unmet with its figure and cause.
-     - workload latency figure, and a separate run printing the 8-byte figure
+     - ``padding8``, open (55 cycles)
    * - R6
      - Dividers reset by ``rst_n`` stop the divided clocks for the whole
        reset, so their synchronous-reset flops see no edge.
@@ -84,9 +87,8 @@ interfaces.
        with the clock running, the AXI valid outputs are gated with the
        registered bridge reset, and the minimum reset length is derived from
        this sequence.
-     - ``rst_n`` asserted in each cycle of a burst with ready held low,
-       checking that no transfer occurs in reset or on the first edge after
-       it
+     - ``reset_core`` (``rst_n`` in each of eight cycles of a held burst) and
+       ``reset_both``, open for a reset of exactly 8 core cycles
    * - R7
      - Buffers out of order or overlapping pass the alignment and bounds
        checks, but the staging ring is read once in body order.
@@ -96,7 +98,7 @@ interfaces.
      - After the reorder point each nonzero buffer must start at or after
        the end of the previous one, or the batch is rejected with ORDER.
        Lines that no buffer claims are discarded.
-     - error runs with reversed, overlapping and gapped buffers
+     - ``errors`` (reversed, overlapping and gapped buffers)
    * - R8
      - Delaying the ``clk_core`` branch by the dividers' full clock-to-output
        (about 80 ps for LVT at SS) on a 300 ps tree gives 380 ps, over the
@@ -105,8 +107,8 @@ interfaces.
      - The core branch is padded by only 20 to 30 ps.
        The divided trees arrive about 50 ps later, inside the 80 ps crossing
        skew, at about 380 ps against 420.
-     - clock tree run with the report of insertion per domain and latency
-       difference per crossing
+     - clock tree stage and the clock report, open until their figures are
+       recorded
    * - R9
      - A dictionary macro (84 um) above a staging column (134.4 um) needs
        218 um of a 182 um outline, and the centre zone had no room.
@@ -114,14 +116,14 @@ interfaces.
      - The floorplan was redrawn with the staging strip on the east edge,
        the sequencer above it, the dictionaries on the north edge west of
        it, and the metadata SRAM on the west edge below them.
-     - first placement run with its floorplan picture and the floorplan
-       check
+     - placement stage with its floorplan picture, and the floorplan check
+       in CI
    * - R10
      - The latency table left out the ``clk_half`` staging write register,
        so the path is 19 core cycles, not 17, and the margin 5, not 7.
      - minor
      - Row added and margin restated.
-     - workload latency figure
+     - ``workload``, open (30 cycles)
    * - R11
      - The dictionary macros have no write mask, so a delta at an arbitrary
        byte or entry position needs a rotation and a read-modify-write on a
@@ -131,8 +133,8 @@ interfaces.
        values start on a row boundary.
        The offsets row common to two deltas is read, merged and written back, and query
        reads wait while the store writes.
-     - delta of an odd entry count followed by another delta, with query
-       reads during the dictionary writes
+     - ``dictionary`` (delta of three entries followed by another, with
+       random reads during the whole stream)
    * - R12
      - A batch of 128 buffers hangs, because its write commands need queue
        space that only the body behind them can free, and the body cannot
@@ -141,7 +143,7 @@ interfaces.
      - The walker keeps all checked buffers of a message in a 128-entry
        queue of packed offset and length, and passes the message's items on
        only after all of them are checked.
-     - 64-column batch with 128 buffers at full rate
+     - ``wide`` (64 columns with 128 buffers)
    * - R13
      - Two replacements of one id without a record batch between them
        deadlock the stream.
@@ -153,8 +155,8 @@ interfaces.
        Unfinished batches are counted per id and slot, queued ones included,
        and a replacement reuses a superseded slot once its count is zero.
        At most 32 batches are unfinished.
-     - two replacements of one id in a row, with and without batches
-       between, and the model variant without counts
+     - ``dictionary`` (two replacements of one id in a row), ``versions.m``
+       variants 1 and 2
    * - R14
      - A reset during a write burst leaves the bridge's burst open, so data
        written after the reset goes to the old burst's addresses.
@@ -162,8 +164,8 @@ interfaces.
      - ``m_axi_aresetn`` exports the ``clk_quarter`` reset beside
        ``clk_quarter_out`` and resets the bridge's write port, which cancels
        its open bursts and pending responses.
-     - ``rst_n`` in each cycle of a burst, with a bridge model that checks
-       the addresses of the first writes after the reset
+     - ``reset_core`` (each of eight cycles of a held burst, then a replay
+       whose write addresses the slave checks) and ``reset_both``
    * - R15
      - The command path of a short message, through the walk tail, the
        checks, the buffer queue, the region lookup and the queue to
@@ -172,7 +174,7 @@ interfaces.
      - The region entry is prefetched and staging lines are read ahead of
        their command.
        The measured figure decides whether the case stays listed as unmet.
-     - short-message latency run
+     - ``short``, open (36 cycles)
    * - R16
      - An asynchronous reset assertion can cut a high phase of
        ``clk_quarter`` and put a runt edge on ``clk_quarter_out``.
@@ -180,8 +182,9 @@ interfaces.
      - The reset reaches the dividers synchronized to ``clk_core``, the
        dividers stop only with both divided clocks low, and the AXI valid
        outputs are forced low by the registered bridge reset.
-     - ``rst_n`` asserted in each core cycle of the divider's phase,
-       checking the high and low times of ``clk_quarter_out``
+     - ``reset_both`` (``rst_n`` swept over four core cycles at three points
+       of the stream), open for the high and low times of
+       ``clk_quarter_out``, which the testbench does not measure
    * - R17
      - A rejected dictionary batch either blocks later record batches, when
        it never completes, or gives them wrong values, when they read its
@@ -190,5 +193,55 @@ interfaces.
      - A rejected batch counts as complete, its id has no valid version
        until a replacement is accepted, and each descriptor carries the 16
        valid bits.
-     - overflowing and walker-rejected deltas and replacements, each
-       followed by record batches, and the model variants
+     - ``dictionary`` and ``errors`` (rejected replacements and deltas, each
+       followed by record batches), ``versions.m`` variants 3 to 6
+
+Open rows
+=========
+
+Rows R1, R5, R10 and R15 are open, because the RTL misses the targets that
+they protect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 12 36
+
+   * - Row
+     - Figure
+     - Target
+     - Measured
+     - Cause
+   * - R10
+     - body latency, ``workload`` (core cycles)
+     - 24
+     - 30
+     - The last line's own path is 18 cycles.
+       The rest is the late start of the message's W stream, which never
+       catches up at full rate, because the walker's message item comes 19
+       to 20 cycles after the first body beat.
+   * - R15
+     - body latency, ``short`` (core cycles)
+     - 24
+     - 36
+     - The message item comes 23 cycles after the last body beat.
+   * - R5
+     - body latency, ``padding8`` (core cycles)
+     - 24
+     - 55
+     - Each buffer tail in the last line needs its own W beat, on top of the
+       same late start.
+   * - R1
+     - throughput, ``workload`` (beats per core cycle)
+     - 1.0
+     - 0.9994
+     - For two short dictionary batches the body length arrives 3 to 4
+       cycles after the first body beat, and the framer's two-entry queue
+       fills.
+
+Four rows are open for checks that have not been run.
+The testbench applies ``rst_n`` for 30 ns (34 core cycles) as its shortest
+reset, so a reset of exactly the specified 8 core cycles is not yet run
+(R6).
+It does not measure the high and low times of ``clk_quarter_out`` around a
+reset (R16).
+No clock tree figures and no routed timing are recorded yet (R4, R8).

@@ -105,24 +105,25 @@ Reset sequence
 At power-up and for each later reset, the chip applies the resets with
 ``clk_core`` and ``pclk`` running.
 
-#. Assert ``rst_n`` for at least 8 ``clk_core`` cycles and at least 3
-   ``pclk`` cycles, and ``presetn`` for at least 2 ``pclk`` cycles.
+#. Assert ``rst_n`` for at least 8 ``clk_core`` cycles and ``presetn`` for
+   at least 2 ``pclk`` cycles.
    The two may be asserted and released in either order.
 #. Reset the query engine together with ``rst_n``, or have it drop all
    descriptors and dictionary reads of the old stream and never report those
    batches finished.
-#. After release, the block raises ``s_axis_tready`` within 16 core cycles
-   of ``rst_n`` rising, and ``m_axi_aresetn`` rises within 9.
+#. After release, ``m_axi_aresetn`` rises within 9 core cycles of ``rst_n``
+   rising, and the block takes the first stream beat within 12.
+   APB accesses end with ``apb_pslverr`` until 2 ``pclk`` edges after the
+   core domain has left reset.
 #. Before the DMA engine starts the stream, software writes the dictionary
    shares (DICT_VALUES and DICT_OFFSETS), each region that the stream uses
    (base, size and offset) and IRQ_ENABLE.
-   The region table is not cleared by a reset, so its entries must be
-   written after each ``rst_n``.
+   The region table is undefined after power-up and after each ``rst_n``,
+   so its entries must be written after each ``rst_n``.
 #. The DMA engine starts the stream from its first message.
 
 In functional operation ``test_mode`` and ``scan_en`` are tied low.
-
-.. open: reset figures to be confirmed with the register block RTL
+``test_mode`` must never change while the clocks run.
 
 Power and IR drop
 =================
@@ -150,10 +151,14 @@ The following are open at the time of writing.
 
 * Sign-off of the block as a whole, with its timing, power, IR and layout
   checks.
-* Body latency with buffers padded only to 8 bytes, which cannot meet 24
-  core cycles with three or more buffer tails in the last line (see the
-  Specification, section Body latency).
-* Body latency of short messages, which awaits its measurement.
+* Body latency, 24 core cycles at most, which the testbench measures at 30
+  for the workload, 36 for short messages and 55 with buffers padded only to
+  8 bytes (see the Specification, section Body latency).
+* Throughput, 1.0 beat per core cycle, which the workload run measures at
+  0.9994.
+* A standard-cell count of about 90,000 to 100,000, against the 50,000 for
+  which the instance was first sized, so the outline is about twice that
+  area.
 * Figures that rest on the macros' typical-only Liberty views and the
   project's macro models, which are estimates.
 * IR drop with the chip's real bump map, package and mirrored placements.

@@ -56,7 +56,7 @@ Clocks, resets and test
      - 1
      - static
      - 1 selects ``scan_clk`` on all internal clocks and holds the resets
-       inactive
+       inactive, never changed while the clocks run
    * - ``scan_en``
      - in
      - 1
@@ -231,7 +231,8 @@ Write master (east, ``clk_quarter_out``)
    * - ``m_axi_wdata``
      - out
      - 512
-     - beat data, bits 7 to 0 holding the byte at the beat's address
+     - beat data, bits 7 to 0 holding the byte at the beat's address, bytes
+       outside the strobes 0, may change while ``m_axi_wvalid`` is low
    * - ``m_axi_wstrb``
      - out
      - 64
@@ -289,7 +290,7 @@ Registers (south, ``pclk``)
    * - ``apb_prdata``
      - out
      - 32
-     - read data, valid with ``apb_pready``
+     - read data, valid with ``apb_pready``, 0 after ``presetn``
    * - ``apb_pready``
      - out
      - 1
@@ -298,10 +299,12 @@ Registers (south, ``pclk``)
      - out
      - 1
      - unmapped address, or access while the ``clk_core`` domain is in reset
+       or within 2 ``pclk`` edges after its release
    * - ``apb_irq``
      - out
      - 1
-     - level, ERROR_STATUS nonzero and IRQ_ENABLE bit 0 set
+     - level, ERROR_STATUS nonzero and IRQ_ENABLE bit 0 set, 3 ``pclk``
+       edges after the change in the register file
 
 Timing at the ports
 ===================
@@ -368,6 +371,9 @@ outputs come from registers, so they do not depend on valid in the same
 cycle.
 The block may hold any of its ready outputs low for any number of cycles.
 
+A descriptor is offered at most every second cycle, because
+``qe_batch_ready`` drives only the load enable of the descriptor register.
+
 ``qe_batch_done`` is pulsed for one cycle for each finished batch, in
 release order.
 A pulse finishes only a batch whose descriptor was transferred in an earlier
@@ -376,14 +382,15 @@ At most 32 record batches are unfinished, counting those not yet released,
 so the stream stops if the query engine does not finish them.
 
 The dictionary response has no ready.
-Each accepted request gets one response, in request order, and the query
-engine must take each response.
+Each accepted request gets one response, in request order, 3 cycles after
+the edge that accepts it, and the query engine must take each response.
 
-.. open: dictionary read latency in core cycles
-
-The write master offers each burst's address and its beats as AXI4 allows a
-master, without waiting for ``m_axi_awready`` before ``m_axi_wvalid``.
+The W beats of a burst are never offered before its address has been
+offered on AW.
+The write master does not wait for ``m_axi_awready`` before
+``m_axi_wvalid``, so the bridge may take W beats ahead of their address.
 W beats follow the order of the addresses.
+At most 32 bursts are outstanding.
 ``m_axi_bready`` is held high outside reset, so the bridge does not wait to
 return a response.
 
@@ -391,7 +398,16 @@ An APB access takes the usual setup and access phases.
 ``apb_pready`` stays low until ``clk_core`` has performed the access, and
 ``apb_pslverr`` and ``apb_prdata`` are valid with it.
 
-.. open: APB wait states per access in pclk cycles
+.. list-table:: APB wait states, ``clk_core`` running
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Wait states (``pclk`` cycles)
+   * - register, mapped or not
+     - 5
+   * - region entry, read or write
+     - 6 to 7
 
 Stream format accepted
 ======================
@@ -423,11 +439,21 @@ Bytes after the last kept byte of the ``s_axis_tlast`` beat are ignored.
      - Message.bodyLength bytes, a multiple of 8
 
 A message therefore starts at byte 0 or byte 8 of a beat.
+A body length that is not a multiple of 8 is rounded up to the next multiple
+of 8.
 A stream may end with the end-of-stream marker (0xFFFFFFFF followed by a
-length of 0), after which the rest of the stream is ignored.
+length of 0), after which the rest of the stream is ignored without an
+error.
+A stream that ends at a message boundary without that marker is not an
+error.
+
 A stream that ends inside a message is outside the accepted format.
-The cut message is then lost (STREAM_LOST), and its writes and descriptor
-are not specified.
+When it ends inside the 8-byte prefix, no message is announced, and
+STREAM_LOST is recorded under the index of the next message.
+When it ends inside the metadata or body, the cut message records
+STREAM_LOST once under its own index, and the block completes its metadata
+and body with zero bytes.
+Its writes and descriptor are not specified.
 
 Flatbuffer fields read
 ----------------------
@@ -440,10 +466,14 @@ The vtable holds its size in bytes (uint16), the table size (uint16) and
 one uint16 offset per field.
 A field whose offset is 0, or lies beyond the vtable size, is absent and
 takes its default.
+A table must lie on a multiple of 4, a vtable on a multiple of 2, and each
+field on a multiple of its own size.
 A field's value is at T plus its offset, and a uint32 reference field points
 to a position relative to the field itself.
 A vector at position P holds a uint32 count, and element i of a 16-byte
 struct vector is at P + 4 + 16 i.
+A vector with a nonzero count must have P mod 8 equal to 4, so that its
+elements lie on 8-byte boundaries.
 
 .. list-table::
    :header-rows: 1
@@ -510,6 +540,9 @@ struct vector is at P + 4 + 16 i.
 Each table and vtable that the walker visits must lie in the first 2,048
 bytes of the metadata.
 The nodes and buffers vectors may lie anywhere within the metadata length.
+A flatbuffer that breaks these rules is malformed and gives WALK_RANGE.
+So does a vtable entry that the walker needs outside the metadata, and an
+absent Message.header or DictionaryBatch.data.
 
 Checks on a batch
 -----------------
@@ -520,7 +553,10 @@ A buffer passes when its offset is a multiple of 8, its offset and length
 are not negative, and offset plus length is not above the body length.
 Each buffer of nonzero length must also start at or after the end of the
 previous buffer of nonzero length.
+Zero-length buffers are checked for alignment and bounds only.
 Buffer offsets count from the first byte of the body.
+Every element of both vectors is checked, also after an earlier element
+has failed.
 
 A dictionary batch holds a variable-length dictionary with exactly three
 buffers (validity, int32 offsets and values).
@@ -538,6 +574,7 @@ same number of 64-byte lines.
 Zero-length buffers are not written and leave the offset unchanged.
 A buffer that would pass the region's size is not written, its offset stays
 unchanged, and the batch gets REGION_LIMIT.
+The later buffers of the batch are still written.
 Dictionary batches and record batches rejected by the walker produce no
 writes.
 
@@ -548,7 +585,7 @@ How a buffer is split into bursts is otherwise free.
 A beat has all 64 strobes set, except the last beat of a buffer whose
 length is not a multiple of 64, which has strobes set for its n mod 64
 bytes from bit 0.
-Bytes whose strobe is 0 carry undefined data and are not compared.
+Bytes whose strobe is 0 are driven as 0.
 The beats of a message go out in buffer order, and messages in stream order.
 A nonzero ``m_axi_bresp`` gives the message AXI_RESPONSE.
 
@@ -613,9 +650,15 @@ corresponding base, two entries a row.
 
 A read of a slot that is not readable also gives an error.
 With an error, ``qe_dict_rsp_data`` is 0.
-The bytes of a values row after the end of a delta's values are undefined.
+The bytes of a values row after the end of a dictionary batch's values
+read as 0.
 Requests wait while the store writes, so ``qe_dict_req_ready`` can stay low
 for the whole of a dictionary batch.
+During a delta, the entries and value words from before it read as before,
+and the indices that it adds give an error until its last line has been
+written.
+A slot that a replacement writes gives an error from one cycle after the
+replacement starts in the store until its last line has been written.
 
 Error codes
 ===========
@@ -633,12 +676,13 @@ Error codes
      - bad continuation marker, a metadata length that is negative, not a
        multiple of 8 or 16,384 bytes or more, a walk that fails before the
        body length is known, a body length of 2^32 or more, or a stream that
-       ends inside a message
+       ends inside a message or its prefix
      - lost
    * - 2
      - WALK_RANGE
      - an access beyond the metadata length, a table beyond the first 2,048
-       bytes, or a vector row already overwritten
+       bytes, a vector row already overwritten, or a malformed flatbuffer
+       (section Flatbuffer fields read)
      - rejected
    * - 3
      - UNSUPPORTED
@@ -694,9 +738,21 @@ Error codes
      - dictionary batch without exactly 3 buffers
      - rejected
 
-A message with several faults reports one of them, and a walker fault
-(codes 2 to 8, 10, 14 and 15) takes precedence over codes 9, 11, 12 and 13.
-Streams used for exact comparison have one fault a message.
+A message with several faults reports the first of them in this order.
+
+#. A fault found before the first vector element, in the Message table,
+   the header tables or the position and count of the first vector.
+   It stops the walk.
+#. The faults of the vector elements, in the order in which the vectors
+   stream (the vector at the lower position first, nodes first at equal
+   positions), and within one buffer MISALIGNED, then OUT_OF_BOUNDS, then
+   ORDER.
+#. A TOO_MANY, DICT_LAYOUT or WALK_RANGE found while the vectors stream,
+   for example at the count of the second vector.
+#. REGION_LIMIT.
+#. AXI_RESPONSE.
+#. DICT_OVERFLOW or DICT_INVALID.
+
 A walk that fails before the body length is known records both its code
 and STREAM_LOST.
 
@@ -737,7 +793,8 @@ APB registers
      - MESSAGES
      - RO
      - 0
-     - messages announced by the framer, modulo 2^32
+     - messages announced by the framer, each counted as it leaves the
+       framer
    * - 0x014
      - SCHEMAS
      - RO
@@ -747,7 +804,8 @@ APB registers
      - RECORD_BATCHES
      - RO
      - 0
-     - descriptors transferred, rejected batches included
+     - descriptors released to the descriptor register, rejected batches
+       included
    * - 0x01C
      - DICTIONARY_BATCHES
      - RO
@@ -810,11 +868,15 @@ because such a message is not counted.
 An error that arrives in the cycle in which a write clears the last set bit
 of ERROR_STATUS is recorded after the clear, so it sets its bit and is
 captured in ERROR_CODE.
+When a message's own error and a lost stream arrive in the same cycle,
+ERROR_CODE captures the message's error.
+Otherwise the two codes of a lost message are captured in the order in
+which they arrive, and that order is free.
 
-The region entries are held in the region table macros, which no reset
-clears, so their contents are undefined after power-up.
+The region entries are held in the region table macros, whose contents are
+undefined after power-up and after every ``rst_n``.
 Each region that a stream uses must have its base, size and offset written
-before the stream.
+after the reset and before the stream.
 The dictionary shares must not overlap, and each id's base plus twice its
 rows per slot must not exceed 256, or the rows wrap modulo 256 into another
 share.
@@ -835,11 +897,16 @@ Order where requests meet
        other, and the order is free.
        A write to one field does not change another field.
        A read returns the offset before or after the buffer's advance.
+       An APB access waits for at most one buffer's write-back.
        A region is changed safely only while no message that uses it is in
        the block.
    * - two buffers of one region in consecutive batches
      - The second buffer starts at the offset left by the first, through the
        builder's bypass.
+   * - query engine read accepted at the edge at which the store takes a
+       dictionary command
+     - The read reaches the macro before the first write of that batch, so
+       it returns the state before the batch.
    * - query engine read of a slot while a delta writes it
      - The read waits while the store writes.
        Entries and value words that existed before the delta read the same
@@ -861,34 +928,43 @@ Order where requests meet
    * - ``qe_batch_done`` while a replacement waits
      - The replacement writes nothing into the slot before the pulse that
        finishes the last batch naming it.
-       It may proceed in the cycle after that pulse or later, and the stream
-       input can stall meanwhile.
+       It proceeds a few cycles after that pulse, because the pulse is
+       registered and the binding is answered from registered counts, and
+       the stream input can stall meanwhile.
    * - ``qe_batch_done`` in the cycle of a descriptor transfer
      - The pulse finishes an earlier released batch, not the one
        transferred in that cycle.
    * - metadata of two messages in the metadata SRAM
-     - The rows of the next message wait until the walker has read all rows
-       of the current one, and ``s_axis_tready`` can fall meanwhile.
-       The two messages do not share the SRAM.
+     - The next message is accepted only when the walker is idle, and
+       ``s_axis_tready`` can fall meanwhile.
+       The rows of a finished message are discarded, so the two messages do
+       not share the SRAM.
    * - tails of several buffers in one body line
      - Each tail gets a separate W beat, in buffer order.
    * - error in the cycle of the ERROR_STATUS clear
      - The error is recorded after the clear.
    * - APB read of a counter while it counts
      - The value before or after the count, which is free.
-   * - APB access while the ``clk_core`` domain is in reset
+   * - APB access while the ``clk_core`` domain is in reset, or within 2
+       ``pclk`` edges after its release
      - The access ends with ``apb_pslverr``, reads 0 and has no effect.
-       An access pending when ``rst_n`` falls also ends with
-       ``apb_pslverr``, and a write in it may or may not have been
-       performed.
-       A region entry written so holds either its old or its new value.
+   * - ``rst_n`` during an APB access
+     - The access ends with ``apb_pslverr`` and data 0, unless its
+       acknowledgement had already reached ``pclk``, in which case it ends
+       normally.
+       A write in an access that ends with ``apb_pslverr`` may or may not
+       have been performed, and the access is never performed after the
+       reset.
    * - ``presetn`` during an access, ``clk_core`` running
-     - The access is abandoned, and a write in it may or may not have been
-       performed.
+     - The access is abandoned.
+       Its write is performed if the request had reached the ``clk_core``
+       side, and not otherwise.
        The first access after ``presetn`` rises is performed normally.
    * - stream beats, descriptors and dictionary requests during ``rst_n``
      - ``s_axis_tready``, ``qe_dict_req_ready`` and ``qe_batch_valid`` are
-       low until all synchronous domains have left reset.
+       low until all synchronous domains have left reset, and the readies
+       rise one cycle after the core reset is released (Specification,
+       section Reset sequence).
        A request accepted before the reset gets no response, a descriptor
        not yet transferred is dropped, and ``qe_batch_done`` pulses are
        ignored.

@@ -16,11 +16,12 @@ The card's ASIC holds two instances, one for each ingress DMA engine.
 The block is one flat level with top module ``ipcd``.
 It is implemented in ASAP7 and signed off at the SS corner (0.63 V, 100 C)
 at 1.125 GHz, with hold also checked at the FF corner.
-It has about 50,000 standard cells and 13 SRAM macros.
+It has 13 SRAM macros and, as synthesized, about 90,000 to 100,000
+standard cells (section Data flow).
 The ports, registers, stream format and descriptor are specified in the
 Interface document.
-The parameter ``EXTRACTORS`` sets the number of field extractors (4 planned,
-2 to 6 accepted).
+The parameter ``EXTRACTORS`` sets the number of field extractors (2 to 6
+accepted), and it is 4.
 
 Data flow
 =========
@@ -53,7 +54,7 @@ in the stream are complete.
      - Modules
      - Clock
      - Function
-     - Cells (estimate)
+     - Cells (plan)
    * - clocks and resets
      - ``ipcd_clocks``, ``ipcd_reset_sync``, ``ipcd_sync``,
        ``ipcd_clock_gate``, ``ipcd_clock_mux``
@@ -63,12 +64,12 @@ in the stream are complete.
    * - framer
      - ``ipcd_framer``
      - ``clk_core``
-     - input skid register, marker and length, 8-byte realignment,
+     - input queue, marker and length, 8-byte realignment,
        metadata rows, body words
      - 3,000
    * - walker
-     - ``ipcd_walker``, ``ipcd_reorder``, ``ipcd_buffer_queue``,
-       ``ipcd_ram_metadata``
+     - ``ipcd_walker``, ``ipcd_reorder``, ``ipcd_walker_checker``,
+       ``ipcd_buffer_queue``, ``ipcd_ram_metadata``
      - ``clk_core``
      - metadata SRAM, hop engine, header decode, vector reader, reorder
        point, buffer queue
@@ -79,9 +80,9 @@ in the stream are complete.
      - descriptor and node checks
      - 6,000 each
    * - scatter
-     - ``ipcd_scatter``, ``ipcd_command_builder``, ``ipcd_staging``,
-       ``ipcd_realigner``, ``ipcd_write_master``, ``ipcd_ram_staging``,
-       ``ipcd_ram_region``
+     - ``ipcd_scatter``, ``ipcd_command_builder``,
+       ``ipcd_scatter_command_queue``, ``ipcd_staging``, ``ipcd_realigner``,
+       ``ipcd_write_master``, ``ipcd_ram_staging``, ``ipcd_ram_region``
      - ``clk_core``, ``clk_half``, ``clk_quarter``
      - region table, write commands, staging ring, realignment, AXI4 write
        master
@@ -99,17 +100,26 @@ in the stream are complete.
        message events, in-order release, counters
      - 3,000
    * - registers
-     - ``ipcd_registers``
+     - ``ipcd_registers``, ``ipcd_registers_core``
      - ``pclk``, ``clk_core``
      - APB access, configuration, region table access, error capture,
        interrupt
      - 2,000
 
-The total is about 49,000 cells with four extractors.
-``EXTRACTORS`` is set within 2 to 6 after the first synthesis to come
-nearest 50,000 cells.
+The plan's total is about 49,000 cells with four extractors, and
+``EXTRACTORS`` was to be set within 2 to 6 to come nearest 50,000.
+Synthesis of the full RTL gives about 90,000 to 100,000 cells over that
+range instead.
+Each extractor takes about 2,200 cells, fewer than planned, but the rest of
+the block is far above its estimates.
+The buffer queue alone holds 128 checked buffers in registers and takes
+about 24,500 cells.
+It cannot be made smaller, because a record batch of 128 buffers that lie
+ahead of its nodes must pass.
+No setting of ``EXTRACTORS`` comes near 50,000 cells, so it stays at 4,
+where the body latency is lowest.
 
-.. open: cell count of the first synthesis and the EXTRACTORS value chosen
+.. open: cell count of the final synthesis
 
 Units
 =====
@@ -117,46 +127,70 @@ Units
 Framer
 ------
 
-The framer registers each input beat in a skid register, which also drives
-``s_axis_tready``.
+The framer takes each input beat into a two-entry queue loaded straight
+from the port, and ``s_axis_tready`` comes from a register that shows a
+free entry.
 It finds the continuation marker and the metadata length of each message at
 byte 0 or byte 8 of a beat, because messages start on 8-byte
 boundaries.
-The next two stages realign the stream by 8 bytes where needed and pack it
-into 256-bit words.
+One stage realigns the stream by 8 bytes where needed and packs it into
+256-bit words.
 Metadata words go to the walker as rows, row r holding metadata bytes 32 r
 to 32 r + 31 with the bytes past the metadata length set to zero.
 The framer announces each message before its first row and holds the first
 body byte until the walker has given the body length.
 Body words then go to the staging write side on ``clk_half`` edges, word k
 holding body bytes 32 k to 32 k + 31.
+A body word reaches the staging side at most 5 core cycles after its last
+beat was taken at the port.
+A body length that is not a multiple of 8 is rounded up to the next
+multiple of 8.
 The last word of a body is marked, and the staging ring starts the next body
 on a new 64-byte line.
+The framer counts a message (``count_message``) as it leaves, after its last
+body word, so a loss inside a message is recorded with that message's index.
 
-The framer sends each body to staging, whatever the fate of its message.
+The framer sends each body to staging, whatever the fate of its message,
+unless the message is lost.
 Lines that no write command claims are discarded by the scatter.
-When the walker reports that the next message cannot be found, the framer
-discards beats up to ``s_axis_tlast`` and records STREAM_LOST.
-The length that the framer passes to the walker has 14 bits, so a metadata
-length of 16,384 bytes or more is never announced.
-The framer treats it as a bad marker, records STREAM_LOST and discards
-beats up to ``s_axis_tlast``.
-After an end-of-stream marker it discards the rest of the stream up to
-``s_axis_tlast`` without an error.
+A lost stream is one in which the framer cannot find the next message.
+The framer then discards beats up to ``s_axis_tlast`` and records
+STREAM_LOST once.
+The stream is lost without announcing a message at a bad continuation
+marker, at a metadata length that is not a multiple of 8 or is 16,384 bytes
+or more (the length passed to the walker has 14 bits), and at a prefix cut
+by ``s_axis_tlast``.
+It is lost after an announced message when the walker reports the body
+length as lost.
+A message cut by ``s_axis_tlast`` records STREAM_LOST, and the framer
+completes its rows and body words with zero bytes, so that the walker and
+the scatter finish it.
+After an end-of-stream marker the framer discards the rest of the stream up
+to ``s_axis_tlast`` without an error.
+A stream that ends at a message boundary without that marker is not an
+error either.
 
 Walker and field extractors
 ---------------------------
 
 The metadata SRAM is clocked by ``clk_core``.
-While metadata streams in, the framer writes a row in alternate core
-cycles and the walker reads in the other cycles, so the walk follows the rows
-as they arrive.
+While metadata streams in, the framer writes a row every second core cycle
+and the walker reads in the other cycles, so the walk follows the rows as
+they arrive.
+A framer write takes the port ahead of a walker read.
 A hop reads a row, selects the 32-bit offset in it, adds the offset to the
 current position and returns the result to the SRAM address.
 It takes two core cycles, which is one ``clk_half`` period: the read with
 the offset select into a register, then the add.
+The walker holds ``md_ready`` low in the add cycle of each header hop, so a
+framer write never costs a hop a cycle.
+A row that the walk waits for is taken straight from the framer's write,
+which saves the read after it.
 The bounds check of a hop trails it by one cycle and does not feed the next
 address.
+A one-column record batch with 136 bytes of metadata takes seven header hops
+in 14 core cycles, and its message item (below) leaves the walker about 20
+core cycles after the last metadata row.
 
 The SRAM holds 64 rows (2,048 bytes).
 The walker decodes the Message table, the header table and the nested
@@ -169,12 +203,21 @@ rate at which they arrive, and the framer overwrites only rows that the
 walker has passed.
 A batch of 64 columns with 128 buffers (about 3.2 KB of metadata) therefore
 passes.
+The vector at the lower position streams first, and the nodes vector first
+when both positions are equal.
+Both vectors are streamed in full even after a descriptor has failed its
+check, so the number of buffers passed on does not depend on timing.
 A table access beyond the first 2,048 bytes, an access beyond the metadata
-length, or a vector access to a row that has already been overwritten
-rejects the message with WALK_RANGE and drains it instead of waiting.
-The metadata of the next message enters the SRAM only after the walker has
-read all rows of the current one.
+length, a vector access to a row that has already been overwritten, or a
+malformed flatbuffer rejects the message with WALK_RANGE and drains it
+instead of waiting.
+The rows of a finished message that remain in the SRAM are discarded, and
+the next message is accepted when the walker is idle.
 
+The walker reads the Message table's header type, header reference and body
+length in one step, and passes the body length to the framer.
+A body length of 2^32 or more is lost (STREAM_LOST), and so is the body of a
+message whose walk fails before this step.
 The walker reads a batch table in a fixed order: the length, then the
 compression field, then the positions and counts of both vectors in one
 step.
@@ -183,6 +226,7 @@ read, and a vector position or count beyond the metadata rejects it with
 WALK_RANGE before either count is kept.
 Both counts of such a batch are 0 in its descriptor, because a field that
 the walker did not reach is 0.
+A count that is read is kept as its low 8 bits.
 
 Once the metadata is complete, the walker reads a row each core cycle.
 This gives two 16-byte vector elements per core cycle and four per
@@ -192,28 +236,61 @@ With fewer extractors the vectors are checked at ``EXTRACTORS`` elements per
 Each extractor checks a buffer for alignment (offset a multiple of 8) and
 bounds (offset plus length within the body length), and a node for its null
 count.
+The body length reaches the extractors from a register that is loaded when
+the Message table is read, several hops before the first descriptor, and
+holds while the message's descriptors are checked.
 The reorder point collects the results round-robin, which restores vector
 order.
 After it, each buffer of nonzero length must start at or after the end of
 the previous nonzero buffer, because the staging ring is read once in body
 order.
 A batch whose buffers go backwards or overlap is rejected with ORDER.
+Zero-length buffers are checked for alignment and bounds but take no part
+in the ORDER check.
 
 The buffer queue holds all checked buffers of a message (up to 128 entries
 of packed offset and length).
 The walker passes the message and its buffers to the command builder only
 after all nodes and buffers of the message have been checked.
-Zero-length buffers are not passed on.
+Zero-length buffers are not passed on, and a rejected message passes no
+buffers.
 A Schema is drained once its header type is known.
 For a DictionaryBatch the walker passes only the offsets buffer (index 1)
 and the values buffer (index 2).
 
+Every announced message gives exactly one message item, ahead of its
+buffers.
+The item carries the message type, the error code, the number of body lines
+and the number of buffers that follow.
+A lost message has 0 body lines.
+
+.. list-table:: Message item types
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Type
+     - Sent for
+   * - 2
+     - a RecordBatch whose header type was read and whose body is not lost,
+       accepted or rejected, which is exactly the case in which the walker
+       also allocates the batch in the sequencer
+   * - 1
+     - a DictionaryBatch whose slot was bound, accepted or rejected
+   * - 0
+     - any other message: a Schema (error 0), a drained or lost message, or
+       a DictionaryBatch with DICT_ID
+
 The walker binds dictionary slots in stream order through the slot table.
-A record batch takes the current slot of each id, a delta takes the current
-slot of its id, and a replacement switches its id to the other slot when its
-header is walked.
-At the end of each record batch walk, accepted or rejected, the walker
-allocates the batch in the sequencer.
+A record batch binds as soon as its header type is read, and takes the
+current slot of each id.
+A dictionary batch binds when its id and isDelta field are read, before its
+buffers are checked.
+A delta takes the current slot of its id, and a replacement switches its id
+to the other slot.
+A dictionary id of 16 or more (DICT_ID) binds nothing, and a lost message
+binds nothing.
+The walk goes on while a binding waits, and the message ends only after its
+binding.
 
 Scatter
 -------
@@ -230,18 +307,34 @@ A buffer of n bytes takes ceil(n / 64) beats at the region's base plus its
 offset, and the offset then advances by that number of lines.
 A buffer that would pass the region's size is not written, the offset stays
 unchanged, and the batch gets REGION_LIMIT.
-The other buffers of that batch are still written.
+The later buffers of that batch are still written.
 
 A one-line buffer takes one ``clk_quarter`` cycle on the W channel, which is
 four core cycles.
 The builder uses two of them for the region read and the offset write-back,
 leaves one for an APB access, and keeps one spare.
-An APB access cannot fall between the read and the write-back of one
-buffer.
 An offset just written is bypassed to the next buffer of the same region.
-The builder reads the region entry of the next buffer ahead of its command,
-so a short message does not wait for the macro read.
-Commands cross to ``clk_quarter`` through a queue.
+The builder reads the region entry of the next buffer as the current buffer
+is accepted, so a short message does not wait for the macro read.
+The index read ahead is the one that the previous batch used after the
+current index, or that batch's first index for a new batch, because
+zero-length buffers are not passed on and the batches of one stream share a
+layout.
+
+An APB access takes the macro port ahead of the buffers and waits for at
+most one write-back.
+An APB write to a region empties a prefetched entry of that region, which
+is then read again, so a buffer's read and write-back never see an APB
+access between them.
+The builder answers every APB region access, writes included (with data 0).
+
+Commands cross to ``clk_quarter`` through a queue that holds two commands on
+the ``clk_quarter`` side.
+Each buffer is one command, and a message's fields ride in its first
+command, so a message of n buffers takes n transfers, and a message with no
+buffers takes one.
+The commands of a DictionaryBatch wait for its last buffer, because the
+first one carries the entry count and the values length.
 
 The eight staging macros form a ring of 128 lines of 64 bytes (8 KB).
 A 256-bit word written in one ``clk_half`` cycle fills one half of a line in
@@ -254,16 +347,32 @@ previous line, so that each buffer starts at byte 0 of a write beat.
 Buffers padded to 64 bytes need no shift.
 
 The write master sends INCR bursts of 64-byte beats that do not cross a
-4 KB boundary, uses a single AXI ID, and can have several bursts
-outstanding.
+4 KB boundary and uses a single AXI ID.
+It has at most 32 bursts outstanding and 8 messages waiting for their
+events, and holds AW beyond that.
 At 512 bits per ``clk_quarter`` cycle, the W channel carries the same 128
 bits per core cycle of the input, so it has no spare cycle.
 Each line must go out as one full beat with its AW sent ahead.
+The W beats of a buffer start once the address of its first burst is
+issued, and a beat never goes out ahead of its burst's address.
+Bytes outside the strobes are driven as zero.
 When all bursts of a message have their write responses, the scatter sends the
 message's event to the sequencer in stream order.
+The event carries one error code, taken from the first of these that has
+one: the walker, the command builder (REGION_LIMIT), the write responses
+(AXI_RESPONSE) and the dictionary store.
+
 For a DictionaryBatch the scatter sends the realigned offsets and values
-lines to the dictionary store instead, and the event waits for the store's
-completion.
+lines to the dictionary store instead, through the W data register, and the
+event waits for the store's completion.
+The store sees a batch as a BEGIN, its offsets lines, its values lines and
+an END.
+Every transfer carries the id, the slot and the delta flag, and the BEGIN
+also carries the entry count and the values length, saturated at 1,023
+entries and 8,191 bytes, both beyond any slot.
+A batch that the walker rejected after binding is sent as BEGIN, marked as
+rejected, and END, and its event waits for the store's completion like any
+other.
 
 Dictionary store
 ----------------
@@ -284,10 +393,22 @@ Its values start at the next free row, and each of its entries is the pair
 o[i], o[i + 1] from the offsets buffer, rebased by 16 times the first row of
 the delta minus o[0], modulo 2^32.
 The macros have no write mask, so the offsets row that a delta shares with
-the previous one is read, merged and written back.
-Query engine reads wait while the store writes.
+the previous one is read after the BEGIN has been checked, and its low half
+is written back unchanged with the delta's first entry.
+Value bytes past the end of a batch's values are written as zero.
+An offsets line takes about 9 core cycles and a values line about 5.
+
+The store takes a command only while its writer is idle.
+``qe_dict_req_ready`` falls at the edge that takes a command and stays low
+while the writer is busy, and a read accepted at that edge reaches the
+macro before the first write.
+The read latency and what a read returns during a dictionary batch are
+given in the Interface document (sections Handshakes and Dictionary read
+port).
 The store reports the completion of each dictionary batch after its last
-line has been written.
+line has been written, with DICT_OVERFLOW or DICT_INVALID when it rejects
+the batch, and with no error when it accepts it or when the walker had
+rejected it, so the event keeps the walker's error.
 
 Slot table and sequencer
 ------------------------
@@ -299,14 +420,20 @@ sequencer, and after its release, until the query engine reports it
 finished with ``qe_batch_done``.
 At most 32 record batches are unfinished, and the walker waits before the
 33rd.
+The slot table answers a binding from registered counts, so a finish is
+seen one cycle after it, and each binding takes one extra cycle.
 
-The sequencer queues the allocated batches (16 or more), takes the message
-events in stream order, and releases each descriptor once its event has
+The sequencer queues up to 16 allocated batches, takes one event for every
+message in stream order, and releases each descriptor once its event has
 come.
 Because events follow stream order, all dictionary batches ahead of a record
 batch are complete by then.
+``qe_batch_ready`` drives only the load enable of the descriptor register,
+and the queue learns of a load one cycle later, so at most one descriptor is
+offered every 2 core cycles.
 Each ``qe_batch_done`` pulse finishes the oldest released, unfinished batch
 and removes its counts from the slot table.
+A pulse with no such batch is ignored.
 The sequencer also drives the message counters and the error capture of the
 registers.
 
@@ -321,6 +448,8 @@ Region entries are read and written in the region table macros through the
 command builder.
 ``apb_irq`` is the level of ERROR_STATUS nonzero and IRQ_ENABLE set,
 synchronized into ``pclk``.
+The APB wait states are given in the Interface document (section
+Handshakes).
 
 Dictionary versions and release
 ===============================
@@ -331,14 +460,15 @@ while a batch that names it is unfinished.
 
 A record batch names the current slot of each of the 16 ids (the slot
 vector of its descriptor).
-A replacement waits at its header until no unfinished batch names the other
-slot of its id, including batches still queued in the sequencer, and then
-switches the id to that slot.
+The binding of a replacement waits until no unfinished batch names the
+other slot of its id, including batches still queued in the sequencer, and
+then switches the id to that slot.
 A replacement may therefore reuse a superseded slot as soon as its count is
 zero, and two replacements of one id without a record batch between them
 proceed as soon as the query engine has finished the batches that named the
 older slot.
-The stream stalls while a replacement waits.
+The walk of the replacement goes on meanwhile, but the message cannot end
+before its binding, so the stream stalls behind it.
 A delta never waits.
 A record batch that follows a replacement at once names the new slot, and
 the sequencer's in-order release keeps its descriptor back until the
@@ -350,6 +480,11 @@ An open slot accepts deltas, and its id has the valid bit set in the
 descriptors of later record batches.
 The valid bit of an id in a descriptor reflects all messages ahead of the
 batch in the stream.
+The sequencer keeps these bits from the dictionary events.
+An event with error 0 sets the bit of its id, an event with DICT_ID leaves
+every bit unchanged, and an event with any other error clears the bit.
+A record batch takes the vector when its own event arrives, not at its
+release.
 
 .. list-table:: Version state after a dictionary batch
    :header-rows: 1
@@ -380,17 +515,16 @@ Its id has no valid version until a replacement for it is accepted.
 A delta's entries become readable when its last line has been written, and a
 replacement's slot becomes readable at the same point.
 
-This version and release protocol is model-checked before its RTL is
-written (``make model``).
-The model follows one message a step with two ids, two batches and a
-capacity of two entries, and checks that each released batch reads a
-complete version, that the counts match the unfinished batches, and that the
-stream progresses.
-Each variant of the model that drops one of the rules above (the batch
-counts, the completion of a rejected batch, or a rejected delta keeping its
-slot readable) must fail one of these checks.
-
-.. open: state counts and run times of the version model and the pipeline model
+This version and release protocol is model-checked (``make model``) in a
+message model and a cycle model of the pipeline, each with two slots, two
+unfinished batches and a capacity of two entries.
+They check that each released batch reads a complete version, that the
+counts match the unfinished batches, that order is kept and that the stream
+progresses.
+Each broken variant that drops one of the rules above must fail one of
+these checks.
+The models, their state counts and run times, and what they leave out are
+given in the Protocol models document.
 
 Limits
 ======
@@ -444,6 +578,15 @@ Limits
    * - burst length
      - 64 beats, within one 4 KB page
      - (split)
+   * - bursts outstanding
+     - 32
+     - AW waits
+   * - messages waiting for their events in the write master
+     - 8
+     - AW waits
+   * - allocated batches in the sequencer queue
+     - 16
+     - walker waits
    * - sequence number
      - modulo 256
      - (wraps)
@@ -466,13 +609,12 @@ The next beat after ``s_axis_tlast`` starts a new stream.
 A record batch that is not lost yields one descriptor with its error code,
 accepted or rejected, so the query engine sees each such batch of the
 stream.
-A walk that fails before the body length is known records its code and
-STREAM_LOST, and yields no descriptor.
-A message with several faults reports one of them, and a fault found by the
-walker takes precedence over one found later by the command builder, the
-store or the write response.
-The error codes, their capture in ERROR_CODE and the interrupt are listed in
-the Interface document.
+A message whose body is lost, because its walk fails before the body length
+is known or its body length is 2^32 or more, records the walker's code and
+STREAM_LOST and yields no descriptor.
+A message with several faults reports one of them.
+The error codes, their order of precedence, their capture in ERROR_CODE and
+the interrupt are listed in the Interface document.
 
 Clocks
 ======
@@ -524,9 +666,9 @@ A path between two clocks takes the larger setup uncertainty of the two.
 Divider and phase
 -----------------
 
-Two registers on ``clk_core`` hold the levels of ``clk_half`` and
-``clk_quarter``, and the generated clocks are defined on the buffer cell
-after each register.
+Two registers clocked from the ``clk_core`` port, ahead of the test clock
+mux, hold the levels of ``clk_half`` and ``clk_quarter``, and the generated
+clocks are defined on the buffer cell after each register.
 ``clk_half`` toggles on each core edge, and ``clk_quarter`` is high for two
 core cycles and low for two.
 Both rise together on each fourth core edge, so each rising edge of
@@ -534,7 +676,7 @@ Both rise together on each fourth core edge, so each rising edge of
 ``clk_core``.
 
 The divider stops on a stop request, which is ``rst_n`` synchronized to
-``clk_core`` by two plain flops.
+``clk_core`` by a two-flop synchronizer and followed by the stop register.
 A stop, once begun, lasts until both divided clocks are low, and it drives
 them low only at the end of a full high phase.
 No shortened pulse can therefore reach ``clk_quarter_out``.
@@ -562,6 +704,15 @@ were both 1 in the preceding cycle of the faster clock.
 Both sides compute this from the same registered values, and the faster side
 uses its phase signal.
 The sender never drops valid or changes data without a transfer.
+
+The staging ring is the exception.
+Its fill state crosses from ``clk_half`` to ``clk_quarter`` as the write
+pointer, sampled on ``clk_quarter`` edges, and the read pointer crosses back
+as a sample on ``clk_half`` edges.
+Both pointers are registers on each side.
+A line whose last word is transferred on a ``clk_quarter`` edge is counted
+at once, because its macro write lands two core cycles later and its
+earliest read is a full ``clk_quarter`` cycle away.
 
 Each crossing is timed at its nearest edge pair, which is one period of the
 faster clock.
@@ -605,9 +756,14 @@ Each is asserted asynchronously and released through a two-stage
 synchronizer in each domain it reaches.
 Datapath flops use synchronous reset, because ASAP7 has no scan flop with an
 asynchronous reset.
-Only the synchronizer stages are asynchronous flops (``DFFASRHQNx1``), and
-they stay off the scan chains.
-In ``test_mode`` the synchronizers are held released.
+Only the synchronizer stages are asynchronous flops.
+They are inferred in the RTL and mapped by synthesis onto ``DFFASRHQNx1``,
+the kit's only flop with asynchronous clear and preset, and they stay off
+the scan chains.
+In ``test_mode`` they are preset, so the resets are held released.
+The half and quarter synchronizers are cleared by ``rst_n`` itself, not by
+the stop, because a clear gated with the stop could sit low from power-up
+with no edge to act on.
 
 Reset sequence
 --------------
@@ -626,7 +782,8 @@ core edges and the divider restarts on the fourth.
 The half and quarter resets are released only after two edges of their
 clocks with the clock running, so the synchronous-reset flops of those
 domains see at least two edges in reset.
-The core domain stays in reset until ``all_released`` is set.
+The core domain stays in reset until ``all_released`` is set, which happens
+one core edge after both divided resets are released.
 Until their clocks have run, the half and quarter registers hold unknown
 values, and the core logic that samples them must not act on them.
 
@@ -646,14 +803,20 @@ values, and the core logic that samples them must not act on them.
      - 8
    * - ``all_released`` set, core reset released
      - 9
-   * - first transfer accepted on any port
-     - 16
+   * - ``s_axis_tready``, ``qe_dict_req_ready`` and the internal readies
+       high
+     - 10
+   * - first beat taken on ``s_axis``
+     - 11
 
 One extra core cycle may be added to each figure for the asynchronous
-arrival of ``rst_n``.
-No port accepts a transfer until ``all_released`` is set.
-
-.. open: first-transfer figure from the framer, dictionary and sequencer RTL
+arrival of ``rst_n``, so the first beat is taken at most 12 core edges after
+``rst_n`` rises.
+Every ready of the core domain comes up one cycle after the core reset is
+released, so no port accepts a transfer while the logic behind it is in
+reset.
+The APB side refuses accesses for 2 more ``pclk`` edges (section Reset of
+one side alone).
 
 Minimum lengths
 ---------------
@@ -667,15 +830,13 @@ These 6 cycles and a margin of 2 give the 8.
 The divided domains need no edge while their clocks are stopped, because
 their synchronizers assert asynchronously and hold the reset over two edges
 after the restart.
-While ``pclk`` runs, ``rst_n`` must also stay low for at least 3 ``pclk``
-cycles (30 ns), so that the APB side sees the core in reset and ends a
-pending access.
+No length in ``pclk`` cycles is needed, because the APB side catches a core
+reset of any length in its own reset synchronizer and holds it for two
+``pclk`` edges.
 
 ``presetn`` must stay low for at least 2 ``pclk`` cycles with ``pclk``
-running, which also spans the two-stage synchronizer on the ``clk_core``
-side of the handshake.
-
-.. open: rst_n and presetn minimum lengths to be confirmed with the register block RTL
+running, so that the synchronous-reset flops of the APB side see an edge in
+reset.
 
 Reset of one side alone
 -----------------------
@@ -688,20 +849,25 @@ versions become unreadable and closed, and the sequence number restarts at
 0.
 The register file is cleared to its reset values, so the dictionary shares
 and IRQ_ENABLE must be written again.
-The region table macros are not cleared.
-They keep their entries, including offsets advanced by writes that the
-reset cut short, so each region in use must be written again before the
-next stream.
-APB accesses during the reset end with ``apb_pslverr``.
+The region table is undefined after the reset, so every region in use
+must be written again before the next stream.
 The DMA engine must start the stream again from its first message.
 The query engine must forget the descriptors and dictionary reads of the old
 stream, and never report its batches finished.
 
-A reset of ``presetn`` alone clears the APB side of the registers and
-``apb_irq``.
+During a core reset and for 2 ``pclk`` edges after its release, every APB
+access ends with ``apb_pslverr`` and data 0.
+An access pending when ``rst_n`` falls ends the same way, unless its
+acknowledgement had already reached ``pclk``.
+A request still raised after the core reset is never performed, because the
+core side takes its request flop out of reset as already seen.
+
+A reset of ``presetn`` alone clears the APB side of the registers,
+``apb_prdata`` and ``apb_irq``.
 The register file and the stream are not affected.
-An access that was pending when ``presetn`` fell is abandoned, and a write
-in it may or may not have been performed.
+An access that was pending when ``presetn`` fell is abandoned.
+Its write is performed only if the request had reached the ``clk_core``
+side, which then finishes the access on its own.
 
 Test modes and scan
 ===================
@@ -724,6 +890,13 @@ The block has two modes.
      - 1
      - 1
      - all clock muxes select ``scan_clk``, resets held inactive
+
+``test_mode`` must not change while the clocks run.
+The kit has no clock mux cell, so ``ipcd_clock_mux`` holds one
+``AO22x2_ASAP7_75t_R`` (``u_cell``) that takes both polarities of the select,
+with ports ``clk0``, ``clk1``, ``select`` and ``clk_out``.
+The block has four such muxes, on ``clk_core``, ``clk_half``,
+``clk_quarter`` and ``pclk``.
 
 Scan is full scan with 16 chains shifting at 100 MHz through ``scan_in``
 and ``scan_out``.
@@ -796,6 +969,7 @@ Body latency
 
 The target is at most 24 core cycles from the last body beat in to the last
 W beat out, with no backpressure, for buffers padded to 64 bytes.
+The last line of a body takes this path.
 
 .. list-table::
    :header-rows: 1
@@ -804,55 +978,92 @@ W beat out, with no backpressure, for buffers padded to 64 bytes.
    * - Step
      - Clock
      - Core cycles, at most
-   * - input skid register
-     - ``clk_core``
-     - 1
-   * - 8-byte realignment and packing to 256 bits
+   * - 8-byte realignment and packing, and the ``clk_half`` crossing
      - ``clk_core``
      - 2
-   * - wait for the ``clk_half`` edge into the staging write register
-     - ``clk_half``
-     - 2
-   * - staging write register into the macro
+   * - staging write into the macro
      - ``clk_half``
      - 2
    * - wait for the ``clk_quarter`` read edge
      - ``clk_quarter``
-     - 4
-   * - macro read into the read register
+     - 2
+   * - macro read into the line register
      - ``clk_quarter``
      - 4
    * - realignment into the W register
      - ``clk_quarter``
      - 4
+   * - W handshake
+     - ``clk_quarter``
+     - 4
    * - total
      -
-     - 19
+     - 18
 
-The data path leaves 5 cycles for a write command that arrives after its
-last line.
-This happens for a one-line buffer at the end of a short message, where the
-command path (walk tail, checks, buffer queue, region lookup and the queue
-to ``clk_quarter``) runs beside the body.
-The region entry is prefetched and staging lines are read ahead of their
-command to keep that path inside the margin.
-The testbench measures it with short messages, and the latency requirement
-stays listed as unmet for this case if the figure exceeds 24.
-Any added stage on the data path comes out of the same margin.
+The plan counted 19 cycles with two packing stages in the framer, where the
+RTL has one, and the line register is one ``clk_quarter`` stage more than
+the plan had.
+The data path alone would therefore meet the target with a margin of 6
+cycles.
+The measured figures miss it, because the W stream of a message starts late
+and, at full rate, never catches up.
 
-.. open: measured latency for 64-byte padding and for short messages
+.. list-table:: Measured on the testbench runs, ``EXTRACTORS`` = 4
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run
+     - Target
+     - Measured
+   * - body latency, 64-byte padding (core cycles)
+     - ``workload``
+     - 24
+     - 30
+   * - body latency, one-column batches of 64 bytes (core cycles)
+     - ``short``
+     - 24
+     - 36
+   * - body latency, 8-byte padding (core cycles)
+     - ``padding8``
+     - 24
+     - 55
+   * - throughput, 64-byte padding (beats per core cycle)
+     - ``workload``
+     - 1.0
+     - 0.9994
+
+A message's W stream cannot start before its first write command.
+The walker's message item comes 19 to 20 core cycles after the first body
+beat of a message: 4 cycles of vector set-up, 8 cycles to dispatch 16
+descriptors, 6 cycles to drain the extractors, the reorder point and the
+order checker, and 1 cycle in the item register.
+The command builder and the crossing add to this.
+The W channel has no spare cycle at one beat per core cycle, so the delay at
+the start of a message is still there at its last beat, and the worst
+workload message measures 30 cycles.
+For a short message the item comes 23 cycles after the last body beat, so
+the command, not the data, sets the 36 cycles.
+The body latency target stays listed as unmet with these figures and
+causes.
 
 With buffers padded only to 8 bytes, the last body line can hold the tails
 of up to eight buffers.
 Each tail goes to its region and needs a separate W beat, four core cycles
-apart, so k tails in the last line take about 19 + 4 (k - 1) core cycles.
+apart, so k tails in the last line add about 4 (k - 1) core cycles to the
+figure of a single tail.
 The 24-cycle figure cannot hold for k of 3 or more, and no write master of
 this width can do better.
-The testbench measures this case as well, and it stays listed as an unmet
-part of the latency requirement with its figure and this cause.
+This case stays listed as an unmet part of the latency requirement with its
+figure and this cause.
 
 Throughput is one 128-bit input beat per core cycle when buffers are padded
 to 64 bytes, which the W channel matches.
+The workload run loses three input cycles, which gives 0.9994 beats per
+core cycle.
+For two short dictionary batches the walker's body length arrives 3 to 4
+cycles after the first body beat, and the framer's two-entry queue fills
+while the first body byte is held.
 
 Floorplan
 =========
@@ -896,13 +1107,17 @@ The macro area is the sum over the 13 macros.
      -
      - 7,334.6
 
-At about 0.14 um2 a cell, 50,000 cells occupy about 6,900 um2.
+At about 0.14 um2 a cell, the plan's 50,000 cells occupy about 6,900 um2.
 The core area is then 26,360 um2, which gives about 145 um by 182 um.
 Width and height are rounded up to the site (0.054 um) and row (0.27 um)
 grid.
 Positions below are for this estimate and scale with the outline.
 
-.. open: cell area of the first synthesis and the resulting outline
+The synthesized block has about 90,000 to 100,000 cells (section Data flow),
+so the outline that the floorplan derives from the synthesized area by the
+rule above is about twice the area of this estimate.
+
+.. open: cell area of the final synthesis and the resulting outline
 
 Macro placement
 ---------------
@@ -952,7 +1167,7 @@ segment gets no tap cell.
      - west edge
      - metadata SRAM mirrored with its pins facing east, its top edge below
        the dictionary macros (y about 50 um to 97 um), ``s_axis_`` pins,
-       skid register and framer below it
+       input registers and framer below it
    * - north-west
      - west edge above the metadata SRAM
      - extractors that do not fit the centre
@@ -1036,6 +1251,8 @@ The three synchronous trees start there.
 The divider's clock-to-output delay is about 80 ps for an LVT flop at SS,
 and the ``clk_core`` branch starts after a pad of only 20 to 30 ps, so that
 core insertion stays under its target.
+The divider is clocked from the port, and the pad is the delay of the core
+branch's test clock mux.
 The divided trees then arrive about 50 ps after the core tree, inside the
 crossing skew target.
 Macro clock pins hang on the register trees of their domains, so macros and
