@@ -51,5 +51,8 @@ set_dont_touch [get_cells -hierarchical {*.u_cell *.u_half_buf *.u_quarter_buf *
 
 synthesize -stages $out/stages
 report_results
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -path_count 20 -format end > $out/endpoints.txt
+report_checks -path_count 5 > $out/paths.txt
 report_cell_usage > $out/cells.txt
 write_netlist $out/ipcd.v
