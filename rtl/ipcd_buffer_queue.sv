@@ -21,7 +21,6 @@ module ipcd_buffer_queue (
   logic [6:0]  second_pointer;
   logic [7:0]  write_next;
   logic [7:0]  read_next;
-  logic [7:0]  used_next;
   logic [67:0] bank_head [4];
   logic [31:0] row_select;
   logic [3:0]  bank_select;
@@ -65,21 +64,55 @@ module ipcd_buffer_queue (
   end
 
   // pointers
+  // the sums are formed ahead of the push count, which settles late
+  logic [7:0] write_plus [3];
+
+  for (genvar k = 0; k < 3; k++) begin : g_write
+    assign write_plus[k] = write_pointer + 8'(k);
+  end
+
   always_comb begin
     if (discard)
       write_next = commit_pointer;
+    else if (push_count[1])
+      write_next = write_plus[2];
+    else if (push_count[0])
+      write_next = write_plus[1];
     else
-      write_next = write_pointer + 8'(push_count);
+      write_next = write_plus[0];
   end
 
   assign read_next = read_pointer + 8'(pop);
-  assign used_next = write_next - read_next;
+
+  // the count and the room for the next cycle are prepared for every push and
+  // pop and picked by them at the end, because both settle late in the cycle.
+  // a discard only frees entries, so its room is seen one cycle later
+  logic [7:0] used;
+  logic [7:0] used_after [4];
+  logic [7:0] used_committed;
+  logic [7:0] used_discard;
+  logic [3:0] room_one;
+  logic [3:0] room_two;
+  logic [1:0] change;
+
+  for (genvar k = 0; k < 4; k++) begin : g_room
+    assign used_after[k] = used + 8'(k) - 8'd1;
+    assign room_one[k] = used <= 8'(128 - k);
+    assign room_two[k] = used <= 8'(127 - k);
+  end
+
+  assign used_committed = commit_pointer - read_pointer;
+  assign used_discard = pop ? used_committed - 8'd1 : used_committed;
+
+  // push count less the pop, plus one
+  assign change = push_count + {1'b0, ~pop};
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       write_pointer <= 8'd0;
       commit_pointer <= 8'd0;
       read_pointer <= 8'd0;
+      used <= 8'd0;
       free_one <= 1'b0;
       free_two <= 1'b0;
     end
@@ -88,8 +121,9 @@ module ipcd_buffer_queue (
       read_pointer <= read_next;
       if (commit)
         commit_pointer <= write_next;
-      free_one <= used_next <= 8'd127;
-      free_two <= used_next <= 8'd126;
+      used <= discard ? used_discard : used_after[change];
+      free_one <= room_one[change];
+      free_two <= room_two[change];
     end
   end
 
@@ -104,6 +138,7 @@ module ipcd_buffer_queue (
     if (!core_reset) begin
       assert (!(commit && discard));
       assert (!(pop && !head_valid));
+      assert (used == write_pointer - read_pointer);
     end
   end
 

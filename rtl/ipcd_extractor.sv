@@ -66,7 +66,7 @@ module ipcd_extractor (
   logic        is_buffer;
   logic [63:0] first_field;
   logic [63:0] second_field;
-  logic [64:0] sum;
+  logic [32:0] sum;
   logic        negative;
   logic        misaligned;
   logic        beyond;
@@ -76,10 +76,13 @@ module ipcd_extractor (
   assign is_buffer = entry_head[128];
   assign first_field = entry_head[63:0];
   assign second_field = entry_head[127:64];
-  assign sum = {1'b0, first_field} + {1'b0, second_field};
   assign negative = first_field[63] | second_field[63];
   assign misaligned = first_field[2:0] != 3'd0;
-  assign beyond = sum > {33'd0, body_length};
+
+  // the body length is below 2^32, so a field with any of bits 62 to 32 set
+  // is beyond it and only the low words need the add
+  assign sum = {1'b0, first_field[31:0]} + {1'b0, second_field[31:0]};
+  assign beyond = (first_field[62:32] != 31'd0) || (second_field[62:32] != 31'd0) || (sum > {1'b0, body_length});
   assign node_bad = negative | (second_field > first_field);
 
   always_comb begin

@@ -16,33 +16,43 @@ module ipcd_reorder #(
   input  logic                             take_second
 );
 
-  localparam int POINTER_BITS = $clog2(EXTRACTORS);
+  logic [WIDTH-1:0]      entry_head [EXTRACTORS];
+  logic [WIDTH-1:0]      entry_next [EXTRACTORS];
+  logic [1:0]            occupancy [EXTRACTORS];
+  logic [EXTRACTORS-1:0] arrive;
+  logic [EXTRACTORS-1:0] leave;
+  logic [EXTRACTORS-1:0] held;
+  logic [EXTRACTORS-1:0] first_select;
+  logic [EXTRACTORS-1:0] second_select;
+  logic [EXTRACTORS-1:0] third_select;
 
-  logic [WIDTH-1:0]        entry_head [EXTRACTORS];
-  logic [WIDTH-1:0]        entry_next [EXTRACTORS];
-  logic [1:0]              occupancy [EXTRACTORS];
-  logic [EXTRACTORS-1:0]   arrive;
-  logic [EXTRACTORS-1:0]   leave;
-  logic [POINTER_BITS-1:0] pointer;
-  logic [POINTER_BITS-1:0] pointer_second;
-  logic [POINTER_BITS-1:0] pointer_third;
+  // collection order, kept one-hot because the select fans out to every bit
+  // of both result words
+  for (genvar j = 0; j < EXTRACTORS; j++) begin : g_order
+    assign second_select[j] = first_select[(j + EXTRACTORS - 1) % EXTRACTORS];
+    assign third_select[j] = first_select[(j + EXTRACTORS - 2) % EXTRACTORS];
+    assign held[j] = occupancy[j] != 2'd0;
+  end
 
-  // collection order
-  assign pointer_second = (pointer == POINTER_BITS'(EXTRACTORS - 1)) ? '0 : pointer + 1'b1;
-  assign pointer_third = (pointer_second == POINTER_BITS'(EXTRACTORS - 1)) ? '0 : pointer_second + 1'b1;
+  assign first_valid = (first_select & held) != '0;
+  assign second_valid = (second_select & held) != '0;
 
-  assign first_valid = occupancy[pointer] != 2'd0;
-  assign first_result = entry_head[pointer];
-  assign second_valid = occupancy[pointer_second] != 2'd0;
-  assign second_result = entry_head[pointer_second];
+  always_comb begin
+    first_result = '0;
+    second_result = '0;
+    for (int j = 0; j < EXTRACTORS; j++) begin
+      first_result = first_result | (entry_head[j] & {WIDTH{first_select[j]}});
+      second_result = second_result | (entry_head[j] & {WIDTH{second_select[j]}});
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (core_reset)
-      pointer <= '0;
+      first_select <= EXTRACTORS'(1);
     else if (take_second)
-      pointer <= pointer_third;
+      first_select <= third_select;
     else if (take_first)
-      pointer <= pointer_second;
+      first_select <= second_select;
   end
 
   // two entries behind each extractor keep its ready high at full rate
@@ -50,7 +60,7 @@ module ipcd_reorder #(
     logic [1:0] occupancy_next;
 
     assign arrive[j] = core_half_next & result_valid[j] & result_ready[j];
-    assign leave[j] = (take_first && pointer == POINTER_BITS'(j)) || (take_second && pointer_second == POINTER_BITS'(j));
+    assign leave[j] = (take_first & first_select[j]) | (take_second & second_select[j]);
     assign occupancy_next = occupancy[j] + 2'(arrive[j]) - 2'(leave[j]);
 
     always_ff @(posedge clk_core) begin

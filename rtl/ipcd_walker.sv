@@ -467,10 +467,6 @@ module ipcd_walker #(
   logic [3:0]           checker_error;
 
   logic                 inflight;
-  logic                 inflight_first;
-  logic                 inflight_second;
-  logic [SLOT_BITS-1:0] inflight_target_first;
-  logic [SLOT_BITS-1:0] inflight_target_second;
   logic                 inflight_kind;
   logic                 inflight_odd;
   logic [63:0]          carry;
@@ -504,12 +500,10 @@ module ipcd_walker #(
   // descriptor over, and an extractor's ready changes only on clk_half edges,
   // so it is known a cycle ahead
   for (genvar j = 0; j < EXTRACTORS; j++) begin : g_free
-    assign inflight_load[j] = inflight && ((inflight_first && inflight_target_first == SLOT_BITS'(j)) || (inflight_second && inflight_target_second == SLOT_BITS'(j)));
+    assign inflight_load[j] = load_first[j] | load_second[j];
     assign slot_transfer[j] = core_half_next & slot_valid[j] & extractor_ready[j];
     assign slot_free[j] = core_half_next ? (~inflight_load[j] & (~slot_valid[j] | extractor_ready[j]))
                                          : (extractor_ready[j] | (~slot_valid[j] & ~inflight_load[j]));
-    assign load_first[j] = inflight & inflight_first & (inflight_target_first == SLOT_BITS'(j));
-    assign load_second[j] = inflight & inflight_second & (inflight_target_second == SLOT_BITS'(j));
   end
 
   assign slots_ok = (~first_element | slot_free[target_first]) & (~second_element | slot_free[target_second]);
@@ -529,8 +523,9 @@ module ipcd_walker #(
     else if (state == WALK_COUNTS && step_done && vector_present != 2'b00 && vector_position[first_choice][33:14] == 20'd0
              && vector_position[first_choice][13:5] > released)
       released_next = vector_position[first_choice][13:5];
-    else if (state == WALK_COUNT && adding && add_address[0][33:14] == 20'd0 && add_address[0][13:5] > released)
-      released_next = add_address[0][13:5];
+    else if (state == WALK_COUNT && adding && vector_position[current_vector][33:14] == 20'd0
+             && vector_position[current_vector][13:5] > released)
+      released_next = vector_position[current_vector][13:5];
     else if (stream_grant && stream_row > released)
       released_next = stream_row;
   end
@@ -563,19 +558,23 @@ module ipcd_walker #(
     end
   end
 
+  // slot loads are decoded a cycle ahead, so the grant of the next row sees
+  // them straight from registers
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       inflight <= 1'b0;
       issue_slot <= '0;
+      load_first <= '0;
+      load_second <= '0;
     end
     else begin
       inflight <= stream_grant;
+      for (int j = 0; j < EXTRACTORS; j++) begin
+        load_first[j] <= stream_grant & first_element & (target_first == SLOT_BITS'(j));
+        load_second[j] <= stream_grant & second_element & (target_second == SLOT_BITS'(j));
+      end
       if (stream_grant) begin
         issue_slot <= slot_after(issue_slot, 2'(first_element) + 2'(second_element));
-        inflight_first <= first_element;
-        inflight_second <= second_element;
-        inflight_target_first <= target_first;
-        inflight_target_second <= target_second;
         inflight_kind <= stream_kind;
         inflight_odd <= stream_odd;
       end
@@ -600,6 +599,15 @@ module ipcd_walker #(
   logic                              take_first;
   logic                              take_second;
 
+  // the extractors take the body length from a clk_half copy, which is loaded
+  // long before the first descriptor of the message, to keep the crossing
+  // off the bounds check
+  logic [31:0] body_length_half;
+
+  always_ff @(posedge clk_half) begin
+    body_length_half <= body_length;
+  end
+
   for (genvar j = 0; j < EXTRACTORS; j++) begin : g_extractor
     ipcd_extractor u_extractor (
       .clk_half         (clk_half),
@@ -608,7 +616,7 @@ module ipcd_walker #(
       .descriptor_valid (slot_valid[j]),
       .descriptor_ready (extractor_ready[j]),
       .descriptor       (slot_data[j]),
-      .body_length      (body_length),
+      .body_length      (body_length_half),
       .result_valid     (result_valid[j]),
       .result_ready     (result_ready[j]),
       .result           (result[j*RESULT_BITS +: RESULT_BITS])
@@ -700,6 +708,8 @@ module ipcd_walker #(
   logic [7:0]  buffer_count;
   logic [3:0]  final_error;
   logic        drained;
+  logic [7:0]  outstanding;
+  logic [2:0]  outstanding_is;
   logic        finish_done;
   logic        record_valid;
   logic [1:0]  record_type;
@@ -743,7 +753,7 @@ module ipcd_walker #(
   assign setup_load = setup_now && !too_many && !layout_bad && !setup_misaligned && count_value != 32'd0;
 
   assign final_error = (checker_error != 4'd0) ? checker_error : walk_error;
-  assign drained = !inflight && dispatched - checked == {6'd0, taken};
+  assign drained = !inflight && outstanding_is[taken];
   assign finish_done = (state == WALK_FINISH || (state == WALK_DRAIN && drained)) && body_issued && !body_valid
                        && (!(record_batch || dictionary_batch) || bind_done)
                        && !record_valid && !(record_batch && alloc_valid);
@@ -1067,7 +1077,23 @@ module ipcd_walker #(
     if (core_reset || accept_message)
       dispatched <= 8'd0;
     else if (inflight)
-      dispatched <= dispatched + 8'(inflight_first) + 8'(inflight_second);
+      dispatched <= dispatched + 8'(|load_first) + 8'(|load_second);
+  end
+
+  // descriptors out, stepped through sums formed for every count taken,
+  // because the checker's count settles late in the cycle
+  logic [7:0] outstanding_after [3];
+
+  for (genvar k = 0; k < 3; k++) begin : g_outstanding
+    assign outstanding_after[k] = outstanding + 8'(|load_first) + 8'(|load_second) - 8'(k);
+    assign outstanding_is[k] = outstanding == 8'(k);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || accept_message)
+      outstanding <= 8'd0;
+    else
+      outstanding <= outstanding_after[taken];
   end
 
   // message bookkeeping
@@ -1209,6 +1235,18 @@ module ipcd_walker #(
       item_dict_slot <= dictionary_batch & dict_slot_value;
       item_dict_delta <= dictionary_batch & dict_delta_value;
     end
+  end
+
+  // the count of descriptors out follows the dispatch and check counts
+  always_ff @(posedge clk_core) begin
+    if (!core_reset)
+      assert (outstanding == dispatched - checked);
+  end
+
+  // the body length copy holds while descriptors are out
+  always_ff @(posedge clk_core) begin
+    if (!core_reset && (inflight || dispatched != checked))
+      assert (body_length_half == body_length);
   end
 
   // rows arrive in order and the last row closes the metadata
