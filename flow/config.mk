@@ -39,7 +39,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export NUM_CORES = 8
-export POST_GLOBAL_PLACE_TCL = $(root)/flow/global_place_reports.tcl
+
+# the layout is judged after the electrical and setup repair that follow global placement, since the placer's own
+# netlist still has weak drivers on long wires
+export POST_RESIZE_TCL = $(root)/flow/placement_reports.tcl
 
 # clock tree
 # the tree step's own repair runs before the constraints know the tree, so repair follows in the hook, which

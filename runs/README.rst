@@ -1,0 +1,233 @@
+====
+Runs
+====
+
+Each row is one run of synthesis or of the flow on the full RTL, unless it
+says otherwise.
+Slack is the worst setup slack of ``clk_core`` in ps, by the synthesis
+estimate of the layout for synthesis runs and by the placed timing report
+(ideal clocks, placement parasitics) for the others.
+The ``clk_half`` and ``clk_quarter`` figures are in the records.
+Hold is the worst hold slack over all clocks at placement, with ideal clocks.
+No run was routed, so there is no DRC count.
+Cells count the standard cells of the netlist at the stage reached, without
+taps and macros.
+Every run after the first was made on the working tree over commit 4198b7e,
+with the changes that its record describes; the RTL of the framer, scatter,
+dictionary, sequencer and registers moved between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Commit
+     - Record
+   * - 0, earlier RTL with stand-ins for the dictionary units
+     - global placement
+     - -33.0
+     - -35.2
+     - not kept
+     - 0.0995
+     - not routed
+     - 22,673
+     - 86,759 (synthesis)
+     - flow of 73cd7c4
+     - ``extractors.rst``
+   * - 1, ``EXTRACTORS`` = 4
+     - synthesis
+     - -346
+     -
+     -
+     -
+     - not routed
+     - 20,984
+     - 95,225
+     - 4198b7e
+     - ``extractors.rst``
+   * - 2, ``EXTRACTORS`` = 2
+     - synthesis
+     - -189
+     -
+     -
+     -
+     - not routed
+     - 20,157
+     - 89,577
+     - 4198b7e
+     - ``extractors.rst``
+   * - 3, ``EXTRACTORS`` = 3
+     - synthesis
+     - -6
+     -
+     -
+     -
+     - not routed
+     - 20,653
+     - 93,012
+     - 4198b7e
+     - ``extractors.rst``
+   * - 4, ``EXTRACTORS`` = 5
+     - synthesis
+     - -43
+     -
+     -
+     -
+     - not routed
+     - 21,461
+     - 97,394
+     - 4198b7e
+     - ``extractors.rst``
+   * - 5, ``EXTRACTORS`` = 6
+     - synthesis
+     - -181
+     -
+     -
+     -
+     - not routed
+     - 21,840
+     - 99,466
+     - 4198b7e
+     - ``extractors.rst``
+   * - 6, walker: queue room, slot loads, body length copy
+     - synthesis
+     - -27
+     -
+     -
+     -
+     - not routed
+     - 21,011
+     - 95,043
+     - working tree
+     - ``walker_synthesis.rst``
+   * - 7, first placement of the full RTL
+     - global placement
+     - -141.9
+     - -1,129.4
+     - not kept
+     - 0.0989
+     - not routed
+     - 23,749
+     - not counted
+     - working tree
+     - ``placement_repair.rst``
+   * - 8, run 7 with the electrical repair
+     - placement, electrical repair
+     - -6.4
+     - -6.4
+     - not kept
+     - 0.0989
+     - not routed
+     - 23,777
+     - 102,999
+     - working tree
+     - ``placement_repair.rst``
+   * - 9, CI from a clean copy of the working tree
+     - placement, electrical repair
+     - -21.9
+     - -47.4
+     - +19.6
+     - 0.0990
+     - not routed
+     - 23,767
+     - 102,885
+     - working tree
+     - ``clean_ci.rst``
+   * - 10, queue count register, one-hot reorder, release from the vector
+       position
+     - placement, electrical repair
+     - -137.6
+     - -1,466.3
+     - not kept
+     - not kept
+     - not routed
+     - 23,865
+     - not counted
+     - working tree
+     - ``queue_and_setup_repair.rst``
+   * - 11, write pointer sums, setup repair at placement
+     - placement, setup repair
+     - +37.1
+     - 0.0
+     - not kept
+     - not kept
+     - not routed
+     - 23,723
+     - 96,733
+     - working tree
+     - ``queue_and_setup_repair.rst``
+   * - 12, run 11 on the later RTL of the other units
+     - placement, setup repair
+     - +37.3
+     - 0.0
+     - +20.4
+     - 0.0992
+     - not routed
+     - 23,787
+     - 98,245
+     - working tree
+     - ``queue_and_setup_repair.rst``
+   * - 13, CI from the clean copy of run 9 with the walker, flow and
+       Makefile of run 12
+     - placement, setup repair
+     - +17.2
+     - 0.0
+     - +18.7
+     - 0.0995
+     - not routed
+     - 23,802
+     - 103,049
+     - working tree
+     - ``clean_ci.rst``
+   * - 14, ``make ci`` on the RTL after run 13, testbench passing in all
+       ten runs
+     - placement, setup repair
+     - +34.1
+     - 0.0
+     - +21.0
+     - 0.0996
+     - not routed
+     - 23,851
+     - 102,013
+     - working tree
+     - ``queue_and_setup_repair.rst``
+   * - 15, bounds check on the low words
+     - placement, setup repair
+     - +40.9
+     - 0.0
+     - +20.4
+     - 0.0990
+     - not routed
+     - 23,806
+     - 99,757
+     - working tree
+     - ``walker_synthesis.rst``
+   * - 16, queue discard count formed for both pops; final run
+     - placement, setup repair
+     - +21.0
+     - 0.0
+     - +20.9
+     - 0.0993
+     - not routed
+     - 23,857
+     - 101,764
+     - working tree
+     - ``queue_and_setup_repair.rst``
+   * - 17, walker count of descriptors out; last run
+     - placement, setup repair
+     - +35.4
+     - 0.0
+     - +21.2
+     - 0.0988
+     - not routed
+     - 23,795
+     - 101,212
+     - working tree
+     - ``queue_and_setup_repair.rst``
