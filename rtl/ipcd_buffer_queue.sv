@@ -134,12 +134,19 @@ module ipcd_buffer_queue (
       head_entry = head_entry | (bank_head[b] & {68{bank_select[b]}});
   end
 
-  always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
+`ifndef SYNTHESIS
+  // checks, from the first reset on, because the state before it is arbitrary
+  bit checking = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (core_reset)
+      checking <= 1'b1;
+    else if (checking) begin
       assert (!(commit && discard));
       assert (!(pop && !head_valid));
       assert (used == write_pointer - read_pointer);
     end
   end
+`endif
 
 endmodule

@@ -307,8 +307,11 @@ module ipcd_realigner (
     end
   end
 
+  // side bits are reset, so wlast and the strobes are known from reset on
   always_ff @(posedge clk_quarter) begin
-    if (output_load)
+    if (quarter_reset)
+      out_side <= '0;
+    else if (output_load)
       out_side <= skid_valid ? skid_side : upstream_side;
     if (!skid_valid) begin
       skid_valid_w <= upstream_valid_w;

@@ -552,10 +552,6 @@ module ipcd_walker #(
         slot_data[j] <= {inflight_kind, descriptor_second};
     end
 
-    always_ff @(posedge clk_core) begin
-      if (!core_reset)
-        assert (!((load_first[j] || load_second[j]) && slot_valid[j] && !slot_transfer[j]));
-    end
   end
 
   // slot loads are decoded a cycle ahead, so the grant of the next row sees
@@ -1237,24 +1233,28 @@ module ipcd_walker #(
     end
   end
 
-  // the count of descriptors out follows the dispatch and check counts
-  always_ff @(posedge clk_core) begin
-    if (!core_reset)
+`ifndef SYNTHESIS
+  // checks, from the first reset on, because the state before it is arbitrary
+  bit checking = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (core_reset)
+      checking <= 1'b1;
+    else if (checking) begin
+      for (int j = 0; j < EXTRACTORS; j++)
+        assert (!((load_first[j] || load_second[j]) && slot_valid[j] && !slot_transfer[j]));
+
       assert (outstanding == dispatched - checked);
-  end
 
-  // the body length copy holds while descriptors are out
-  always_ff @(posedge clk_core) begin
-    if (!core_reset && (inflight || dispatched != checked))
-      assert (body_length_half == body_length);
-  end
+      if (inflight || dispatched != checked)
+        assert (body_length_half == body_length);
 
-  // rows arrive in order and the last row closes the metadata
-  always_ff @(posedge clk_core) begin
-    if (!core_reset && write_now) begin
-      assert (md_row == written[8:0]);
-      assert (md_last == (({1'b0, md_row, 5'd0} + 15'd32) >= {1'b0, meta_length}));
+      if (write_now) begin
+        assert (md_row == written[8:0]);
+        assert (md_last == (({1'b0, md_row, 5'd0} + 15'd32) >= {1'b0, meta_length}));
+      end
     end
   end
+`endif
 
 endmodule
