@@ -177,13 +177,30 @@ module ipcd_registers_core (
       cfg_dict_offsets_rows <= '0;
     end
     else if (local_write && dictionary_access) begin
-      if (!address[0]) begin
-        cfg_dict_values_base[8*dictionary_id +: 8] <= data[7:0];
-        cfg_dict_values_rows[8*dictionary_id +: 8] <= data[15:8];
+      for (int k = 0; k < 16; k++) begin
+        if (dictionary_id == 4'(k) && !address[0]) begin
+          cfg_dict_values_base[8*k +: 8] <= data[7:0];
+          cfg_dict_values_rows[8*k +: 8] <= data[15:8];
+        end
+        if (dictionary_id == 4'(k) && address[0]) begin
+          cfg_dict_offsets_base[8*k +: 8] <= data[7:0];
+          cfg_dict_offsets_rows[8*k +: 8] <= data[15:8];
+        end
       end
-      else begin
-        cfg_dict_offsets_base[8*dictionary_id +: 8] <= data[7:0];
-        cfg_dict_offsets_rows[8*dictionary_id +: 8] <= data[15:8];
+    end
+  end
+
+  // share of the addressed id
+  logic [15:0] values_share;
+  logic [15:0] offsets_share;
+
+  always_comb begin
+    values_share = 16'd0;
+    offsets_share = 16'd0;
+    for (int k = 0; k < 16; k++) begin
+      if (dictionary_id == 4'(k)) begin
+        values_share = {cfg_dict_values_rows[8*k +: 8], cfg_dict_values_base[8*k +: 8]};
+        offsets_share = {cfg_dict_offsets_rows[8*k +: 8], cfg_dict_offsets_base[8*k +: 8]};
       end
     end
   end
@@ -195,9 +212,9 @@ module ipcd_registers_core (
     read_data = 32'd0;
     if (dictionary_access) begin
       if (!address[0])
-        read_data = {16'd0, cfg_dict_values_rows[8*dictionary_id +: 8], cfg_dict_values_base[8*dictionary_id +: 8]};
+        read_data = {16'd0, values_share};
       else
-        read_data = {16'd0, cfg_dict_offsets_rows[8*dictionary_id +: 8], cfg_dict_offsets_base[8*dictionary_id +: 8]};
+        read_data = {16'd0, offsets_share};
     end
     else begin
       case (address)
