@@ -385,10 +385,12 @@ The dictionary response has no ready.
 Each accepted request gets one response, in request order, 3 cycles after
 the edge that accepts it, and the query engine must take each response.
 
-The W beats of a burst are never offered before its address has been
-offered on AW.
-The write master does not wait for ``m_axi_awready`` before
-``m_axi_wvalid``, so the bridge may take W beats ahead of their address.
+The write master queues a burst's address before it offers the burst's
+first W beat, but it does not wait for the address to be offered or taken on
+AW.
+While AW is stalled, the W beats of the burst behind the one on the port can
+go out, so the bridge may take W beats ahead of their address, as AXI4
+allows.
 W beats follow the order of the addresses.
 At most 32 bursts are outstanding.
 ``m_axi_bready`` is held high outside reset, so the bridge does not wait to

@@ -352,9 +352,10 @@ It has at most 32 bursts outstanding and 8 messages waiting for their
 events, and holds AW beyond that.
 At 512 bits per ``clk_quarter`` cycle, the W channel carries the same 128
 bits per core cycle of the input, so it has no spare cycle.
-Each line must go out as one full beat with its AW sent ahead.
+Each line must go out as one full beat, so every burst's address is queued
+before its first W beat.
 The W beats of a buffer start once the address of its first burst is
-issued, and a beat never goes out ahead of its burst's address.
+queued in the write master, which does not wait for the address handshake.
 Bytes outside the strobes are driven as zero.
 When all bursts of a message have their write responses, the scatter sends the
 message's event to the sequencer in stream order.

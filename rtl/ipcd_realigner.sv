@@ -167,7 +167,8 @@ module ipcd_realigner (
   assign b_match = line_a_valid & line_b_valid & (head_line + 27'd1 == source_line) & ~need_b;
 
   // a buffer whose later bursts are still being issued goes out only as far
-  // as its issued addresses, so no W beat is offered ahead of its AW
+  // as the addresses queued in the write master, so no W beat runs ahead of
+  // its burst's address in the queue
   assign beats_left = {1'b0, source_remaining[31:6]} + {26'd0, |source_remaining[5:0]};
   assign shared = buffer_active ? command_ahead : command_even;
   assign issued = (source_dest != DEST_AXI) | ~shared | (beats_left > command_unissued);

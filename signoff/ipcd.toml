@@ -76,3 +76,11 @@ reason = "test_mode holds every reset synchronizer released while the chains shi
 scheme = "static"
 from = ["test_mode"]
 reason = "held by the tester for a whole test, and low in functional use"
+
+[[mutants.keep]]
+module = "ipcd_reset_sync"
+reason = "its stages carry both an asynchronous clear and an asynchronous preset from test_mode, which the mutation reader cannot elaborate; every run asserts and releases rst_n and presetn through it"
+
+[[mutants.keep]]
+module = "ipcd_clocks"
+reason = "the divider updates its clock levels with blocking assignments, so that in simulation the divided clocks change ahead of the core registers as in silicon; the mutation reader turns them into plain flops, and the crossings from clk_core then race"

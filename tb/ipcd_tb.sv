@@ -212,6 +212,7 @@ module ipcd_tb;
   );
 
   logic        sink_random;
+  logic        sink_hold;
   logic [31:0] sink_seed;
   int          sink_taken;
   int          sink_finished;
@@ -223,6 +224,7 @@ module ipcd_tb;
     .rst_n       (rst_n),
     .armed       (reset_seen),
     .random_mode (sink_random),
+    .hold_done   (sink_hold),
     .seed        (sink_seed),
     .batch_valid (qe_batch_valid),
     .batch_ready (qe_batch_ready),
@@ -1336,6 +1338,33 @@ module ipcd_tb;
     armed = 1'b1;
   endtask
 
+  // with qe_batch_done withheld the walker stops before the 33rd unfinished batch,
+  // so exactly 32 descriptors come out while the stream stands
+  localparam int UNFINISHED_LIMIT = 32;
+  localparam int HELD_QUIET_CYCLES = 3000;
+
+  task automatic run_held_pass();
+    int quiet;
+    int seen;
+    begin_pass(1'b0);
+    sink_hold <= #(SKEW) 1'b1;
+    quiet = 0;
+    seen = descriptor_index;
+    while (quiet < HELD_QUIET_CYCLES && !pass_complete()) begin
+      @(posedge clk_core);
+      quiet = (descriptor_index == seen) ? quiet + 1 : 0;
+      seen = descriptor_index;
+    end
+    if (descriptor_count >= UNFINISHED_LIMIT && descriptor_index != UNFINISHED_LIMIT)
+      report($sformatf("%0d descriptors released with qe_batch_done withheld, expected %0d", descriptor_index,
+                       UNFINISHED_LIMIT));
+    $display("qe_batch_done withheld: %0d descriptors released", descriptor_index);
+    sink_hold <= #(SKEW) 1'b0;
+    wait_pass(1'b0);
+    settle();
+    final_checks();
+  endtask
+
   // runs
   task automatic run_reset_core();
     logic [31:0] data;
@@ -1507,6 +1536,7 @@ module ipcd_tb;
     slave_seed = 32'h1;
     slave_error_beat = -1;
     sink_random = 1'b0;
+    sink_hold = 1'b0;
     sink_seed = 32'h1;
     for (int i = 0; i < 16; i++)
       counter_seen[i] = '0;
@@ -1600,7 +1630,7 @@ module ipcd_tb;
           both_reset_pulse();
           inject_write_error(armed);
           if (armed)
-            run_clean_pass(1'b0);
+            run_held_pass();
           slave_error_beat <= #(SKEW) -1;
         end
       end

@@ -52,6 +52,7 @@ module ipcd_tb_axi_slave (
   logic        w_pending;
   logic [576:0] w_held;
   logic        first_edge;
+  int          aw_stall;
   int          cycle;
   logic [31:0] random_state;
 
@@ -117,6 +118,7 @@ module ipcd_tb_axi_slave (
       aw_pending <= 1'b0;
       w_pending <= 1'b0;
       first_edge <= 1'b1;
+      aw_stall <= 0;
       beats_accepted <= 0;
       bursts_accepted <= 0;
       random_state <= seed | 32'h1;
@@ -232,8 +234,17 @@ module ipcd_tb_axi_slave (
       case (mode)
         MODE_RANDOM: begin
           state = next_random(state);
-          awready <= #(SKEW) state[3:0] > 4'd5;
-          wready <= #(SKEW) state[9:6] > 4'd3;
+          // now and then a long address stall with the W channel open
+          if (aw_stall > 0) begin
+            awready <= #(SKEW) 1'b0;
+            wready <= #(SKEW) 1'b1;
+            aw_stall <= aw_stall - 1;
+          end else begin
+            awready <= #(SKEW) state[3:0] > 4'd5;
+            wready <= #(SKEW) state[9:6] > 4'd3;
+            if (state[17:12] == 6'd0)
+              aw_stall <= 24 + int'(state[24:18]);
+          end
         end
         MODE_HOLD: begin
           awready <= #(SKEW) 1'b0;

@@ -5,6 +5,7 @@ module ipcd_tb_batch_sink (
   input  logic         armed,
   input  logic         rst_n,
   input  logic         random_mode,
+  input  logic         hold_done,
   input  logic [31:0]  seed,
   input  logic         batch_valid,
   output logic         batch_ready,
@@ -18,6 +19,7 @@ module ipcd_tb_batch_sink (
 
   // bench inputs change just after the edge that launches them
   localparam real SKEW = 0.05;
+  localparam int UNFINISHED_LIMIT = 32;
 
   logic         pending;
   logic [127:0] held;
@@ -79,6 +81,8 @@ module ipcd_tb_batch_sink (
         if (armed)
           taken <= taken + 1;
         open = open + 1;
+        if (open > UNFINISHED_LIMIT)
+          report($sformatf("%0d record batches released and unfinished, above %0d", open, UNFINISHED_LIMIT));
       end
 
       // done pulses are kept one cycle apart
@@ -90,7 +94,7 @@ module ipcd_tb_batch_sink (
           state = next_random(state);
           done_wait <= int'(state % 24);
         end
-      end else if (open > 0 && done_wait == 0) begin
+      end else if (open > 0 && done_wait == 0 && !hold_done) begin
         batch_done <= #(SKEW) 1'b1;
       end else if (done_wait > 0) begin
         done_wait <= done_wait - 1;
