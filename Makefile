@@ -12,7 +12,7 @@ NETLIST := $(FLOW)/synth/ipcd.v
 PLACED_DEF := $(RESULTS)/3_4_place_resized.def
 PLACED_NETLIST := $(RESULTS)/3_4_place_resized.v
 SIGNOFF_FILES := signoff/ipcd.toml signoff/ipcd.limits.toml design.json constraints/ipcd_shift.sdc $(SDC_FUNC)
-BENCH_FILES := $(FILE_LIST) $(RTL) $(wildcard tb/*.sv tb/files.f tb/pending tb/models/*.sv tests/cases/*) $(SIGNOFF_FILES)
+BENCH_FILES := $(FILE_LIST) $(RTL) $(wildcard tb/*.sv tb/files.f tb/models/*.sv tests/cases/* signoff/pending) $(SIGNOFF_FILES)
 
 .PHONY: synth floorplan place early check-floorplan model model-test bench equivalence picture signoff ci FORCE
 
@@ -92,12 +92,12 @@ $(FLOW)/equivalence.passed: $(PLACED_DEF) $(STAMPS)/synth $(STAMPS)/equivalence
 	$(equivalence) $(PLACED_NETLIST) $(FLOW)/synth/stages $(FILE_LIST) $(FLOW)/equivalence
 	touch $@
 
-# testbench on the RTL, by the sign-off command. the runs listed in tb/pending leave it open
+# testbench and its mutants on the RTL, by the sign-off command. items listed in signoff/pending leave it open
 bench: $(FLOW)/bench.passed
 
 $(FLOW)/bench.passed: $(STAMPS)/bench
 	rm -f $@
-	signoff run signoff/ipcd.toml -j $(THREADS) --only lock,design,bench --out $(FLOW)/signoff/bench
+	signoff run signoff/ipcd.toml -j $(THREADS) --only lock,design,bench,mutants --out $(FLOW)/signoff/bench
 	touch $@
 
 model:
