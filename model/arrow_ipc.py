@@ -290,7 +290,7 @@ def batch_parts(kinds, columns, padding, gaps=None):
 def record_batch_message(fields, columns, padding=64, gaps=None, edit_buffers=None,
                          edit_nodes=None, compression=False, buffers_first=False,
                          root_gap=0, marker=CONTINUATION, body_length=None,
-                         buffers_beyond=False):
+                         buffers_beyond=False, length_beyond=False):
     kinds = [field.storage for field in fields]
     length, nodes, body, descriptors = batch_parts(kinds, columns, padding, gaps)
     if edit_buffers:
@@ -303,6 +303,8 @@ def record_batch_message(fields, columns, padding=64, gaps=None, edit_buffers=No
     metadata = message_metadata(HEADER_RECORD_BATCH, header, declared, root_gap)
     if buffers_beyond:
         metadata = point_beyond(metadata, header.field_positions[2])
+    if length_beyond:
+        metadata = move_field_beyond(metadata, 3)
     return encapsulate(metadata, body, marker)
 
 
@@ -311,6 +313,16 @@ def point_beyond(metadata, position):
     edited = bytearray(metadata)
     target = round_up(len(edited), 8) + 8
     struct.pack_into("<I", edited, position, target - position)
+    return bytes(edited)
+
+
+def move_field_beyond(metadata, slot):
+    # move a Message field 8 bytes past the padded end of the metadata
+    edited = bytearray(metadata)
+    table = struct.unpack_from("<I", edited, 0)[0]
+    vtable = table - struct.unpack_from("<i", edited, table)[0]
+    target = round_up(len(edited), 8) + 8
+    struct.pack_into("<H", edited, vtable + 4 + 2 * slot, target - table)
     return bytes(edited)
 
 

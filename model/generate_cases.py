@@ -241,6 +241,10 @@ def drop_validity(descriptors, body_length):
     del descriptors[0]
 
 
+def drop_nodes(nodes):
+    del nodes[:]
+
+
 def pad_buffers(descriptors, body_length):
     # empty buffers at the end of the body, one more than the limit allows
     while len(descriptors) <= model.BUFFER_LIMIT:
@@ -252,7 +256,7 @@ def errors_case():
     case = Case("errors")
     fields = error_fields()
     for region in range(9):
-        case.region(region, size=24 * 64 if region == 6 else GENEROUS_SIZE)
+        case.region(region, size=32 * 64 if region == 6 else GENEROUS_SIZE)
     case.dictionary_share(0, 0, 4, 0, 4)
     case.apb.append((model.ADDRESS_IRQ_ENABLE, 1))
     tags = ["low", "mid", "high", "peak"]
@@ -344,11 +348,24 @@ def errors_case():
     case.streams.append(stream)
     offset += index + 1
 
+    # body length field beyond the metadata length
+    stream = Stream(fields)
+    stream.schema()
+    index = stream.record_batch(columns(), well_formed=False, length_beyond=True)
+    expected[offset + index] = ("lost", model.STREAM_LOST)
+    good(stream)
+    stream.end()
+    case.streams.append(stream)
+    offset += index + 1
+
+    # an empty batch, then an empty nodes vector ahead of the buffers
     stream = Stream(fields)
     stream.schema()
     stream.dictionary(0, tags)
     good(stream)
     stream.record_batch(columns(rows=0))
+    good(stream)
+    stream.record_batch(columns(rows=2), well_formed=False, edit_nodes=drop_nodes)
     good(stream)
     stream.end()
     case.streams.append(stream)
@@ -383,6 +400,11 @@ def wide_case():
     for region in range(model.REGIONS):
         case.region(region)
 
+    # an unsupported message sets its code well ahead of the cut copy below, because
+    # ERROR_CODE keeps the code that arrives first
+    tensor = arrow_ipc.tensor_message(bytes(range(64)))
+    case.streams.append(tensor + arrow_ipc.end_of_stream())
+
     fields = [Field("c%02d" % column, "int32") for column in range(64)]
     stream = Stream(fields, 64)
     stream.schema()
@@ -395,6 +417,11 @@ def wide_case():
         stream.record_batch(columns, buffers_first=buffers_first)
     stream.end()
     case.streams.append(stream)
+
+    # the same message cut by tlast inside its last 8 bytes
+    case.streams.append(tensor[:-4])
+    cut = 1 + len(stream.messages)
+    case.expected_log = {0: ("other", model.UNSUPPORTED), cut: ("lost", model.STREAM_LOST)}
 
     fields = [Field("n%02d" % column, "int32") for column in range(24)]
     stream = Stream(fields, 64)

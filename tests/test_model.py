@@ -106,7 +106,9 @@ def check_region_image(streams, apb_writes, block):
                          ids=lambda case: case.name)
 def test_region_image_matches_pyarrow(case):
     block = case.run()
-    check_region_image(case.stream_bytes, case.apb, block)
+    # a raw stream of unsupported or cut messages writes nothing
+    streams = [stream.data for stream in case.streams if isinstance(stream, Stream)]
+    check_region_image(streams, case.apb, block)
     assert all(descriptor.error == 0 for descriptor in block.descriptors)
 
 
@@ -341,6 +343,45 @@ def test_buffers_vector_beyond_metadata():
     assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.WALK_RANGE | 1 << 8
 
 
+def test_body_length_field_beyond_metadata_is_lost():
+    fields = [Field("value", "int64", nullable=False)]
+    stream = Stream(fields)
+    stream.schema()
+    stream.record_batch([[1, 2, 3]], well_formed=False, length_beyond=True)
+    stream.record_batch([[4, 5]])
+    stream.end()
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data)
+    # the body length is never read, so the batch after it is discarded with the stream
+    assert block.descriptors == [] and block.writes == []
+    assert block.apb_read(model.ADDRESS_MESSAGES) == 2
+    assert block.apb_read(model.ADDRESS_REJECTED) == 1
+    assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST | 1 << model.WALK_RANGE
+
+
+def test_empty_nodes_vector_ahead_of_buffers():
+    fields = [Field("value", "int64", nullable=False)]
+    stream = Stream(fields)
+    stream.schema()
+    stream.record_batch([list(range(8))], well_formed=False, edit_nodes=lambda nodes: nodes.clear())
+    stream.end()
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data)
+    descriptor, = block.descriptors
+    assert (descriptor.error, descriptor.node_count, descriptor.buffer_count) == (0, 0, 2)
+    assert [beat.address for beat in block.writes] == [0x4000]
+
+
+def test_wide_case_cut_inside_last_lane():
+    case = generate_cases.wide_case()
+    cut = case.streams[2]
+    assert isinstance(cut, bytes) and len(cut) % 8 == 4
+    block = case.run()
+    assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST | 1 << model.UNSUPPORTED
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.UNSUPPORTED
+    assert [entry for entry in block.log if entry[2]] == [(0, "other", model.UNSUPPORTED),
+                                                          (4, "lost", model.STREAM_LOST)]
+    assert block.apb_read(model.ADDRESS_REJECTED) == 2
+
+
 def test_compressed_batch_has_no_counts():
     fields = [Field("value", "int64", nullable=False)]
     stream = Stream(fields)
@@ -416,7 +457,7 @@ def test_counters_of_errors_case():
     assert block.apb_read(model.ADDRESS_RECORD_BATCHES) == len(block.descriptors)
     assert [d.sequence for d in block.descriptors] == list(range(len(block.descriptors)))
     # the framer announces nothing from a bad marker, or after a lost walk, up to tlast
-    announced = sum(len(stream.messages) for stream in case.streams) - 4
+    announced = sum(len(stream.messages) for stream in case.streams) - 5
     assert block.apb_read(model.ADDRESS_MESSAGES) == announced
 
 
