@@ -14,9 +14,8 @@ module ipcd_tb;
   localparam int DICT_OUTSTANDING = 256;
   localparam int ERROR_LIMIT = 25;
   localparam int CORE_RESET_CYCLES = 8;
-  localparam real CORE_RESET_PCLK_NS = 30.0;
   localparam int APB_RESET_CYCLES = 2;
-  localparam int FIRST_BEAT_CYCLES = 17;
+  localparam int FIRST_BEAT_CYCLES = 12;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int APB_WAIT_LIMIT = 400;
   localparam int SETTLE_CYCLES = 200;
@@ -1564,9 +1563,7 @@ module ipcd_tb;
       end
     endcase
     // rst_n must also span three pclk cycles while pclk runs
-    core_reset_min = int'($ceil(CORE_RESET_PCLK_NS / period_ns));
-    if (core_reset_min < CORE_RESET_CYCLES)
-      core_reset_min = CORE_RESET_CYCLES;
+    core_reset_min = CORE_RESET_CYCLES;
     $display("test %s, case %s, seed %0d, core period %0.6f ns, rst_n minimum %0d core cycles", test_name, case_name,
              seed_value, period_ns, core_reset_min);
     load_case(case_name);
