@@ -145,7 +145,7 @@ module ipcd_walker #(
   // hold the framer off in the add cycle of a hop, because a hop that loses
   // the port there takes a cycle longer
   assign storing = state != WALK_IDLE && state != WALK_DRAIN && state != WALK_FINISH;
-  assign hop_read = adding && state != WALK_IDLE && state != WALK_ROOT;
+  assign hop_read = adding && state != WALK_IDLE;
   assign md_ready = running & (~storing | (space & ~hop_read));
   assign write_now = md_valid & md_ready & storing;
   assign accept_message = msg_valid & msg_ready;
@@ -330,6 +330,7 @@ module ipcd_walker #(
   logic [4:0]   add_elsewhere;
   logic         add_request;
   logic [31:0]  soffset;
+  logic [31:0]  root_offset;
   logic [15:0]  vtable_size;
   logic [1:0]   vector_present;
   logic [1:0]   vector_known;
@@ -342,6 +343,7 @@ module ipcd_walker #(
   logic         current_vector;
 
   assign soffset = lane_value[0][31:0];
+  assign root_offset = lane_word[0][32*lane_address[0][2] +: 32];
   assign vtable_size = lane_value[0][15:0];
 
   always_comb begin
@@ -385,16 +387,11 @@ module ipcd_walker #(
       add_address[k] = lane_address[k];
     add_pending = 5'd0;
     case (state)
-      WALK_ROOT: begin
-        add_address[0] = 34'd0;
-        add_pending = 5'b00001;
-      end
       WALK_TABLE: begin
-        case (level)
-          LEVEL_MESSAGE: add_address[0] = {2'd0, lane_value[0][31:0]};
-          LEVEL_HEADER: add_address[0] = lane_address[3] + {2'd0, lane_value[3][31:0]};
-          default: add_address[0] = lane_address[2] + {2'd0, lane_value[2][31:0]};
-        endcase
+        if (level == LEVEL_HEADER)
+          add_address[0] = lane_address[3] + {2'd0, lane_value[3][31:0]};
+        else
+          add_address[0] = lane_address[2] + {2'd0, lane_value[2][31:0]};
         add_pending = 5'b00001;
       end
       WALK_VTABLE: begin
@@ -457,6 +454,8 @@ module ipcd_walker #(
   logic                 stream_request;
   logic                 stream_capture;
   logic                 stream_fatal;
+  logic                 setup_request;
+  logic [8:0]           setup_row;
   logic                 first_element;
   logic                 second_element;
   logic [SLOT_BITS-1:0] issue_slot;
@@ -512,8 +511,8 @@ module ipcd_walker #(
   assign stream_request = stream_grant & ~stream_reuse & ~stream_capture;
   assign capture = lane_capture | stream_capture;
 
-  assign read_request = add_request | select_request | stream_request;
-  assign read_row = lanes_add ? add_row : (lanes_select ? next_row : stream_row);
+  assign read_request = add_request | select_request | stream_request | setup_request;
+  assign read_row = lanes_add ? add_row : (lanes_select ? next_row : ((state == WALK_SETUP) ? setup_row : stream_row));
 
   // released rows
   always_comb begin
@@ -719,6 +718,7 @@ module ipcd_walker #(
 
   logic [7:0]  header_type;
   logic [63:0] message_body;
+  logic [63:0] body_now;
   logic        body_too_long;
   logic [31:0] count_value;
   logic        too_many;
@@ -734,6 +734,7 @@ module ipcd_walker #(
   assign header_type = lane_value[2][7:0];
   assign message_body = lane_value[4];
   assign body_too_long = message_body[63:32] != 32'd0;
+  assign body_now = lane_hit[4] ? lane_word[4] : lane_value[4];
   // a second vector whose count is known is set up as the last row of the
   // first is read
   assign setup_vector = (state == WALK_STREAM) ? ~first_vector : current_vector;
@@ -747,6 +748,11 @@ module ipcd_walker #(
                       && !vector_phase && vector_known[~first_vector];
   assign setup_now = state == WALK_SETUP || switch_now;
   assign setup_load = setup_now && !too_many && !layout_bad && !setup_misaligned && count_value != 32'd0;
+
+  // read the first vector row while the stream is set up, so that its first
+  // grant finds the row held
+  assign setup_row = element_word[10:2];
+  assign setup_request = state == WALK_SETUP && !write_now && {1'b0, setup_row} < written;
 
   assign final_error = (checker_error != 4'd0) ? checker_error : walk_error;
   assign drained = !inflight && outstanding_is[taken];
@@ -793,7 +799,6 @@ module ipcd_walker #(
         WALK_IDLE:
           if (accept_message) begin
             state <= WALK_ROOT;
-            adding <= 1'b1;
             level <= LEVEL_MESSAGE;
             table_kind <= TABLE_MESSAGE;
             meta_length <= msg_meta_length;
@@ -851,8 +856,10 @@ module ipcd_walker #(
           else if (step_done) begin
             adding <= 1'b1;
             case (state)
-              WALK_ROOT:
+              WALK_ROOT: begin
                 state <= WALK_TABLE;
+                adding <= 1'b0;
+              end
               WALK_TABLE:
                 state <= WALK_VTABLE;
               WALK_VTABLE:
@@ -955,11 +962,12 @@ module ipcd_walker #(
           state <= WALK_IDLE;
       endcase
 
-      // body length to the framer
-      if (state == WALK_TABLE && adding && level == LEVEL_HEADER && !body_issued) begin
+      // body length to the framer, given as the Message fields are read and
+      // ahead of the header hop, because the framer holds the body until then
+      if (state == WALK_FIELDS && table_kind == TABLE_MESSAGE && step_done) begin
         body_valid <= 1'b1;
-        body_lost <= body_too_long;
-        body_length <= message_body[31:0];
+        body_lost <= body_now[63:32] != 32'd0;
+        body_length <= body_now[31:0];
       end
       else if (state == WALK_FINISH && !body_issued) begin
         body_valid <= 1'b1;
@@ -987,6 +995,12 @@ module ipcd_walker #(
       lane_pending <= 5'd0;
       lane_unread <= 5'd0;
     end
+    // the root step starts with its select, to take row 0 from the framer's
+    // first write
+    else if (accept_message) begin
+      lane_pending <= 5'b00001;
+      lane_address[0] <= 34'd0;
+    end
     else if (lanes_add) begin
       lane_pending <= add_pending;
       if (state == WALK_VTABLE)
@@ -1006,6 +1020,12 @@ module ipcd_walker #(
       for (int k = 0; k < 5; k++)
         if (lane_hit[k])
           lane_value[k] <= field_select(lane_word[k], lane_address[k][2:0], lane_width[k]);
+      // the root offset is already the Message table's position, and the
+      // table is selected in the next cycle without an add
+      if (state == WALK_ROOT && step_done) begin
+        lane_pending <= 5'b00001;
+        lane_address[0] <= {2'd0, root_offset};
+      end
     end
   end
 
