@@ -32,7 +32,7 @@ models document.
        the reorder point, with four core cycles a line for the read, the
        write-back, APB and a spare, and a bypass of an offset just written.
      - ``wide`` (batches of 48 one-line buffers, checked for content only) and
-       ``workload`` (throughput figure), open for throughput
+       ``workload`` (throughput figure, 1.0 beat per core cycle)
    * - R2
      - A record batch walked right after a replacement named the slot that
        was current at its walk, which was still the old one, so the query
@@ -76,7 +76,7 @@ models document.
        The 24-cycle target is measured with 64-byte padding, the condition
        of the throughput requirement, and the 8-byte case stays listed as
        unmet with its figure and cause.
-     - ``padding8``, open (55 cycles)
+     - ``padding8``, open (52 cycles)
    * - R6
      - Dividers reset by ``rst_n`` stop the divided clocks for the whole
        reset, so their synchronous-reset flops see no edge.
@@ -174,7 +174,7 @@ models document.
      - The region entry is prefetched and staging lines are read ahead of
        their command.
        The measured figure decides whether the case stays listed as unmet.
-     - ``short``, open (36 cycles)
+     - ``short``, open (34 cycles)
    * - R16
      - An asynchronous reset assertion can cut a high phase of
        ``clk_quarter`` and put a runt edge on ``clk_quarter_out``.
@@ -199,7 +199,7 @@ models document.
 Open rows
 =========
 
-Rows R1, R5, R10 and R15 are open, because the RTL misses the targets that
+Rows R5, R10 and R15 are open, because the RTL misses the targets that
 they protect.
 
 .. list-table::
@@ -214,34 +214,27 @@ they protect.
    * - R10
      - body latency, ``workload`` (core cycles)
      - 24
-     - 30
+     - 31
      - The last line's own path is 18 cycles.
        The rest is the late start of the message's W stream, which never
-       catches up at full rate, because the walker's message item comes 19
-       to 20 cycles after the first body beat.
+       catches up at full rate, because the walker's message item comes 17
+       to 18 cycles after the first body beat and the command builder takes
+       a buffer only in its four-cycle slot.
    * - R15
      - body latency, ``short`` (core cycles)
      - 24
-     - 36
-     - The message item comes 23 cycles after the last body beat.
+     - 34
+     - The walk ends after the short body has arrived.
    * - R5
      - body latency, ``padding8`` (core cycles)
      - 24
-     - 55
+     - 52
      - Each buffer tail in the last line needs its own W beat, on top of the
        same late start.
-   * - R1
-     - throughput, ``workload`` (beats per core cycle)
-     - 1.0
-     - 0.9994
-     - For two short dictionary batches the body length arrives 3 to 4
-       cycles after the first body beat, and the framer's two-entry queue
-       fills.
 
-Four rows are open for checks that have not been run.
-The testbench applies ``rst_n`` for 30 ns (34 core cycles) as its shortest
-reset, so a reset of exactly the specified 8 core cycles is not yet run
-(R6).
+Three rows are open for checks that have not been run.
+The testbench applies ``rst_n`` for the specified 8 core cycles, alone and
+together with ``presetn``.
 It does not measure the high and low times of ``clk_quarter_out`` around a
 reset (R16).
 No clock tree figures and no routed timing are recorded yet (R4, R8).

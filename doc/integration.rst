@@ -151,11 +151,9 @@ The following are open at the time of writing.
 
 * Sign-off of the block as a whole, with its timing, power, IR and layout
   checks.
-* Body latency, 24 core cycles at most, which the testbench measures at 30
-  for the workload, 36 for short messages and 55 with buffers padded only to
+* Body latency, 24 core cycles at most, which the testbench measures at 31
+  for the workload, 34 for short messages and 52 with buffers padded only to
   8 bytes (see the Specification, section Body latency).
-* Throughput, 1.0 beat per core cycle, which the workload run measures at
-  0.9994.
 * A standard-cell count of about 90,000 to 100,000, against the 50,000 for
   which the instance was first sized, so the outline is about twice that
   area.

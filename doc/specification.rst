@@ -188,9 +188,13 @@ A row that the walk waits for is taken straight from the framer's write,
 which saves the read after it.
 The bounds check of a hop trails it by one cycle and does not feed the next
 address.
+The walk starts in the root select, so the root offset taken from the
+framer's first row write is the Message table's address without an add
+cycle.
+The body length goes to the framer in the cycle in which the Message fields
+are read, ahead of the message's first body beat.
 A one-column record batch with 136 bytes of metadata takes seven header hops
-in 14 core cycles, and its message item (below) leaves the walker about 20
-core cycles after the last metadata row.
+of two core cycles each.
 
 The SRAM holds 64 rows (2,048 bytes).
 The walker decodes the Message table, the header table and the nested
@@ -1020,31 +1024,34 @@ and, at full rate, never catches up.
    * - body latency, 64-byte padding (core cycles)
      - ``workload``
      - 24
-     - 30
+     - 31
    * - body latency, one-column batches of 64 bytes (core cycles)
      - ``short``
      - 24
-     - 36
+     - 34
    * - body latency, 8-byte padding (core cycles)
      - ``padding8``
      - 24
-     - 55
+     - 52
    * - throughput, 64-byte padding (beats per core cycle)
      - ``workload``
      - 1.0
-     - 0.9994
+     - 1.0
 
 A message's W stream cannot start before its first write command.
-The walker's message item comes 19 to 20 core cycles after the first body
-beat of a message: 4 cycles of vector set-up, 8 cycles to dispatch 16
-descriptors, 6 cycles to drain the extractors, the reorder point and the
-order checker, and 1 cycle in the item register.
-The command builder and the crossing add to this.
+The walker's message item comes 17 to 18 core cycles after the first body
+beat of a message.
+The walk is bound by its eight dependent hops of two core cycles, and after
+the last vector row a descriptor takes 7 to 8 cycles through its slot, the
+extractor, the ``clk_half`` crossing, the reorder point and the order
+checker.
+The command builder takes a buffer only in its slot of four core cycles, and
+the crossing to ``clk_quarter`` adds to this.
 The W channel has no spare cycle at one beat per core cycle, so the delay at
 the start of a message is still there at its last beat, and the worst
-workload message measures 30 cycles.
-For a short message the item comes 23 cycles after the last body beat, so
-the command, not the data, sets the 36 cycles.
+workload message measures 31 cycles.
+For a short message the walk ends after the body has arrived, so the
+command, not the data, sets the 34 cycles.
 The body latency target stays listed as unmet with these figures and
 causes.
 
@@ -1060,11 +1067,8 @@ figure and this cause.
 
 Throughput is one 128-bit input beat per core cycle when buffers are padded
 to 64 bytes, which the W channel matches.
-The workload run loses three input cycles, which gives 0.9994 beats per
-core cycle.
-For two short dictionary batches the walker's body length arrives 3 to 4
-cycles after the first body beat, and the framer's two-entry queue fills
-while the first body byte is held.
+The workload run measures 1.0 beats per core cycle, because the body length
+reaches the framer before the first body beat of every message.
 
 Floorplan
 =========
