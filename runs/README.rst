@@ -231,3 +231,14 @@ dictionary, sequencer and registers moved between runs.
      - 101,212
      - working tree
      - ``queue_and_setup_repair.rst``
+   * - 18, ``make ci`` from a clean clone of 724347a
+     - placement, setup repair
+     - +42.4
+     - 0.0
+     - +28.6
+     - not kept
+     - not routed
+     - 23,837
+     - 102,263
+     - 724347a
+     - ``clean_clone.rst``

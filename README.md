@@ -11,7 +11,7 @@ shift.
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed layout of run 17 (`runs/README.rst`): the staging macros stand in two
+The picture is the placed layout of run 18 (`runs/README.rst`): the staging macros stand in two
 columns in the east strip, the dictionary macros on the north edge, the metadata SRAM on the west
 edge and the two region table macros in the centre.
 
@@ -22,21 +22,24 @@ the final views and the full sign-off run are not built yet.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| setup at placement, SS, ideal clocks | within 5% of each period | `clk_core` +35.4 ps, `clk_half` +156.6 ps, `clk_quarter` +341.3 ps, TNS 0 | run 17, working tree over 78d0241 |
-| hold at placement, SS, ideal clocks | met | +21.2 ps | run 17 |
+| setup at placement, SS, ideal clocks | within 5% of each period | `clk_core` +42.4 ps, `clk_half` +148.2 ps, `clk_quarter` +235.4 ps, TNS 0 | run 18, 724347a |
+| hold at placement, SS, ideal clocks | met | +28.6 ps | run 18, 724347a |
 | setup and hold in func and shift, SS and FF, extracted parasitics | met | not run (no clock tree or routing yet) | |
 | insertion delay | 350 ps `clk_core`, 420 ps divided clocks | not built | |
 | skew within each domain and at each crossing | 80 ps | not built | |
-| crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; early sign-off passes sdc, constrained and exceptions | run 17 |
-| body throughput, 64-byte padding | 1.0 beat per core cycle | 0.9994 | bench `workload`, 8ec6b16 |
-| body latency, 64-byte padding, no backpressure | 24 core cycles | 30 (workload), 36 (short messages) | bench `workload`, `short`, 8ec6b16 |
-| body latency, 8-byte padding | unmet by design for 3 or more tails in a line | 55 | bench `padding8`, 8ec6b16 |
-| SLVT share of cells | at most 35% | 4.0% | run 17 |
-| utilization at the floorplan | 54% | 54.0% | run 17 |
+| crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; early sign-off passes sdc, constrained and exceptions | run 18, 724347a |
+| body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 18, 724347a |
+| body latency, 64-byte padding, no backpressure | 24 core cycles | 31 (workload), 34 (short messages) | bench `workload`, `short`, run 18, 724347a |
+| body latency, 8-byte padding | unmet by design for 3 or more tails in a line | 52 | bench `padding8`, run 18, 724347a |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30, 16 of 20 | run 18, 724347a |
+| SLVT share of cells | at most 35% | 5.4% | run 18, 724347a |
+| utilization at the floorplan | 54% | 54.0% (core 177.44 x 221.67 um) | run 18, 724347a |
 | static IR drop per rail | 3% | not run | |
-| size | about 50,000 cells | 95,225 cells synthesized (`EXTRACTORS` = 4), 101,212 placed | runs 1 and 17 |
+| size | about 50,000 cells | 94,161 cells synthesized (`EXTRACTORS` = 4), 102,263 placed | run 18, 724347a |
 
-Every miss stands in `signoff/pending` or `tb/pending` with its figure and cause.
+Every miss stands in `signoff/pending` with its figure and cause. `EXTRACTORS` stays at 4:
+no setting from 2 to 6 comes near 50,000 cells (89,577 at 2), and 2 lengthens the body latency
+(`runs/extractors.rst`).
 
 ## Layout of the repository
 
@@ -60,7 +63,7 @@ The sign-off command `signoff` is required: it is the project's sign-off and run
 testbench, the early checks and every check of a full run. The tools behind synthesis, the
 router, the simulator and the equivalence proof are named in `tools/README.rst`.
 
-The test command is `make ci`. It runs the testbench through the sign-off command, the reference
+The test command is `make ci`. It runs the testbench and its mutants through the sign-off command, the reference
 model's tests, synthesis, the floorplan and global placement with their checks, the equivalence
 proof of the placed netlist against the RTL, the early sign-off checks on the placed DEF and the
 floorplan check. `.ci/run` installs what it needs and calls it. Other targets: `make synth`,
