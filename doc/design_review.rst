@@ -3,12 +3,12 @@ ipcd design review
 ====================
 
 The plan was worked through case by case before design work, against the
-requirements alone, and again once the interfaces between the units had
-been fixed.
+requirements alone, and a second reading of the plan and the requirements
+gave six more cases.
 Each row gives a case that failed, its severity, the change that followed,
 and the test or run that covers it.
-Rows R1 to R11 come from the plan, and rows R12 to R17 from the unit
-interfaces.
+Rows R1 to R11 come from the first reading, and rows R12 to R17 from the
+second.
 The runs named in the last column are those of the testbench, and
 ``versions.m`` and ``pipeline.m`` are the two Murphi models of the protocol
 models document.
