@@ -4,11 +4,10 @@
 create_clock -name clk_core -period 888.889 [get_ports clk_core]
 
 # clk_half and clk_quarter
-# the divider flops run on the clk_core port ahead of its test mux, so both divided clocks rise on clk_core
-# rising edges. each is defined on the buffer after its flop, because a clock defined on a register's own
-# output stops the tree builder
-create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 [get_pins u_clocks.u_half_buf/Y]
-create_generated_clock -name clk_quarter -source [get_ports clk_core] -divide_by 4 [get_pins u_clocks.u_quarter_buf/Y]
+# a clock gate on the clk_core port passes every second or fourth edge, so both divided clocks rise on clk_core
+# rising edges and stay high for half a core period. each is defined on the buffer after its gate
+create_generated_clock -name clk_half -source [get_ports clk_core] -edges {1 2 5} [get_pins u_clocks.u_half_buf/Y]
+create_generated_clock -name clk_quarter -source [get_ports clk_core] -edges {1 2 9} [get_pins u_clocks.u_quarter_buf/Y]
 
 # clk_quarter_out
 # the forwarded clock leaves from a leaf of the clk_quarter tree, and the write master's budgets count from its pin

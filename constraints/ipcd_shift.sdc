@@ -22,15 +22,16 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # clk_core
-# the divider flops stay on the clk_core port ahead of its test mux and off the chains, so the port keeps its
+# the clock gates of the divided clocks stay on the clk_core port ahead of its test mux, so the port keeps its
 # clock while the chains shift
 create_clock -name clk_core -period 888.889 [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_clock_uncertainty -setup 300 -from [get_clocks scan_clk] -to [get_clocks clk_core]
 
-# the divider's stop flop shifts on scan_clk and feeds the divider flops, whose state no chain captures. one
-# clk_core period bounds that path, and hold between the two asynchronous clocks has no edge pair to check
+# the phase registers shift on scan_clk and feed the enables of those gates, whose outputs no register uses in
+# this mode. one clk_core period bounds that path, and hold between the two asynchronous clocks has no edge pair
+# to check
 set_max_delay 888.889 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
 
@@ -58,7 +59,7 @@ set_output_delay {*}$scan_edge -max 3000 $sampled_out
 set_output_delay {*}$scan_edge -min 0 $sampled_out
 
 # asynchronous reset
-# rst_n still reaches the divider's stop synchronizer, which now runs on scan_clk. bound and reason are those of
+# rst_n still reaches the stop synchronizer of the divided clocks, which now runs on scan_clk. bound and reason are those of
 # the functional mode
 set_input_delay -clock scan_clk 0 [get_ports rst_n]
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rst_n]

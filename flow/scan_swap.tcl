@@ -1,20 +1,14 @@
 # scan flops
 # every DFFHQN becomes the scan flop of the same drive and flavour, under its own name and on its own nets, with
-# its test enable on scan_en. scan inputs stay open until the chains are stitched after placement. the divider
-# flops stay plain and off the chains, so that the divided clocks keep their phase in every mode, and the reset
-# synchronizer stages (DFFASRHQN) have no scan twin
+# its test enable on scan_en. scan inputs stay open until the chains are stitched after placement. the reset
+# synchronizer stages (DFFASRHQN) have no scan twin and stay off the chains
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
-set plain 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavor]} continue
   set name [$inst getName]
-  if {[string match {u_clocks.half_level*} $name] || [string match {u_clocks.quarter_level*} $name]} {
-    incr plain
-    continue
-  }
 
   set connections {}
   foreach iterm [$inst getITerms] {
@@ -27,7 +21,7 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   incr swapped
 }
-puts "scan_swap: $swapped flops swapped, $plain divider flops left plain"
-if {$plain != 2} {
-  error "expected the two divider flops u_clocks.half_level and u_clocks.quarter_level, found $plain"
+puts "scan_swap: $swapped flops swapped"
+if {$swapped == 0} {
+  error "scan_swap: no flop to swap"
 }

@@ -24,8 +24,8 @@ module ipcd_clocks (
   logic stop_request;
   logic stop;
   logic at_rest;
-  logic half_level;
-  logic quarter_level;
+  logic half_gated;
+  logic quarter_gated;
   logic half_buffered;
   logic quarter_buffered;
   logic shadow_half;
@@ -51,8 +51,8 @@ module ipcd_clocks (
     .q     (stop_request)
   );
 
-  // a stop, once begun, runs until both divided clocks rest low, so a
-  // short request can never cut a low phase
+  // a stop, once begun, runs until both phases rest low, so the divided
+  // clocks restart together with a known phase
   assign at_rest = ~shadow_half & ~shadow_quarter;
   assign stop_next = stop_request | (stop & ~at_rest);
 
@@ -60,22 +60,31 @@ module ipcd_clocks (
     stop <= stop_next;
   end
 
-  // divider
-  // the flops hold the clock levels, so a stop can take both low without
-  // shortening a high phase; the assignment blocks so that in simulation the
-  // divided clocks change ahead of the core registers, as in silicon
-  always_ff @(posedge clk_core_in) begin
-    {quarter_level, half_level} = stop ? {quarter_level & half_level, 1'b0}
-                                       : {~(quarter_level ^ half_level), ~half_level};
-  end
+  // divided clocks
+  // each divided clock is the clk_core port passed by a clock gate at every second or fourth edge, so it rises
+  // with clk_core and stays high for half a core period. the enables are the phase registers below, which say
+  // that the next core edge is a divided one
+  ipcd_clock_gate u_half_gate (
+    .clk         (clk_core_in),
+    .enable      (core_half_next),
+    .test_enable (1'b0),
+    .gated_clk   (half_gated)
+  );
+
+  ipcd_clock_gate u_quarter_gate (
+    .clk         (clk_core_in),
+    .enable      (core_quarter_next),
+    .test_enable (1'b0),
+    .gated_clk   (quarter_gated)
+  );
 
   BUFx4_ASAP7_75t_R u_half_buf (
-    .A (half_level),
+    .A (half_gated),
     .Y (half_buffered)
   );
 
   BUFx4_ASAP7_75t_R u_quarter_buf (
-    .A (quarter_level),
+    .A (quarter_gated),
     .Y (quarter_buffered)
   );
 
@@ -106,7 +115,8 @@ module ipcd_clocks (
     .Y (clk_quarter_out)
   );
 
-  // phase signals, from a copy of the divider
+  // phase signals
+  // core_half_next and core_quarter_next are high in the core cycle ahead of each divided edge
   assign shadow_half_next = stop ? 1'b0 : ~shadow_half;
   assign shadow_quarter_next = stop ? (shadow_quarter & shadow_half) : ~(shadow_quarter ^ shadow_half);
 
