@@ -97,7 +97,8 @@
     "config": "flow/config.mk",
     "sdc": [
       "constraints/ipcd_clocks.sdc",
-      "constraints/ipcd_func.sdc"
+      "constraints/ipcd_func.sdc",
+      "constraints/ipcd_layout.sdc"
     ]
   },
   "goal": {

@@ -40,6 +40,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export NUM_CORES = 8
 
+# the scan chains are stitched once global placement has spread the flops, ahead of the electrical repair
+export POST_GLOBAL_PLACE_TCL = $(root)/flow/scan_stitch.tcl
+
 # the layout is judged after the electrical and setup repair that follow global placement, since the placer's own
 # netlist still has weak drivers on long wires
 export POST_RESIZE_TCL = $(root)/flow/placement_reports.tcl
@@ -50,3 +53,6 @@ export POST_RESIZE_TCL = $(root)/flow/placement_reports.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(root)/flow/post_cts.tcl
 export CTS_SDC_FILE = $(SDC_FILE)
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(root)/flow/final_report.tcl

@@ -265,11 +265,9 @@ def main():
 
     # scan flops and chains
     scan = {name for name, c in components.items() if c[0].startswith("SDFH")}
-    plain = [name for name, c in components.items() if re.match(r"DFFHQN", c[0])]
-    divider = [name for name in plain if re.match(r"u_clocks\.(half|quarter)_level", name)]
-    stray = sorted(set(plain) - set(divider))
-    (passed if scan and len(divider) == 2 and not stray else fail)(
-        "%d scan flops, the 2 divider flops plain, %d other plain DFFHQN%s" % (
+    stray = sorted(name for name, c in components.items() if re.match(r"DFFHQN", c[0]))
+    (passed if scan and not stray else fail)(
+        "%d scan flops, %d plain DFFHQN%s" % (
             len(scan), len(stray), "" if not stray else ": " + ", ".join(stray[:5])))
     enabled = set()
     scan_in = {}
@@ -285,13 +283,47 @@ def main():
     else:
         unstitched = scan - set(scan_in)
         (passed if not unstitched else fail)("every scan input driven (%d open)" % len(unstitched))
-        drivers = {}
+        # each scan input is traced back through buffers, inverters and lockup latches to a scan flop or a scan_in
+        # port, since repair may put a chain's load behind an inverter of the functional net
+        output_pins = {"QN", "Q", "Y"}
+        driver = {}
+        inputs = {}
         for net, pins in design["nets"].items():
             for instance, pin in pins:
-                if pin == "QN" and instance in scan:
-                    drivers[net] = instance
-        followers = {drivers[net]: instance for instance, net in scan_in.items() if net in drivers}
-        heads = [instance for instance, net in scan_in.items() if net not in drivers]
+                if instance == "PIN":
+                    if pin.startswith("scan_in"):
+                        driver[net] = ("PIN", pin)
+                elif pin in output_pins:
+                    driver[net] = (instance, pin)
+                elif pin in ("A", "D"):
+                    inputs[instance] = net
+
+        def source(net):
+            for _ in range(64):
+                if net not in driver:
+                    return None
+                instance, pin = driver[net]
+                if instance == "PIN" or instance in scan:
+                    return instance if instance != "PIN" else pin
+                master = components.get(instance, ("",))[0]
+                if not master.startswith(("BUF", "INV", "HB", "DLL")) or instance not in inputs:
+                    return None
+                net = inputs[instance]
+            return None
+
+        followers = {}
+        heads = []
+        broken = []
+        for instance, net in scan_in.items():
+            origin = source(net)
+            if origin is None:
+                broken.append(instance)
+            elif origin.startswith("scan_in"):
+                heads.append(instance)
+            else:
+                followers[origin] = instance
+        (passed if not broken else fail)("every scan input traced to a scan flop or a scan_in port%s" % (
+            "" if not broken else " (%d not, first %s)" % (len(broken), broken[0])))
         lengths = []
         for head in heads:
             length, node = 1, head
@@ -299,6 +331,11 @@ def main():
                 node, length = followers[node], length + 1
             lengths.append(length)
         (passed if len(heads) == CHAINS else fail)("%d chains (expected %d)" % (len(heads), CHAINS))
+        (passed if sum(lengths) == len(scan) else fail)("%d of %d scan flops on the chains" % (sum(lengths), len(scan)))
+        ends = [source(net) for net, pins in design["nets"].items() if any(
+            instance == "PIN" and pin.startswith("scan_out") for instance, pin in pins)]
+        (passed if len(ends) == CHAINS and all(end in scan for end in ends) else fail)(
+            "%d scan outputs driven by a chain's last flop" % sum(1 for end in ends if end in scan))
         if lengths:
             spread = (max(lengths) - min(lengths)) / max(lengths)
             (passed if spread <= CHAIN_SPREAD else fail)("chain lengths %d to %d" % (min(lengths), max(lengths)))
