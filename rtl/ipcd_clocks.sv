@@ -127,7 +127,7 @@ module ipcd_clocks (
     core_quarter_next <= ~shadow_half_next & ~shadow_quarter_next & ~stop_next;
   end
 
-  // a half cycle that begins as clk_quarter falls ends as it rises
+  // high in each clk_half cycle that ends on a clk_quarter edge
   always_ff @(posedge clk_half) begin
     half_quarter_next <= shadow_quarter;
   end

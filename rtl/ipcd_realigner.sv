@@ -308,11 +308,12 @@ module ipcd_realigner (
     end
   end
 
-  // side bits are reset, so wlast and the strobes are known from reset on
+  // side bits are reset and load only with a beat, so wlast and the
+  // strobes are known from reset on and hold while nothing is offered
   always_ff @(posedge clk_quarter) begin
     if (quarter_reset)
       out_side <= '0;
-    else if (output_load)
+    else if (output_load && (skid_valid || upstream_valid))
       out_side <= skid_valid ? skid_side : upstream_side;
     if (!skid_valid) begin
       skid_valid_w <= upstream_valid_w;

@@ -14,18 +14,17 @@ module ipcd_reset_sync #(
   assign clear_n = reset_in_n | test_mode;
 
   // inferred, and mapped by synthesis onto DFFASRHQNx1, the kit's only flop
-  // with asynchronous clear and preset; the kit's model of that cell lets a
-  // chain of them advance in one edge in simulation
-  always_ff @(posedge clk or negedge clear_n or posedge test_mode) begin
-    if (test_mode)
-      released <= '1;
-    else if (!clear_n)
+  // with an asynchronous clear; the kit's model of that cell lets a chain of
+  // them advance in one edge in simulation
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n)
       released <= '0;
     else
       released <= {released[STAGES-2:0], 1'b1};
   end
 
-  assign reset = ~released[STAGES-1];
-  assign reset_n = released[STAGES-1];
+  // test mode holds the reset released at once, ahead of the stages
+  assign reset = ~released[STAGES-1] & ~test_mode;
+  assign reset_n = released[STAGES-1] | test_mode;
 
 endmodule
