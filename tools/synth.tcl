@@ -46,6 +46,9 @@ foreach sdc $sdc_files {
   read_sdc -read_dir /opt/signoff $sdc
 }
 
+# every constant output gets a tie cell of its own, so that no two ports share a net
+set_tie_cells -per_port
+
 # the clock cells that the RTL instantiates stay as written, clock gates that are always open included
 set_dont_touch [get_cells -hierarchical {*.u_cell *.u_half_buf *.u_quarter_buf *.u_quarter_out_buf}]
 

@@ -18,3 +18,6 @@ layout_unmatched = grep -H -E '\[WARNING STA-0(349|3[56][0-9]|47[0-9])\]'
 
 # equivalence: eqcheck, of the flow's last netlist against the RTL
 equivalence = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh
+
+# gate-level checks of the project's own: scan shift and unknown outputs after reset
+include $(dir $(lastword $(MAKEFILE_LIST)))simulate.mk
