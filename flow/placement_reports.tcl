@@ -1,7 +1,6 @@
 # unconstrained endpoints
-# every endpoint of the functional mode must be timed, so placement stops here if one is not. scan inputs are
-# left out, because the first of each chain comes from scan_in, which carries a false path here as the scan
-# outputs do, and the forwarded clock's port is a clock source
+# every endpoint of the functional mode must be timed, so placement stops here if one is not. the forwarded
+# clock's port is a clock source
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
 set clock_sources {}
 foreach clock [all_clocks] {
@@ -10,8 +9,7 @@ foreach clock [all_clocks] {
 set unconstrained {}
 foreach line [split $setup_report \n] {
   set endpoint [string trim $line]
-  if {$endpoint eq "" || [string match "Warning:*" $endpoint] || [string match scan_out* $endpoint]} continue
-  if {[string match */SI $endpoint]} continue
+  if {$endpoint eq "" || [string match "Warning:*" $endpoint]} continue
   if {$endpoint in $clock_sources} continue
   lappend unconstrained $endpoint
 }
