@@ -35,24 +35,18 @@ proc scan_domain {iterm} {
   return ""
 }
 
-# net of an input port, after its port buffer where the flow has put one
-proc scan_port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $bterm connect $net
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-      }
-    }
-  }
-  return $net
+# port buffer
+# every scan port meets the chain through a buffer of its own beside its pin, as the functional ports do
+proc scan_port_buffer {bterm name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - 1000))}]
+  set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - 1000))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # output net of a flop, made where nothing reads it yet
@@ -115,7 +109,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend members $moved
   }
 
-  set net [scan_port_net "scan_in\[$chain\]"]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $bterm connect $port_net
+  }
+  if {[llength [$port_net getITerms]] > 0} {
+    error "scan_stitch: scan_in\[$chain\] already has loads"
+  }
+  set buffer [scan_port_buffer $bterm "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $net
   set previous_domain ""
   set previous ""
   set position 0
@@ -143,26 +149,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr position
   }
 
-  # the output port takes the last flop in place of its tie cell, through the port buffer if there is one
+  # the output port takes the last flop through a port buffer, in place of its tie cell
   set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set port_net [$bterm getNet]
-  set driver ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [llength [$port_net getITerms]] == 1} {
-    set input [$driver findITerm A]
-    set old [$input getNet]
-    $input disconnect
-    $input connect $net
-  } else {
-    set old $port_net
-    $bterm disconnect
-    $bterm connect $net
-  }
+  set old [$bterm getNet]
+  $bterm disconnect
+  set port_net [odb::dbNet_create $block "scan_out_$chain"]
+  $bterm connect $port_net
+  set buffer [scan_port_buffer $bterm "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
 
   # remove the tie and buffers that drove the port, once nothing reads them
-  while {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+  while {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+      break
+    }
     set cell [[lindex [$old getITerms] 0] getInst]
     set upstream "NULL"
     foreach iterm [$cell getITerms] {
