@@ -6,15 +6,16 @@ FLOW := build/flow
 STAMPS := $(FLOW)/stamps
 RESULTS := $(FLOW)/results/asap7/ipcd/base
 REPORTS := $(FLOW)/reports/asap7/ipcd/base
-SDC_FUNC := constraints/ipcd_clocks.sdc constraints/ipcd_func.sdc
-FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl)
+SDC_FUNC := constraints/ipcd_clocks.sdc constraints/ipcd_func.sdc constraints/ipcd_layout.sdc
+FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  flow/floorplan_checks.tcl flow/scan_stitch.tcl flow/placement_reports.tcl
 NETLIST := $(FLOW)/synth/ipcd.v
 PLACED_DEF := $(RESULTS)/3_4_place_resized.def
 PLACED_NETLIST := $(RESULTS)/3_4_place_resized.v
-SIGNOFF_FILES := signoff/ipcd.toml signoff/ipcd.limits.toml design.json constraints/ipcd_shift.sdc $(SDC_FUNC)
+SIGNOFF_FILES := signoff/ipcd.toml signoff/ipcd.limits.toml design.json constraints/ipcd_shift.sdc constraints/ipcd_func_scan.sdc $(SDC_FUNC)
 BENCH_FILES := $(FILE_LIST) $(RTL) $(wildcard tb/*.sv tb/files.f tb/models/*.sv tests/cases/* signoff/pending) $(SIGNOFF_FILES)
 
-.PHONY: synth floorplan place early check-floorplan model model-test bench equivalence picture signoff ci FORCE
+.PHONY: synth floorplan place layout early check-floorplan model model-test bench equivalence picture signoff ci FORCE
 
 # content stamps
 # every stamp is brought up to date on each call, and its date moves only when the content of its inputs does
@@ -69,6 +70,22 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb
 	$(layout) 3_4_place_resized
 	cat $(REPORTS)/3_4_place_resized_clocks.rpt
 
+# clock trees, routing, fill, the final report and the GDS
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+
+LAYOUT_SCRIPTS := flow/post_cts.tcl flow/final_report.tcl
+
+layout: $(FINAL_GDS)
+
+$(STAMPS)/layout: $(PLACED_DEF) FORCE
+	scripts/stamp.sh $@ $(PLACED_DEF) $(LAYOUT_SCRIPTS)
+
+# every layout run starts again from the placed database
+$(FINAL_GDS): $(STAMPS)/layout
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
+	$(layout) finish
+
 # constraints and taps of the placed layout, by the sign-off command
 early: $(FLOW)/early.passed
 
@@ -81,7 +98,7 @@ check-floorplan: $(FLOW)/check-floorplan.passed
 
 $(FLOW)/check-floorplan.passed: $(PLACED_DEF) $(NETLIST) $(STAMPS)/check-floorplan
 	rm -f $@
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(NETLIST) --config flow/config.mk --stitched
 	touch $@
 
 # equivalence of the placed netlist with the RTL
