@@ -74,7 +74,7 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb
 FINAL_DEF := $(RESULTS)/6_final.def
 FINAL_GDS := $(RESULTS)/6_final.gds
 
-LAYOUT_SCRIPTS := flow/post_cts.tcl flow/final_report.tcl
+LAYOUT_SCRIPTS := flow/layout.mk flow/post_cts.tcl flow/final_report.tcl
 
 layout: $(FINAL_GDS)
 

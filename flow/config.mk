@@ -53,12 +53,5 @@ export POST_GLOBAL_PLACE_TCL = $(root)/flow/scan_stitch.tcl
 # netlist still has weak drivers on long wires
 export POST_RESIZE_TCL = $(root)/flow/placement_reports.tcl
 
-# clock tree
-# the tree step's own repair runs before the constraints know the tree, so repair follows in the hook, which
-# reads the constraints again under a name of its own (the flow unsets SDC_FILE by then)
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(root)/flow/post_cts.tcl
-export CTS_SDC_FILE = $(SDC_FILE)
-
-# final report
-export PRE_FINAL_REPORT_TCL = $(root)/flow/final_report.tcl
+# clock tree, routing and the final report
+include $(root)/flow/layout.mk
