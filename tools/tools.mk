@@ -16,6 +16,9 @@ layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(C
 # an exception left empty), so the log of the first session that reads the SDC is searched for these
 layout_unmatched = grep -H -E '\[WARNING STA-0(349|3[56][0-9]|47[0-9])\]'
 
+# timing scripts of the project's own (clock report, hand-off views): laypnr, which takes OpenROAD's commands
+timer = laypnr -exit
+
 # equivalence: eqcheck, of the flow's last netlist against the RTL
 equivalence = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh
 
