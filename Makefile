@@ -81,8 +81,8 @@ layout: $(FINAL_GDS)
 $(STAMPS)/layout: $(PLACED_DEF) FORCE
 	scripts/stamp.sh $@ $(PLACED_DEF) $(LAYOUT_SCRIPTS)
 
-# every layout run starts again from the placed database
-$(FINAL_GDS): $(STAMPS)/layout
+# every layout run starts again from the placed database, and a new placement has removed the last layout
+$(FINAL_GDS): $(STAMPS)/layout $(PLACED_DEF)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
 	$(layout) finish
 
@@ -133,11 +133,88 @@ picture: $(FLOW)/placed.png
 $(FLOW)/placed.png: $(PLACED_DEF) scripts/picture.tcl
 	DEF=$(PLACED_DEF) IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 
-# the flow ends after placement: clock tree, routing, the final views and the GDS are not written yet, so a
-# full sign-off run cannot pass and this target fails after it
-signoff: place
-	-signoff run signoff/ipcd.toml -j $(THREADS) --out $(FLOW)/signoff/full
-	@echo "make signoff: the flow stops after placement"
-	@false
+# own checks of the routed layout
+CHECKS := $(FLOW)/checks
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_SPEF := $(RESULTS)/6_final.spef
+SDC_FUNC_MODE := $(filter-out constraints/ipcd_layout.sdc,$(SDC_FUNC)) constraints/ipcd_func_scan.sdc
+
+.PHONY: clock-report cell-share equivalence-final views
+
+clock-report: $(CHECKS)/clock.passed
+
+$(CHECKS)/clock.passed: $(FINAL_GDS) scripts/clock_report.tcl $(SDC_FUNC_MODE)
+	rm -f $@
+	mkdir -p $(CHECKS)
+	DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC="$(SDC_FUNC_MODE)" REPORT_DIR=$(CHECKS)/clock \
+	  $(timer) scripts/clock_report.tcl > $(CHECKS)/clock.log 2>&1 || (grep -E '^(FAIL|Error)' $(CHECKS)/clock.log; exit 1)
+	grep -E '^PASS' $(CHECKS)/clock.log
+	touch $@
+
+cell-share: $(CHECKS)/cell_share.passed
+
+$(CHECKS)/cell_share.passed: $(FINAL_GDS) scripts/cell_share.py
+	rm -f $@
+	mkdir -p $(CHECKS)
+	python3 scripts/cell_share.py --def $(FINAL_DEF) --output $(CHECKS)/cell_share.rst
+	touch $@
+
+equivalence-final: $(CHECKS)/equivalence.passed
+
+$(CHECKS)/equivalence.passed: $(FINAL_GDS) $(STAMPS)/synth $(STAMPS)/equivalence
+	rm -f $@
+	$(equivalence) $(FINAL_NETLIST) $(FLOW)/synth/stages $(FILE_LIST) $(CHECKS)/equivalence
+	touch $@
+
+# hand-off views: GDS, LEF, netlist, SPEF, constraints of the functional mode, and Liberty at SS, TT and FF
+VIEWS := $(FLOW)/views
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+macro_libs = $(foreach macro,fakeram7_64x256 fakeregfile_128x64 fakeram7_128x64 fakeram_256x128,$(KIT_LIB)/$(macro).lib)
+kit_groups = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib SIMPLE_%_211120.lib.gz
+corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,$(kit_groups),\
+  $(KIT_LIB)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) $(macro_libs)
+
+views: $(VIEWS)/ipcd.gds $(VIEWS)/ipcd.v $(VIEWS)/ipcd.spef $(VIEWS)/ipcd.sdc $(VIEWS)/ipcd.lef \
+  $(VIEWS)/ipcd_ss.lib $(VIEWS)/ipcd_tt.lib $(VIEWS)/ipcd_ff.lib
+
+$(VIEWS)/ipcd.gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $(FINAL_GDS) $@
+	cp $(FINAL_NETLIST) $(VIEWS)/ipcd.v
+	cp $(FINAL_SPEF) $(VIEWS)/ipcd.spef
+
+$(VIEWS)/ipcd.v $(VIEWS)/ipcd.spef: $(VIEWS)/ipcd.gds
+
+# the hand-off constraints are those of the functional mode, and the views are timed without the driving cell
+$(VIEWS)/ipcd.sdc: $(SDC_FUNC_MODE)
+	mkdir -p $(VIEWS)
+	cat $(SDC_FUNC_MODE) > $@
+	grep -v '^set_driving_cell' $@ > $(VIEWS)/views.sdc
+
+$(VIEWS)/ipcd_ss.lib: $(VIEWS)/ipcd.gds $(VIEWS)/ipcd.sdc flow/views.tcl
+	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(FINAL_SPEF) VIEW_CORNER=ss \
+	  VIEW_LIBERTY="$(call corner_libs,SS)" VIEW_LIBERTY_OUT=$@ VIEW_LEF_OUT=$(VIEWS)/ipcd.lef \
+	  $(timer) flow/views.tcl > $(VIEWS)/ss.log 2>&1 || (tail -20 $(VIEWS)/ss.log; exit 1)
+
+$(VIEWS)/ipcd.lef: $(VIEWS)/ipcd_ss.lib
+
+$(VIEWS)/ipcd_%.lib: $(VIEWS)/ipcd.gds $(VIEWS)/ipcd.sdc flow/views.tcl
+	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(FINAL_SPEF) VIEW_CORNER=$* \
+	  VIEW_LIBERTY="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" VIEW_LIBERTY_OUT=$@ \
+	  $(timer) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
+
+# the whole sign-off of the routed block: the layout from the committed files, the hand-off views, the
+# project's own checks, and the sign-off command's full run. every step runs, and the target fails if any does
+SIGNOFF_THREADS ?= 4
+own_checks := check-floorplan clock-report cell-share equivalence-final scan-sim reset-x-sim
+
+signoff: layout
+	status=0; \
+	$(MAKE) --no-print-directory views || { echo "make signoff: views failed"; status=1; }; \
+	for check in $(own_checks); do \
+	  $(MAKE) --no-print-directory $$check SIM_NETLIST=$(FINAL_NETLIST) || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	signoff run signoff/ipcd.toml -j $(SIGNOFF_THREADS) --out $(FLOW)/signoff/full || status=1; \
+	exit $$status
 
 ci: bench model-test place equivalence early check-floorplan
