@@ -1,11 +1,5 @@
 # units: ps and fF
 
-# functional mode
-# test_mode is held low outside test, which selects the functional clocks and frees the resets. scan_en is held
-# in a file of its own, which the layout leaves out, so that the flow buffers the enable and repairs hold on the
-# scan paths between neighbouring flops
-set_case_analysis 0 [get_ports test_mode]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -12,7 +12,7 @@ gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ipcd_clocks.sdc", "constraints/ipcd_func.sdc", "constraints/ipcd_func_scan.sdc"]
+sdc = ["constraints/ipcd_clocks.sdc", "constraints/ipcd_func.sdc", "constraints/ipcd_func_test.sdc"]
 
 [[mode]]
 name = "shift"
@@ -29,6 +29,12 @@ name = ["scan_*", "s_axis_*", "qe_*", "m_axi_*", "apb_*", "clk_quarter_out"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*"
