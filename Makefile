@@ -8,11 +8,11 @@ RESULTS := $(FLOW)/results/asap7/ipcd/base
 REPORTS := $(FLOW)/reports/asap7/ipcd/base
 SDC_FUNC := constraints/ipcd_clocks.sdc constraints/ipcd_func.sdc constraints/ipcd_layout.sdc
 FLOW_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
-  flow/floorplan_checks.tcl flow/scan_stitch.tcl flow/placement_reports.tcl
+  flow/floorplan_checks.tcl flow/scan_stitch.tcl flow/clock_generator.tcl flow/placement_reports.tcl
 NETLIST := $(FLOW)/synth/ipcd.v
 PLACED_DEF := $(RESULTS)/3_4_place_resized.def
 PLACED_NETLIST := $(RESULTS)/3_4_place_resized.v
-SIGNOFF_FILES := signoff/ipcd.toml signoff/ipcd.limits.toml design.json constraints/ipcd_shift.sdc constraints/ipcd_func_scan.sdc $(SDC_FUNC)
+SIGNOFF_FILES := signoff/ipcd.toml signoff/ipcd.limits.toml design.json constraints/ipcd_shift.sdc constraints/ipcd_func_test.sdc $(SDC_FUNC)
 BENCH_FILES := $(FILE_LIST) $(RTL) $(wildcard tb/*.sv tb/files.f tb/models/*.sv tests/cases/* signoff/pending) $(SIGNOFF_FILES)
 
 .PHONY: synth floorplan place layout early check-floorplan model model-test bench equivalence picture signoff ci FORCE
@@ -128,16 +128,19 @@ $(FLOW)/model-test.passed: $(STAMPS)/model-test
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 	touch $@
 
-picture: $(FLOW)/placed.png
+picture: $(FLOW)/placed.png $(FLOW)/routed.png
 
 $(FLOW)/placed.png: $(PLACED_DEF) scripts/picture.tcl
 	DEF=$(PLACED_DEF) IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+
+$(FLOW)/routed.png: $(FINAL_GDS) scripts/picture.tcl
+	DEF=$(FINAL_DEF) WIRES=1 IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 
 # own checks of the routed layout
 CHECKS := $(FLOW)/checks
 FINAL_NETLIST := $(RESULTS)/6_final.v
 FINAL_SPEF := $(RESULTS)/6_final.spef
-SDC_FUNC_MODE := $(filter-out constraints/ipcd_layout.sdc,$(SDC_FUNC)) constraints/ipcd_func_scan.sdc
+SDC_FUNC_MODE := $(filter-out constraints/ipcd_layout.sdc,$(SDC_FUNC)) constraints/ipcd_func_test.sdc
 
 .PHONY: clock-report cell-share equivalence-final views
 

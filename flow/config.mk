@@ -49,6 +49,9 @@ export NUM_CORES = 8
 # the scan chains are stitched once global placement has spread the flops, ahead of the electrical repair
 export POST_GLOBAL_PLACE_TCL = $(root)/flow/scan_stitch.tcl
 
+# the clock generator is moved to the centroid of the flops ahead of the electrical repair
+export PRE_RESIZE_TCL = $(root)/flow/clock_generator.tcl
+
 # the layout is judged after the electrical and setup repair that follow global placement, since the placer's own
 # netlist still has weak drivers on long wires
 export POST_RESIZE_TCL = $(root)/flow/placement_reports.tcl

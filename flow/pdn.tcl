@@ -15,8 +15,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 # M9 straps run in pairs under each bump column of the chip grid, VDD 4 um west and VSS 4 um east of the column
-# (columns 25 um apart, the first 12.5 um from the core's west edge)
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 7.7
+# (columns 25 um apart, the first 12.5 um from the core's west edge). the offset places a strap's centre, and
+# the grid would start each pair with VSS
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 8.5 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
