@@ -9,9 +9,10 @@ Each row gives a case that failed, its severity, the change that followed,
 and the test or run that covers it.
 Rows R1 to R11 come from the first reading, and rows R12 to R17 from the
 second.
-The runs named in the last column are those of the testbench, and
-``versions.m`` and ``pipeline.m`` are the two Murphi models of the protocol
-models document.
+Row R18 comes from the gate-level simulation of the synthesized netlist.
+The runs named in the last column are those of the testbench unless the row
+says otherwise, and ``versions.m`` and ``pipeline.m`` are the two Murphi
+models of the protocol models document.
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +105,14 @@ models document.
        (about 80 ps for LVT at SS) on a 300 ps tree gives 380 ps, over the
        350 ps insertion target.
      - serious
-     - The core branch is padded by only 20 to 30 ps.
-       The divided trees arrive about 50 ps later, inside the 80 ps crossing
-       skew, at about 380 ps against 420.
-     - clock tree stage and the clock report, open until their figures are
-       recorded
+     - The divided clocks come from clock gates (R18), and the core branch
+       is padded only by its test clock mux.
+       The divided trees start behind a gate and a buffer ahead of their
+       own test mux, which add about 54 ps at SS and 28 ps at FF.
+       Clock buffers are SLVT.
+     - clock report of the routed layout, commit 499e100: insertion 309.5,
+       364.5 and 354.0 ps against 350, 420 and 420, and a largest latency
+       difference of 67.5 ps at a crossing against 80
    * - R9
      - A dictionary macro (84 um) above a staging column (134.4 um) needs
        218 um of a 182 um outline, and the centre zone had no room.
@@ -179,9 +183,11 @@ models document.
      - An asynchronous reset assertion can cut a high phase of
        ``clk_quarter`` and put a runt edge on ``clk_quarter_out``.
      - serious
-     - The reset reaches the dividers synchronized to ``clk_core``, the
-       dividers stop only with both divided clocks low, and the AXI valid
-       outputs are forced low by the registered bridge reset.
+     - The reset reaches the enables of the divided clocks' gates
+       synchronized to ``clk_core``.
+       Each gate latches its enable while ``clk_core`` is low, so it passes
+       only whole high phases and stops its clock low.
+       The AXI valid outputs are forced low by the registered bridge reset.
      - ``reset_both`` (``rst_n`` swept over four core cycles at three points
        of the stream), open for the high and low times of
        ``clk_quarter_out``, which the testbench does not measure
@@ -195,6 +201,17 @@ models document.
        valid bits.
      - ``dictionary`` and ``errors`` (rejected replacements and deltas, each
        followed by record batches), ``versions.m`` variants 3 to 6
+   * - R18
+     - Divider registers clocked by ``clk_core`` race the core registers in
+       a zero-delay gate-level simulation.
+       The core registers update first at a shared edge, the divided
+       registers sample the new values, and the run of the synthesized
+       netlist hung after 60 input beats.
+     - serious
+     - The divided clocks are ``clk_core`` passed by clock gates at every
+       second or fourth edge, so one ``clk_core`` edge clocks all three
+       domains in the same time step.
+     - the sign-off command's gate-level runs of the synthesized netlist
 
 Open rows
 =========
@@ -232,9 +249,11 @@ they protect.
      - Each buffer tail in the last line needs its own W beat, on top of the
        same late start.
 
-Three rows are open for checks that have not been run.
+Two rows are open for checks that have not been run.
 The testbench applies ``rst_n`` for the specified 8 core cycles, alone and
 together with ``presetn``.
 It does not measure the high and low times of ``clk_quarter_out`` around a
 reset (R16).
-No clock tree figures and no routed timing are recorded yet (R4, R8).
+No routed timing is recorded yet (R4).
+The clock tree figures that close R8 are those of the clock report on the
+routed layout of commit 499e100 (Specification, section Clock structure).

@@ -2,14 +2,56 @@
 ipcd integration notes
 ==========================
 
-The ipcd block is delivered as a hard macro with GDS, LEF, Liberty views at
-the slow and fast corners, a netlist, SPEF and its constraints.
+The ipcd block is delivered as a hard macro with the views listed in section
+Hand-off views.
 The card's ASIC holds two instances, one behind each ingress DMA engine.
 The instances are independent.
 Each has its own stream input, query engine port, write master port toward
 the memory-fabric bridge, APB slave, interrupt and scan chains.
 Each instance decodes a 4 KB APB window (``apb_paddr`` has 12 bits), so the
 chip's APB decoder gives the two instances separate bases.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the routed block into
+``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - View
+   * - ``ipcd.gds``
+     - layout
+   * - ``ipcd.lef``
+     - abstract
+   * - ``ipcd.v``
+     - netlist
+   * - ``ipcd.spef``
+     - parasitics
+   * - ``ipcd.sdc``
+     - constraints of the functional mode
+   * - ``ipcd_ss.lib``, ``ipcd_tt.lib``, ``ipcd_ff.lib``
+     - Liberty timing models at SS, TT and FF
+
+Each Liberty model is written in a session of its own with one corner
+loaded, because with several corners loaded the fast model would take the
+slow clock-to-output delays.
+The models are timed with the hand-off constraints less the driving cell,
+which a model would otherwise count into every arc.
+
+The hand-off constraints hold ``test_mode`` and ``scan_en`` at 0.
+They define ``clk_half`` and ``clk_quarter`` as generated clocks of the
+``clk_core`` port with ``-edges {1 2 5}`` and ``-edges {1 2 9}``, on the
+buffers after their clock gates, and ``clk_quarter_out`` as a generated
+clock on its port.
+They name pins inside the block, so they serve flat timing with the netlist
+and SPEF.
+They also source ``/opt/signoff/sdc.tcl`` of the build machine for the mean
+clock arrival from which the port budgets count, so that script must be
+present wherever they are read.
 
 Placement
 =========
@@ -50,8 +92,12 @@ The divided clocks are generated inside the block.
 Forwarded clock and bridge reset
 --------------------------------
 
-``clk_quarter_out`` is ``clk_core`` divided by 4 (281.25 MHz), driven from a
-leaf of the block's ``clk_quarter`` tree at the east edge.
+``clk_quarter_out`` is ``clk_core`` passed by a clock gate at every fourth
+rising edge (281.25 MHz), and it leaves the block from a leaf of the
+``clk_quarter`` tree at the east edge.
+It rises on every fourth ``clk_core`` rising edge and is high for half a
+core period, 444 ps of its 3,556 ps period.
+The bridge must therefore use its rising edge only.
 The bridge's write port of each instance runs on that instance's
 ``clk_quarter_out``, and the ``m_axi_`` ports are timed against it at the
 block's pin.
@@ -69,8 +115,9 @@ The bridge must reset its write port for this instance on
 ``m_axi_aresetn``, cancelling all open bursts and pending write responses.
 It must not reset that port by any other means while the block runs,
 because the block would then wait for responses that never come.
-``clk_quarter_out`` stops low while ``rst_n`` is asserted and restarts 4
-core cycles after ``rst_n`` rises, with no shortened pulse at either end.
+``clk_quarter_out`` stops low while ``rst_n`` is asserted and restarts on
+the fourth core edge after ``rst_n`` rises, with no shortened pulse at
+either end (Interface, section Forwarded clock).
 
 In shift mode ``clk_quarter_out`` carries ``scan_clk``, ``m_axi_aresetn``
 stays high and the ``m_axi_`` outputs toggle with the chains.
@@ -86,9 +133,10 @@ Each budget is the chip's share of the path, for inputs and outputs alike.
 The block keeps its side within the clock period less the budget and
 the clock uncertainty.
 For ``s_axis_``, ``qe_`` and ``apb_`` ports the budget counts from the
-clock's mean arrival at the block's registers, about 350 ps after the
-``clk_core`` pin (the insertion target), and the block's Liberty views carry
-this latency.
+clock's mean arrival at the block's registers, and the block's Liberty views
+carry this latency.
+For ``clk_core`` it is 300.1 ps after the pin at SS in the routed layout
+(Specification, section Clock structure).
 For ``m_axi_`` ports it counts from ``clk_quarter_out`` at the block's pin.
 
 ``m_axi_awready``, ``m_axi_wready`` and ``qe_batch_ready`` enter unregistered
@@ -134,6 +182,8 @@ Its supply pins are the M9 straps, which run in pairs under each column of
 bump sites of the Specification (section Power grid and IR drop).
 The chip places a bump of the stated rail at each site over each instance,
 on a 50 um grid for each rail.
+Over the current core of 177.44 um by 221.67 um these are 20 VDD and 12 VSS
+sites.
 
 The block's static drop limit is 3% of the supply on each rail, counted from
 the bumps to each cell of the block.

@@ -77,7 +77,7 @@ Clocks, resets and test
      - 1
      -
      - ``clk_quarter`` forwarded to the memory-fabric bridge, 281.25 MHz,
-       stopped low while ``rst_n`` is asserted
+       high for half a core period (section Forwarded clock)
    * - ``m_axi_aresetn``
      - out
      - 1
@@ -348,15 +348,48 @@ Minimum input and output delays are 0.
      - ``pclk``, mean arrival at the block's registers
      - 4,000
      - 4,000
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - south
-     - ``scan_clk``, shift mode only
+     - ``scan_clk``, shift mode
      - 3,000
      - 3,000
 
+Sign-off holds ``scan_en`` at 0 in functional mode and at 1 in shift mode,
+so it is not timed at the port.
+In functional mode ``scan_in`` and ``scan_out`` are timed against
+``clk_core`` with delays of 0, only so that every port is constrained.
 The assertion of ``rst_n`` must reach all synchronizers within one
 ``clk_core`` period, and that of ``presetn`` within one ``pclk`` period.
 Their release is retimed by the synchronizers.
+
+Forwarded clock
+===============
+
+``clk_quarter_out`` is ``clk_core`` passed by a clock gate at every fourth
+rising edge.
+It rises on every fourth ``clk_core`` rising edge and is high for half a
+core period, 444 ps of its 3,556 ps period, and low for the rest.
+The bridge must use its rising edge only.
+
+.. list-table:: ``clk_quarter_out`` around a reset
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - ``clk_quarter_out``
+   * - ``rst_n`` falls
+     - last rising edge at most 4 ``clk_core`` edges later, then low
+   * - ``rst_n`` held low
+     - low
+   * - ``rst_n`` rises
+     - first rising edge 4 or 5 ``clk_core`` edges later, then on every
+       fourth
+   * - ``m_axi_aresetn`` rises
+     - on the second rising edge after the restart
+
+Every high phase lasts the full half core period, also at the stop and at
+the restart, because the clock gate changes state only while ``clk_core`` is
+low.
 
 Handshakes
 ==========

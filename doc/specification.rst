@@ -59,7 +59,8 @@ in the stream are complete.
      - ``ipcd_clocks``, ``ipcd_reset_sync``, ``ipcd_sync``,
        ``ipcd_clock_gate``, ``ipcd_clock_mux``
      - all
-     - dividers, test clock muxes, forwarded clock, reset synchronizers
+     - clock gates and phase registers of the divided clocks, test clock
+       muxes, forwarded clock, reset synchronizers
      - 300
    * - framer
      - ``ipcd_framer``
@@ -640,12 +641,12 @@ Clocks
      - framer, walker, command builder and region table, dictionary store,
        slot table, sequencer, register file
    * - ``clk_half``
-     - divide-by-2 register on ``clk_core``
+     - port ``clk_core`` through a clock gate at every second edge
      - 1.777778
      - 50
      - field extractors, staging write side
    * - ``clk_quarter``
-     - divide-by-4 register on ``clk_core``
+     - port ``clk_core`` through a clock gate at every fourth edge
      - 3.555556
      - 100
      - staging read side, realigner, write master
@@ -668,34 +669,76 @@ Clocks
 Hold uncertainty is 8 ps on all clocks.
 A path between two clocks takes the larger setup uncertainty of the two.
 
-Divider and phase
------------------
+Divided clocks and phase
+------------------------
 
-Two registers clocked from the ``clk_core`` port, ahead of the test clock
-mux, hold the levels of ``clk_half`` and ``clk_quarter``, and the generated
-clocks are defined on the buffer cell after each register.
-``clk_half`` toggles on each core edge, and ``clk_quarter`` is high for two
-core cycles and low for two.
-Both rise together on each fourth core edge, so each rising edge of
-``clk_quarter`` coincides with a rising edge of ``clk_half`` and of
-``clk_core``.
+``clk_half`` and ``clk_quarter`` are the ``clk_core`` port passed by a clock
+gate, ahead of the test clock mux of ``clk_core``.
+Each gate is an ``ipcd_clock_gate`` on ``ICGx1_ASAP7_75t_R``
+(``u_clocks.u_half_gate`` and ``u_clocks.u_quarter_gate``) and is followed by
+a buffer (``u_clocks.u_half_buf`` and ``u_clocks.u_quarter_buf``).
+The generated clocks are defined on the buffer outputs against the
+``clk_core`` port, with ``-edges {1 2 5}`` for ``clk_half`` and
+``-edges {1 2 9}`` for ``clk_quarter``.
+A gate passes a whole high phase of ``clk_core`` or none, so each divided
+clock rises on a ``clk_core`` rising edge and is high for half a core
+period.
 
-The divider stops on a stop request, which is ``rst_n`` synchronized to
-``clk_core`` by a two-flop synchronizer and followed by the stop register.
-A stop, once begun, lasts until both divided clocks are low, and it drives
-them low only at the end of a full high phase.
-No shortened pulse can therefore reach ``clk_quarter_out``.
-The divider stops within 6 core cycles of ``rst_n`` falling and restarts 4
-core cycles after ``rst_n`` rises, with both clocks rising on the same core
-edge.
+.. list-table:: Divided clock waveforms
+   :header-rows: 1
+   :widths: 30 17 13 40
 
-No unit uses the divided clocks as data.
-A copy of the divider in ``clk_core`` gives the phase signals
-``core_half_next`` (the current core cycle ends on a ``clk_half`` rising
-edge) and ``core_quarter_next`` (it also ends on a ``clk_quarter`` rising
-edge).
+   * - Clock
+     - Period (ps)
+     - High (ps)
+     - Rises on
+   * - ``clk_half``
+     - 1,777.8
+     - 444.4
+     - every second ``clk_core`` rising edge
+   * - ``clk_quarter``, ``clk_quarter_out``
+     - 3,555.6
+     - 444.4
+     - every fourth ``clk_core`` rising edge
+
+Each rising edge of ``clk_quarter`` coincides with a rising edge of
+``clk_half`` and of ``clk_core``.
+Registers in the divided domains use rising edges only, because a falling
+edge comes only half a core period after the rising edge.
+
+The divided clocks are not made by divider registers.
+In a zero-delay gate-level simulation, a clock from a divider register on
+``clk_core`` changes only after the core registers have updated at a shared
+edge, so the divided registers sample the new core values.
+The gate-level run of the synthesized netlist hung for this reason.
+With the gates, one ``clk_core`` edge clocks all three domains in the same
+time step (Design review, row R18).
+
+The gate enables are the phase signals ``core_half_next`` and
+``core_quarter_next``, registers on ``clk_core`` that are high in the core
+cycle that ends on a ``clk_half`` rising edge, and on a ``clk_quarter``
+rising edge respectively.
+They are decoded from two phase registers that count the core cycles.
+The gate latches its enable while ``clk_core`` is low.
+Units use the same phase signals in the ``clk_core`` domain, and no unit
+uses the divided clocks as data.
 In ``clk_half``, ``half_quarter_next`` marks a half cycle that ends on a
 ``clk_quarter`` rising edge.
+
+The divided clocks stop while ``rst_n`` is asserted.
+``rst_n`` is synchronized to ``clk_core`` by a two-flop synchronizer
+(``u_stop_sync``), and the resulting stop request clears both gate enables
+and sets the stop register.
+A stop, once begun, lasts until both phase registers rest low, so the
+divided clocks always restart in the same phase.
+Because the gates change state only while ``clk_core`` is low, neither a
+stop nor a restart can shorten a high phase, and no shortened pulse reaches
+``clk_quarter_out``.
+Both clocks stop low.
+The last divided rising edge comes at most 4 core edges after ``rst_n``
+falls, and the phase registers are at rest within 6, both counting one edge
+for the asynchronous arrival of ``rst_n``.
+Both clocks restart together on the fourth core edge after ``rst_n`` rises.
 
 Crossings among the synchronous clocks
 --------------------------------------
@@ -778,12 +821,12 @@ When ``rst_n`` falls, the core, half and quarter resets and
 ``m_axi_awvalid`` and ``m_axi_wvalid`` are gated with the registered
 ``m_axi_aresetn``, so they fall at once too, and the bridge cannot take a
 stale request on the first edge after the restart.
-The divider then stops with both divided clocks low, and
-``clk_quarter_out`` stops with them.
+The divided clocks then stop low, and ``clk_quarter_out`` stops with
+them.
 Core flops are reset on each core edge while the reset lasts.
 
 When ``rst_n`` rises, the core reset synchronizer is released after two
-core edges and the divider restarts on the fourth.
+core edges and the divided clocks restart on the fourth.
 The half and quarter resets are released only after two edges of their
 clocks with the clock running, so the synchronous-reset flops of those
 domains see at least two edges in reset.
@@ -828,9 +871,9 @@ Minimum lengths
 
 ``rst_n`` must stay low for at least 8 ``clk_core`` cycles with
 ``clk_core`` running.
-The stop request takes two cycles, the stop register one and the divider up
-to two more to come to rest, with one cycle for the asynchronous arrival of
-``rst_n``.
+The stop request takes two cycles, the stop register one and the phase
+registers up to two more to come to rest, with one cycle for the
+asynchronous arrival of ``rst_n``.
 These 6 cycles and a margin of 2 give the 8.
 The divided domains need no edge while their clocks are stopped, because
 their synchronizers assert asynchronously and hold the reset over two edges
@@ -907,18 +950,65 @@ Scan is full scan with 16 chains shifting at 100 MHz through ``scan_in``
 and ``scan_out``.
 The scan ports stand in the RTL, with ``scan_out`` tied low until the flow
 stitches the chains.
-Chain lengths differ by at most 10%.
-Each chain stays within one functional clock tree where possible, and a
-lockup latch (``DLLx1``) joins two trees.
-The divider registers and the reset synchronizer stages are the only flops
-left off the chains, and no chain ends on the first stage of a
-synchronizer.
-Clock gates (``ipcd_clock_gate`` on ``ICGx1_ASAP7_75t_R``) take ``scan_en``
-as their test enable.
+After the floorplan, every ``DFFHQN`` flop is swapped for the ``SDFH`` scan
+flop of the same drive and threshold flavour, with its test enable on
+``scan_en``.
+The reset synchronizer stages (``DFFASRHQNx1``) have no scan twin and are
+the only flops left off the chains.
+The phase registers, the stop register and the stop synchronizer of the
+divided clocks are on the chains.
+
+The chains are stitched by location after the first global placement.
+The flops of each domain are ordered along horizontal bands 10.8 um tall
+that alternate in direction, the domains follow in the order ``pclk``,
+``clk_core``, ``clk_half``, ``clk_quarter``, and the list is cut into 16
+chains of equal length.
+A chain therefore changes clock tree only where the list does, and a lockup
+latch (``DLLx1``, named ``scan_lockup_N`` after chain N) on the launching
+flop's clock joins the two trees, because their skew in shift mode is not
+balanced.
+``pclk`` is placed next to ``clk_core``, whose crossings with it are bounded,
+and never next to a divided clock.
+No chain ends on a synchronizer stage.
+Each ``scan_in`` and ``scan_out`` port meets its chain through a
+``BUFx4_ASAP7_75t_R`` port buffer beside its pin, as the functional ports
+do.
+
+.. list-table:: Scan chains of the routed layout
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - scan flops
+     - 23,968
+   * - chains
+     - 16 of 1,498 flops each
+   * - flops by domain
+     - ``pclk`` 131, ``clk_core`` 18,907, ``clk_half`` 1,763,
+       ``clk_quarter`` 3,167
+   * - lockup latches
+     - 3, on chains 0, 12 and 13
+   * - flops off the chains
+     - 8 reset synchronizer stages
+
+``scan_en`` reaches every scan flop and the clock gates of the units, so it
+gets a buffer tree.
+The layout times it against ``clk_core`` with an input delay of 0
+(``constraints/ipcd_layout.sdc``), so that the tree is built and hold is
+repaired on the scan paths between neighbouring flops.
+The layout also leaves ``test_mode`` free, so that its net to the muxes and
+reset synchronizers is buffered.
+Functional sign-off holds both at 0.
+
+Clock gates (``ipcd_clock_gate`` on ``ICGx1_ASAP7_75t_R``) in the units take
+``scan_en`` as their test enable.
 The gated groups are the extractors, the staging write and read registers,
 the realigner and the dictionary write path.
-
-.. open: flop count and chain length after stitching
+The gates of the divided clocks have their test enable tied low.
+They stay on the ``clk_core`` port in shift mode, where the phase registers
+that drive their enables shift on ``scan_clk``, and their outputs reach no
+register, because every test clock mux then selects ``scan_clk``.
 
 Memories
 ========
@@ -1228,7 +1318,14 @@ x + 4 um, so both lie under a 16 um pad, which connects to the strap of its
 rail.
 The feed points of a bump are three points on its rail's M9 strap, at the
 bump's y and 6 um above and below it.
-At 145 um by 182 um this gives 12 VDD bumps and 9 VSS bumps.
+``scripts/power_sources.py`` derives them from the floorplan's rows and
+writes them to ``signoff/ipcd_power.toml``.
+
+The core of the current floorplan is 177.44 um by 221.67 um.
+Four VDD columns (x = 12.5 to 162.5 um) of five bumps (y = 12.5 to 212.5 um)
+and three VSS columns (x = 37.5 to 137.5 um) of four bumps (y = 37.5 to
+187.5 um) lie over it, which gives 20 VDD bumps with 60 feed points and 12
+VSS bumps with 36.
 
 The pitch follows from the power density.
 The macros take 1.2 mW for each staging macro, 2.5 mW for each dictionary
@@ -1243,30 +1340,44 @@ Drop grows with the square of the pitch, so 50 um keeps the block under
 half of its 3% share, and 100 um would exceed it.
 The package and the bumps themselves lie outside the block's share.
 
+``flow/pdn.tcl`` sets the M9 straps to a width of 1.6 um, a spacing of
+6.4 um and a pitch of 25.0 um, with the first strap centred 8.5 um from the
+core's west edge and each pair starting with VDD.
+Each VDD strap then lies 4 um west and each VSS strap 4 um east of a bump
+column, and every feed point lies on the centre line of its rail's strap.
+
 .. open: power of the workload run and the resulting drop per rail
 
 Clock structure
 ===============
 
 ``clk_core`` enters at the south-west corner.
-A buffered trunk with a non-default rule (double width and spacing) takes it
-to the clock generator, which stands near the centroid of the registers in
-the centre.
-The three synchronous trees start there.
-The divider's clock-to-output delay is about 80 ps for an LVT flop at SS,
-and the ``clk_core`` branch starts after a pad of only 20 to 30 ps, so that
-core insertion stays under its target.
-The divider is clocked from the port, and the pad is the delay of the core
-branch's test clock mux.
-The divided trees then arrive about 50 ps after the core tree, inside the
-crossing skew target.
+A buffered trunk takes it to the clock generator, whose test clock muxes,
+clock gates and root buffers are placed together at the centroid of the
+flops, in the centre.
+These cells and ``u_quarter_out_buf`` are kept single, so that each clock
+has one root for the tree builder and ``scan_clk`` reaches exactly four mux
+inputs.
+The three synchronous register trees start at the test clock muxes, so the
+divided trees start after a gate, a buffer and a mux, and the core tree
+after its mux alone.
+The test clock mux is the only pad on the core branch.
+In the routed layout of commit 499e100 the gate and buffer take about
+54 ps at SS and 28 ps at FF, and the divided clocks reach their registers
+52 ps (``clk_half``) and 42 ps (``clk_quarter``) after ``clk_core`` on
+average, inside the crossing target.
+The upper levels of the trees are routed with a non-default rule of double
+spacing.
 Macro clock pins hang on the register trees of their domains, so macros and
 their registers are clocked together.
 ``clk_quarter_out`` is driven by a buffer (``u_quarter_out_buf``) on a leaf
-of the ``clk_quarter`` tree at the east edge, beside the ``m_axi_``
-registers.
-Clock buffers are LVT or SLVT, and clock wires are estimated with the
-resistance of M5.
+of the ``clk_quarter`` tree at the east edge, which also clocks registers
+of the write master.
+
+Clock buffers are SLVT (``BUFx4`` to ``BUFx24``).
+With RVT clock buffers the insertion delays at SS were 444.3 ps
+(``clk_core``), 463.9 ps (``clk_half``) and 448.5 ps (``clk_quarter``), all
+over their targets.
 
 .. list-table:: Clock targets at SS
    :header-rows: 1
@@ -1295,7 +1406,47 @@ difference.
 The hand-off is complete when sign-off passes and that report meets the
 crossing skew target.
 
-.. open: insertion, skew and latency difference after the clock tree
+.. list-table:: Clock latency from the ``clk_core`` port at SS, routed layout
+   :header-rows: 1
+   :widths: 20 12 12 12 14 12 18
+
+   * - Clock
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Target (ps)
+     - Skew (ps)
+     - Skew target (ps)
+   * - ``clk_core``
+     - 290.5
+     - 300.1
+     - 309.5
+     - 350
+     - 19.0
+     - 80
+   * - ``clk_half``
+     - 330.9
+     - 352.1
+     - 364.5
+     - 420
+     - 33.5
+     - 80
+   * - ``clk_quarter``
+     - 326.9
+     - 341.6
+     - 354.0
+     - 420
+     - 27.1
+     - 80
+
+The largest latency difference at a crossing among the three synchronous
+clocks is 67.5 ps (``clk_half`` to ``clk_core``), against 80 ps.
+The figures are those of the clock report (``make clock-report``) on the
+routed layout of commit 499e100.
+At commit 00c7850, before the clock generator was placed at the centroid of
+the flops, the report gave maximum insertion delays of 320.6, 355.1 and
+364.3 ps, skews of 19.6, 13.1 and 18.6 ps and a largest crossing difference
+of 57.0 ps (``clk_quarter`` to ``clk_core``).
 
 Implementation targets
 ======================
