@@ -65,9 +65,9 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # scan ports
 # the chains are loaded and observed only in shift mode. here the scan inputs reach no register while scan_en
-# is low, and the scan outputs follow functional flops that nothing outside samples, so both are timed against
-# clk_core with the whole period, which keeps every port constrained
-set_input_delay {*}$core_edge -max 0 [get_ports scan_in*]
+# is low, and the scan outputs follow functional flops that nothing outside samples. both are timed against
+# clk_core with a budget of 100 ps outside the block, which keeps every port constrained
+set_input_delay {*}$core_edge -max 100 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

@@ -357,7 +357,8 @@ Minimum input and output delays are 0.
 Sign-off holds ``scan_en`` at 0 in functional mode and at 1 in shift mode,
 so it is not timed at the port.
 In functional mode ``scan_in`` and ``scan_out`` are timed against
-``clk_core`` with delays of 0, only so that every port is constrained.
+``clk_core`` with a maximum delay of 100 ps and a minimum of 0, only so
+that every port is constrained.
 The assertion of ``rst_n`` must reach all synchronizers within one
 ``clk_core`` period, and that of ``presetn`` within one ``pclk`` period.
 Their release is retimed by the synchronizers.
