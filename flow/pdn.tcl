@@ -12,7 +12,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# M8 carries no signal, so its straps are as wide as the layer allows and close together. each M9 strap then
+# meets an M8 strap of its rail every 6.4 um, within reach of every feed point
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 
 # M9 straps run in pairs under each bump column of the chip grid, VDD 4 um west and VSS 4 um east of the column
 # (columns 25 um apart, the first 12.5 um from the core's west edge). the offset places a strap's centre, and
