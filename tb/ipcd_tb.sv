@@ -61,11 +61,21 @@ module ipcd_tb;
     end
   end
 
+  // scan_clk runs at 100 MHz with test_mode low, as a 1 ns pulse inside the low phase of pclk, so that a
+  // clock mux that lets it through adds edges to pclk, and drifts across clk_core
+  localparam real SCAN_HIGH_NS = 1.0;
+
   initial begin
-    scan_clk = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    scan_clk = 1'b0;
+    #(5.0);
+    forever begin
+      scan_clk = 1'b1;
+      #(SCAN_HIGH_NS) scan_clk = 1'b0;
+      #(10.0 - SCAN_HIGH_NS);
+    end
   end
 
   // design under test
@@ -902,11 +912,22 @@ module ipcd_tb;
     end
   end
 
+  // wait states are judged only for accesses that start well clear of any reset edge
+  localparam int APB_REGISTER_WAITS = 5;
+  localparam int APB_REGION_WAITS = 7;
+  localparam real APB_QUIET_NS = 50.0;
+
+  real reset_edge_ns = 0.0;
+
+  always @(posedge rst_n or negedge rst_n or posedge presetn or negedge presetn)
+    reset_edge_ns = $realtime;
+
   // at_edge starts the setup phase on the current edge; an access cut by presetn leaves an access phase
   // presented through the reset, which must not complete
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data, input bit at_edge,
                             output logic [31:0] read_data, output logic error, output bit completed);
     int waits;
+    real start_ns;
     completed = 1'b0;
     read_data = '0;
     error = 1'b0;
@@ -926,6 +947,7 @@ module ipcd_tb;
       return;
     end
     apb_penable <= #(SKEW) 1'b1;
+    start_ns = $realtime;
     waits = 0;
     forever begin
       @(posedge pclk);
@@ -940,6 +962,14 @@ module ipcd_tb;
         apb_penable <= #(SKEW) 1'b0;
         if (!write && error !== 1'b1 && $isunknown(read_data))
           report($sformatf("APB read of %h returned unknown data", address));
+        if (reset_edge_ns < start_ns - APB_QUIET_NS) begin
+          if (address < 12'h800 && waits != APB_REGISTER_WAITS)
+            report($sformatf("APB access to %h took %0d wait states, expected %0d", address, waits,
+                             APB_REGISTER_WAITS));
+          if (address >= 12'h800 && waits > APB_REGION_WAITS)
+            report($sformatf("APB access to region entry %h took %0d wait states, at most %0d", address, waits,
+                             APB_REGION_WAITS));
+        end
         return;
       end
       waits = waits + 1;
