@@ -35,19 +35,30 @@ module ipcd_tb;
   logic scan_en;
   logic [15:0] scan_in;
 
+  // the forwarded clock is checked against the time and count of each core edge, which are set ahead of the
+  // edge itself so that every process woken by it sees them
+  real    core_high_ns = 0.444;
+  real    core_rise_ns = -1.0;
+  real    core_fall_ns = -1.0;
+  longint core_rises = 0;
+
   initial begin
-    real high_ns;
     real low_ns;
     real period;
     period = 0.888889;
     void'($value$plusargs("period_ns=%f", period));
     period_ns = period;
-    high_ns = $floor(period * 500.0 + 0.5) / 1000.0;
-    low_ns = $floor(period * 1000.0 + 0.5) / 1000.0 - high_ns;
+    core_high_ns = $floor(period * 500.0 + 0.5) / 1000.0;
+    low_ns = $floor(period * 1000.0 + 0.5) / 1000.0 - core_high_ns;
     clk_core = 1'b0;
     forever begin
-      #(low_ns) clk_core = 1'b1;
-      #(high_ns) clk_core = 1'b0;
+      #(low_ns);
+      core_rises = core_rises + 1;
+      core_rise_ns = $realtime;
+      clk_core = 1'b1;
+      #(core_high_ns);
+      core_fall_ns = $realtime;
+      clk_core = 1'b0;
     end
   end
 
@@ -868,6 +879,77 @@ module ipcd_tb;
     #(0.05);
     if (x_armed && !rst_n && m_axi_aresetn !== 1'b0)
       report("m_axi_aresetn not asserted with rst_n");
+  end
+
+  // forwarded clock
+  localparam int QUARTER_STOP_CYCLES = 6;
+  localparam int QUARTER_RESTART_CYCLES = 5;
+  localparam real EDGE_TOLERANCE_NS = 0.001;
+
+  longint quarter_rise_core = -1;
+  real    quarter_rise_ns = -1.0;
+  longint reset_fall_core = -1;
+  longint reset_rise_core = -1;
+  bit     quarter_restarted = 1'b1;
+
+  function automatic bit same_time(input real a, input real b);
+    return (a - b) < EDGE_TOLERANCE_NS && (b - a) < EDGE_TOLERANCE_NS;
+  endfunction
+
+  always @(negedge rst_n)
+    reset_fall_core = core_rises;
+
+  always @(posedge rst_n) begin
+    if (reset_seen) begin
+      reset_rise_core = core_rises;
+      quarter_restarted = 1'b0;
+    end
+  end
+
+  // the divider starts from an arbitrary state, so its spacing is judged from the first release on
+  always @(posedge clk_quarter_out) begin
+    if (!same_time($realtime, core_rise_ns) || clk_core !== 1'b1)
+      report("clk_quarter_out rose apart from a clk_core rising edge");
+    if (!rst_n && reset_fall_core >= 0 && core_rises - reset_fall_core > QUARTER_STOP_CYCLES)
+      report($sformatf("clk_quarter_out rose %0d core edges after rst_n fell", core_rises - reset_fall_core));
+    if (rst_n && !quarter_restarted) begin
+      if (core_rises - reset_rise_core > QUARTER_RESTART_CYCLES)
+        report($sformatf("clk_quarter_out restarted %0d core edges after rst_n rose", core_rises - reset_rise_core));
+      quarter_restarted = 1'b1;
+    end else if (reset_rise_core >= 0 && quarter_rise_core >= 0 && core_rises - quarter_rise_core != 4) begin
+      report($sformatf("clk_quarter_out rose %0d core edges after its last rising edge",
+                       core_rises - quarter_rise_core));
+    end
+    quarter_rise_core = core_rises;
+    quarter_rise_ns = $realtime;
+  end
+
+  // gated from clk_core, so high for exactly its high phase
+  always @(negedge clk_quarter_out) begin
+    if (quarter_rise_ns >= 0.0 && (!same_time($realtime, core_fall_ns) ||
+                                   !same_time($realtime - quarter_rise_ns, core_high_ns)))
+      report($sformatf("clk_quarter_out high for %0.3f ns, expected %0.3f ns", $realtime - quarter_rise_ns,
+                       core_high_ns));
+  end
+
+  always @(negedge clk_core) begin
+    #(EDGE_TOLERANCE_NS);
+    if (clk_quarter_out !== 1'b0)
+      report("clk_quarter_out high while clk_core is low");
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_n && !quarter_restarted && reset_rise_core >= 0 &&
+        core_rises - reset_rise_core > QUARTER_RESTART_CYCLES) begin
+      report($sformatf("clk_quarter_out not restarted within %0d core edges of rst_n rising",
+                       QUARTER_RESTART_CYCLES));
+      quarter_restarted = 1'b1;
+    end
+  end
+
+  always @(posedge m_axi_aresetn) begin
+    if (!same_time($realtime, core_rise_ns) || clk_quarter_out !== 1'b1)
+      report("m_axi_aresetn released apart from a clk_quarter_out rising edge");
   end
 
   // no unknown control output once the first reset has acted
