@@ -12,6 +12,8 @@ module ipcd_tb;
   localparam int MAX_MESSAGES = 8192;
   localparam int DICT_QUEUE = 8192;
   localparam int DICT_OUTSTANDING = 256;
+  // a response is set on the third edge after the accepting one, so it is sampled on the fourth
+  localparam int DICT_RESPONSE_CYCLES = 4;
   localparam int ERROR_LIMIT = 25;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 2;
@@ -61,6 +63,11 @@ module ipcd_tb;
       clk_core = 1'b0;
     end
   end
+
+  int core_cycle = 0;
+
+  always @(posedge clk_core)
+    core_cycle <= core_cycle + 1;
 
   // pclk starts at an offset that has no simple ratio to the core period
   initial begin
@@ -730,6 +737,7 @@ module ipcd_tb;
   int          dict_presented_mode = 0;
   logic [99:0] dict_open [0:DICT_OUTSTANDING-1];
   int          dict_open_mode [0:DICT_OUTSTANDING-1];
+  int          dict_open_cycle [0:DICT_OUTSTANDING-1];
   int          dict_open_head = 0;
   int          dict_open_tail = 0;
   int          dict_responses = 0;
@@ -772,6 +780,9 @@ module ipcd_tb;
         end else begin
           expected = dict_open[open_head % DICT_OUTSTANDING];
           mode = dict_open_mode[open_head % DICT_OUTSTANDING];
+          if (core_cycle - dict_open_cycle[open_head % DICT_OUTSTANDING] != DICT_RESPONSE_CYCLES)
+            report($sformatf("dictionary response %0d core cycles after its request, expected %0d",
+                             core_cycle - dict_open_cycle[open_head % DICT_OUTSTANDING], DICT_RESPONSE_CYCLES));
           open_head = open_head + 1;
           if (qe_dict_rsp_error === 1'b1 && qe_dict_rsp_data !== 64'd0)
             report($sformatf("dictionary error response with data %h", qe_dict_rsp_data));
@@ -791,6 +802,7 @@ module ipcd_tb;
       if (qe_dict_req_valid && qe_dict_req_ready) begin
         dict_open[open_tail % DICT_OUTSTANDING] <= dict_presented;
         dict_open_mode[open_tail % DICT_OUTSTANDING] <= dict_presented_mode;
+        dict_open_cycle[open_tail % DICT_OUTSTANDING] <= core_cycle;
         open_tail = open_tail + 1;
       end
     end
@@ -1181,11 +1193,7 @@ module ipcd_tb;
   end
 
   // pass control
-  int  core_cycle = 0;
   real pass_start_ns = 0.0;
-
-  always @(posedge clk_core)
-    core_cycle <= core_cycle + 1;
 
   function automatic bit pass_complete();
     return stream_index >= stream_count && write_index >= write_count && descriptor_index >= descriptor_count &&

@@ -174,6 +174,12 @@ module ipcd_tb_axi_slave (
       end
       if (wvalid && $isunknown({wstrb, wlast}))
         report("W strobes or wlast unknown");
+      if (w_fire)
+        for (int i = 0; i < 64; i++)
+          if (!wstrb[i] && wdata[8 * i +: 8] !== 8'd0) begin
+            report($sformatf("W beat has byte %0d outside the strobes at %h", i, wdata[8 * i +: 8]));
+            break;
+          end
 
       if (trace && aw_fire)
         $display("%0.3f ns: AW %h len %0d", $realtime, awaddr, awlen);

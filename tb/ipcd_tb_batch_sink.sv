@@ -22,6 +22,7 @@ module ipcd_tb_batch_sink (
   localparam int UNFINISHED_LIMIT = 32;
 
   logic         pending;
+  logic         transferred;
   logic [127:0] held;
   int           done_wait;
   logic [31:0]  random_state;
@@ -49,6 +50,7 @@ module ipcd_tb_batch_sink (
     finished = 0;
     unfinished = 0;
     pending = 1'b0;
+    transferred = 1'b0;
     held = '0;
     done_wait = 0;
     seeded = 1'b0;
@@ -69,12 +71,16 @@ module ipcd_tb_batch_sink (
     if (!rst_n) begin
       open = 0;
       pending <= 1'b0;
+      transferred <= 1'b0;
       batch_done <= #(SKEW) 1'b0;
       done_wait <= 0;
     end else begin
       if (pending && (!batch_valid || batch_data !== held))
         report("descriptor changed or dropped before qe_batch_ready");
+      if (transferred && batch_valid)
+        report("descriptor offered in the cycle after a transfer");
       pending <= batch_valid && !batch_ready;
+      transferred <= batch_valid && batch_ready;
       held <= batch_data;
 
       if (batch_valid && batch_ready) begin
