@@ -109,12 +109,13 @@ $(FLOW)/equivalence.passed: $(PLACED_DEF) $(STAMPS)/synth $(STAMPS)/equivalence
 	$(equivalence) $(PLACED_NETLIST) $(FLOW)/synth/stages $(FILE_LIST) $(FLOW)/equivalence
 	touch $@
 
-# testbench and its mutants on the RTL, by the sign-off command. items listed in signoff/pending leave it open
+# testbench, its coverage and its mutants on the RTL, by the sign-off command. items listed in signoff/pending
+# leave it open
 bench: $(FLOW)/bench.passed
 
 $(FLOW)/bench.passed: $(STAMPS)/bench
 	rm -f $@
-	signoff run signoff/ipcd.toml -j $(THREADS) --only lock,design,bench,mutants --out $(FLOW)/signoff/bench
+	signoff run signoff/ipcd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff/bench
 	touch $@
 
 model:
