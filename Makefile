@@ -218,7 +218,7 @@ signoff: layout
 	for check in $(own_checks); do \
 	  $(MAKE) --no-print-directory $$check SIM_NETLIST=$(FINAL_NETLIST) || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/ipcd.toml -j $(SIGNOFF_THREADS) --out $(FLOW)/signoff/full || status=1; \
+	signoff run signoff/ipcd.toml -j $(SIGNOFF_THREADS) --record --out $(FLOW)/signoff/full || status=1; \
 	exit $$status
 
 ci: bench model-test place equivalence early check-floorplan
