@@ -66,7 +66,7 @@ models of the protocol models document.
        their output registers' load enables through one logic level, in
        1,856 ps on the east side and 374 ps on the north side.
      - ``random_ready`` with the slave's and the sink's handshake checks, and
-       the placed timing of the ready paths (routed timing not yet run)
+       the routed timing of the ready paths, met at SS, TT and FF
    * - R5
      - With 8-byte padding the last body line can hold several buffer tails,
        each needing a separate W beat four core cycles apart.
@@ -189,8 +189,8 @@ models of the protocol models document.
        only whole high phases and stops its clock low.
        The AXI valid outputs are forced low by the registered bridge reset.
      - ``reset_both`` (``rst_n`` swept over four core cycles at three points
-       of the stream), open for the high and low times of
-       ``clk_quarter_out``, which the testbench does not measure
+       of the stream), with the testbench measuring every
+       ``clk_quarter_out`` edge against ``clk_core`` around each reset
    * - R17
      - A rejected dictionary batch either blocks later record batches, when
        it never completes, or gives them wrong values, when they read its
@@ -249,11 +249,11 @@ they protect.
      - Each buffer tail in the last line needs its own W beat, on top of the
        same late start.
 
-Two rows are open for checks that have not been run.
 The testbench applies ``rst_n`` for the specified 8 core cycles, alone and
-together with ``presetn``.
-It does not measure the high and low times of ``clk_quarter_out`` around a
-reset (R16).
-No routed timing is recorded yet (R4).
+together with ``presetn``, and measures the high and low times of
+``clk_quarter_out`` around every reset (R16).
+Routed timing at SS, TT and FF in both modes is recorded in the run record
+of the first routed layout (``runs/first_routed_layout.rst``), which closes
+R4.
 The clock tree figures that close R8 are those of the clock report on the
 routed layout of commit 499e100 (Specification, section Clock structure).

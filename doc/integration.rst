@@ -182,7 +182,7 @@ Its supply pins are the M9 straps, which run in pairs under each column of
 bump sites of the Specification (section Power grid and IR drop).
 The chip places a bump of the stated rail at each site over each instance,
 on a 50 um grid for each rail.
-Over the current core of 177.44 um by 221.67 um these are 20 VDD and 12 VSS
+Over the core of 177.50 um by 221.94 um these are 20 VDD and 12 VSS
 sites.
 
 The block's static drop limit is 3% of the supply on each rail, counted from
@@ -192,7 +192,9 @@ the bumps is outside this share and must fit the chip's remaining budget.
 The macros draw an estimated 17.7 mW per instance, and the total power of an
 instance is measured on the workload run.
 
-.. open: power per instance from the workload run and the drop per rail
+The workload run gives 83.7 mW per instance at SS, and the static drop is
+1.3% on VDD and 2.0% on VSS (Specification, section Power grid and IR
+drop).
 
 Not yet signed off
 ==================

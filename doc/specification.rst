@@ -120,7 +120,8 @@ ahead of its nodes must pass.
 No setting of ``EXTRACTORS`` comes near 50,000 cells, so it stays at 4,
 where the body latency is lowest.
 
-.. open: cell count of the final synthesis
+The frozen RTL synthesizes to 94,110 cells, 23,978 of them registers
+(commit 236ccf8).
 
 Units
 =====
@@ -1212,7 +1213,11 @@ The synthesized block has about 90,000 to 100,000 cells (section Data flow),
 so the outline that the floorplan derives from the synthesized area by the
 rule above is about twice the area of this estimate.
 
-.. open: cell area of the final synthesis and the resulting outline
+The frozen RTL synthesizes to 13,925.5 um2 of cells beside the macros'
+7,334.5 um2.
+At 54% utilization and an aspect ratio of 1.25 the core is 177.498 um by
+221.940 um (39,394 um2), and with the margin of 1.08 um on each side the
+die is 179.658 um by 224.100 um (40,261 um2).
 
 Macro placement
 ---------------
@@ -1302,7 +1307,11 @@ are the block's supply pins (VDD and VSS).
 The macros' supply pins lie on M4, and each macro is crossed by at least
 two M5 straps of each rail, which needs a pitch of at most 4 um over the
 staging macros.
-M8 and M9 straps are 1.6 um wide.
+M9 straps are 1.6 um wide.
+M8 carries no signal, so its straps are 2.0 um wide, the widest the layer
+allows, at a pitch of 6.4 um for the pair.
+Every M9 strap then meets an M8 strap of its rail within 3.2 um of any feed
+point.
 
 The chip feeds the block through flip-chip bumps on its M9 straps.
 The static drop is judged with feed points that stand for those bumps, at
@@ -1321,7 +1330,7 @@ bump's y and 6 um above and below it.
 ``scripts/power_sources.py`` derives them from the floorplan's rows and
 writes them to ``signoff/ipcd_power.toml``.
 
-The core of the current floorplan is 177.44 um by 221.67 um.
+The core of the frozen netlist is 177.50 um by 221.94 um.
 Four VDD columns (x = 12.5 to 162.5 um) of five bumps (y = 12.5 to 212.5 um)
 and three VSS columns (x = 37.5 to 137.5 um) of four bumps (y = 37.5 to
 187.5 um) lie over it, which gives 20 VDD bumps with 60 feed points and 12
@@ -1346,7 +1355,15 @@ core's west edge and each pair starting with VDD.
 Each VDD strap then lies 4 um west and each VSS strap 4 um east of a bump
 column, and every feed point lies on the centre line of its rail's strap.
 
-.. open: power of the workload run and the resulting drop per rail
+The workload run gives 83.7 mW at SS, about 2.1 W/mm2 over the core, more
+than the density assumed above.
+With M8 straps at a pitch of 21.6 um the drop was 3.3% on VDD and 5.9% on
+VSS, and no point dropped less than about 11 mV, because the current of a
+feed point ran up to 10 um along its M9 strap before it met M8.
+With the grid above, the drop is 1.3% on VDD and 2.0% on VSS (run record
+``runs/first_routed_layout.rst``).
+The VSS rail drops more because its bumps are fewer and its southern row
+lies 37.5 um from the core's south edge, beside the staging macros.
 
 Clock structure
 ===============

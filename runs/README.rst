@@ -9,7 +9,9 @@ estimate of the layout for synthesis runs and by the placed timing report
 (ideal clocks, placement parasitics) for the others.
 The ``clk_half`` and ``clk_quarter`` figures are in the records.
 Hold is the worst hold slack over all clocks at placement, with ideal clocks.
-No run was routed, so there is no DRC count.
+For routed runs both are the sign-off command's worst slack over both modes
+and the three corners, with extracted parasitics, where a full run was
+made, and DRC is the router's own count.
 Cells count the standard cells of the netlist at the stage reached, without
 taps and macros.
 Every run after the first was made on the working tree over commit 4198b7e,
@@ -242,3 +244,69 @@ dictionary, sequencer and registers moved between runs.
      - 102,263
      - 724347a
      - ``clean_clone.rst``
+   * - 19, layout to GDS, RVT clock buffers
+     - GDS
+     - not kept
+     -
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - cc81c2c
+     - ``first_routed_layout.rst``
+   * - 20, SLVT clock buffers, full sign-off
+     - GDS, sign-off
+     - +26.6
+     - 0.0
+     - -204.9 (shift)
+     - not kept
+     - not kept
+     - 16,999
+     - 107,329
+     - 00c7850
+     - ``first_routed_layout.rst``
+   * - 21, clock generator kept single, ``test_mode`` free in the layout
+     - GDS
+     - not kept
+     -
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - working tree
+     - ``first_routed_layout.rst``
+   * - 22, clock generator at the flops' centroid, full sign-off
+     - GDS, sign-off
+     - +11.9
+     - 0.0
+     - +0.6
+     - not kept
+     - not kept
+     - 16,764
+     - 106,298
+     - 499e100
+     - ``first_routed_layout.rst``
+   * - 23, scan port budgets, own checks
+     - GDS
+     - not run
+     -
+     - not run
+     - 56 edges, all with free tracks
+     - 0
+     - 16,834
+     - 106,966
+     - 6f28221
+     - ``first_routed_layout.rst``
+   * - 24, M8 straps at a 6.4 um pitch, static drop alone
+     - GDS, drop check
+     - not run
+     -
+     - not run
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 4ae2236
+     - ``first_routed_layout.rst``
