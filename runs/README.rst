@@ -14,9 +14,10 @@ and the three corners, with extracted parasitics, where a full run was
 made, and DRC is the router's own count.
 Cells count the standard cells of the netlist at the stage reached, without
 taps and macros.
-Every run after the first was made on the working tree over commit 4198b7e,
-with the changes that its record describes; the RTL of the framer, scatter,
+Runs 1 to 17 were made on the working tree over commit 4198b7e, with the
+changes that their records describe; the RTL of the framer, scatter,
 dictionary, sequencer and registers moved between runs.
+The RTL is frozen as of commit 236ccf8 (run 25).
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +311,38 @@ dictionary, sequencer and registers moved between runs.
      - not kept
      - 4ae2236
      - ``first_routed_layout.rst``
+   * - 25, ``make signoff`` from a clean clone, frozen RTL
+     - GDS, sign-off
+     - +19.2
+     - 0.0
+     - -3.1 (shift, FF)
+     - not kept
+     - not kept
+     - 16,788
+     - 106,275
+     - 236ccf8
+     - ``first_routed_layout.rst``
+   * - 26, ``scan_clk`` delay on the divided muxes, slack and electrical
+       alone
+     - GDS, sign-off of slack
+     - not kept
+     -
+     - -14.4 (shift, SS)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - working tree
+     - ``first_routed_layout.rst``
+   * - 27, run 26 with layout hold margin on the write master inputs
+     - GDS, sign-off of slack
+     - not kept
+     -
+     - -6.3 (shift, SS)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - working tree
+     - ``first_routed_layout.rst``
+

@@ -10,6 +10,17 @@ Runs 19 to 25 of the table in ``README.rst`` belong to this record.
 A whole layout from the synthesized netlist takes about three minutes at
 eight threads, and a full sign-off run about 45 minutes at four.
 
+RTL freeze
+==========
+
+The RTL is frozen as of commit 236ccf8, whose synthesis gives 94,110 cells
+(23,978 registers) and 13,925.5 um2 of cells beside 7,334.5 um2 of macros.
+At 54% utilization and an aspect ratio of 1.25 the core is 177.498 um by
+221.940 um, and the die, with a margin of 1.08 um, 179.658 um by 224.100 um
+(40,261 um2).
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and its run record names it.
+
 Clock trees
 ===========
 
@@ -130,6 +141,35 @@ widest) at a pitch of 6.4 um.
 Run 24 ran the sign-off command's drop check alone (``--only ir``), with the
 workload's power of its own layout.
 
+Run 25
+======
+
+Run 25 is ``make signoff`` on a clean clone of commit 236ccf8.
+Its layout is identical to that of run 24 in the working copy (same DEF
+checksum), every own check passed, and the sign-off command ended with
+SIGNOFF FAIL on one item, with mutants and body latency open.
+
+::
+
+  FAIL  slack        38 of 39 items passed, 1252 s
+        fail hold/shift/FF: -0.003071 ns (at least 0), u_scatter.u_realigner.out_side[23]$_DFFE_PP_/QN to u_dictionary.line_delta$_DFF_P_/D; 6 of 49265 endpoints miss, by 0.009721 ns in all
+  OPEN  mutants      1 of 2 items passed, 3331 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  PASS  ir           2 of 2 items passed, 2495 s
+  SIGNOFF FAIL ipcd (not signed off): 24 passed; failed: slack; open: mutants, goals
+
+In shift mode ``scan_clk`` reaches the divided muxes together with the
+``clk_core`` mux, while in functional use the divided roots stand 45 ps
+behind it, and the layout repairs hold in functional mode alone.
+Run 26 put two BUFx2 cells on the ``scan_clk`` input of each divided mux,
+which cleared these paths but left ``m_axi_bvalid`` 14 ps short in shift
+mode.
+Run 27 added 100 ps of layout hold margin on the write master inputs, and
+then ``scan_in[0]`` lost its port buffer and the ``pclk`` to ``clk_core``
+crossing missed by 3.5 ps at FF (14 endpoints).
+Neither change is in the committed flow, and the miss of run 25 stands in
+``signoff/pending``.
+
 The project's own checks
 ========================
 
@@ -163,7 +203,17 @@ to fail once on a bad input.
        ``FAIL utilization at the floorplan 61.2% (target 54%)``
    * - equivalence of the routed netlist (``make equivalence-final``)
      - equivalent, with ``scan_en`` = 0
-     - not run on a bad input in this record
+     - the routed netlist with one AND2 cell (``_095677_``) changed into an
+       OR2, exit 2 after 17 minutes with no proof either way, so the target
+       fails; no trace of a difference was found
+
+Continuous integration
+======================
+
+``.ci/run`` on a clean clone of commit 236ccf8, with an empty home folder
+and four threads, passed in 18 min 46 s while run 25 ran beside it.
+The testbench, its coverage (97.06% of lines, 95.71% of branches) and the
+mutants are now part of it.
 
 Not checked
 ===========
