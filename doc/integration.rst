@@ -11,19 +11,15 @@ the memory-fabric bridge, APB slave, interrupt and scan chains.
 Each instance decodes a 4 KB APB window (``apb_paddr`` has 12 bits), so the
 chip's APB decoder gives the two instances separate bases.
 
-Figures below name the run they come from.
-Run 25 is ``make signoff`` on commit 236ccf8 (``runs/README.rst``,
-``runs/signoff.csv``).
-Run 28 is the hand-off of the same layout, rebuilt at commit f70e650, with
-the views, checks and sign-off slack of ``runs/handoff_views.rst``.
-Its worst sign-off slack equals that of run 25, +19.166 ps of setup and
--3.071 ps of hold.
-Run 32 is ``make signoff`` on commit bac3c8a, with the command path of the
-specification's section Body latency and the hold repair of the routed
-block in both modes (``runs/routed_command_path.rst``) in the same outline.
-Its views replace those of run 28, and the crossing figures of run 32 are
-in the README; the other figures below are those of run 28 unless a table
-names run 32.
+Figures below name the run they come from (``runs/README.rst``).
+Run 32 is ``make signoff`` on a clean clone of commit bac3c8a, with the
+command path of the specification's section Body latency and the hold
+repair of the routed block in both modes (``runs/routed_command_path.rst``).
+Run 33 rebuilds the same layout and its views from commit 0e32e9a, which
+changes no design, constraint or flow file after bac3c8a, and runs the
+project's own view checks with the sign-off command's slack check
+(``runs/handoff_views.rst``).
+Its crossing report equals that of run 32 in every figure.
 
 Hand-off views
 ==============
@@ -79,7 +75,7 @@ below).
 where a figure differs from the sign-off figure of the same layout by more
 than 3 ps.
 
-.. list-table:: Worst slack from the hand-off views alone against sign-off, run 28 (ps)
+.. list-table:: Worst slack from the hand-off views alone against sign-off, run 33 (ps)
    :header-rows: 1
 
    * - Mode
@@ -91,43 +87,45 @@ than 3 ps.
    * - func
      - setup
      - SS
-     - 19.17
-     - 19.17
+     - 21.26
+     - 21.26
      - 0.00
    * - func
      - hold
      - FF
-     - 6.44
-     - 6.05
-     - +0.39
+     - 8.16
+     - 8.16
+     - 0.00
    * - shift
      - setup
      - SS
-     - 581.24
-     - 581.24
+     - 649.11
+     - 649.11
      - 0.00
    * - shift
      - hold
      - FF
-     - -3.07
-     - -3.07
-     - 0.00
+     - 1.94
+     - 4.13
+     - -2.19
 
-The func hold difference comes from the reference pins, which sign-off
-chooses afresh at each corner, because the worst hold path starts at
-``scan_in[14]``.
-The shift-mode hold miss of run 25 is repaired on the routed database
-(``flow/eco_hold.tcl``, runs 29 and 32), and ``make signoff`` now ends with
-this comparison against its own full run.
+The shift hold difference comes from the reference pins, which sign-off
+chooses afresh at each corner, because the worst hold path in both is the
+output ``clk_quarter_out``, sampled against ``scan_clk`` with its budget
+counted from a reference pin.
+The views are the more pessimistic of the two.
+The sign-off figures are those of the sign-off command's slack check on the
+same layout (``signoff run signoff/ipcd.toml -j 4 --only slack``), which
+``make signoff`` replaces with its own full run.
 
 In shift mode ``scan_en`` holds the test enable (SE) of every unit clock gate
 at 1.
 The kit's Liberty gives the gate's clock arcs a ``when`` condition on its
 enables, and OpenSTA then passes no clock through the gate.
-With the kit's files as they stand, 4,450 of the 23,994 register clock
-pins have no arrival in shift mode, and the shift hold reads -2.22 ps
-instead of -3.07 ps, because the worst path ends behind the dictionary's
-line gate.
+On the layout of run 28, with the kit's files as they stand, 4,450 of the
+23,994 register clock pins had no arrival in shift mode, and the shift hold
+read -2.22 ps instead of -3.07 ps, because the worst path ended behind the
+dictionary's line gate.
 ``make views-timing`` therefore reads run-time copies of the kit's
 sequential Liberty without that condition, as sign-off does, and fails
 where any register clock pin has no arrival.
@@ -153,7 +151,7 @@ engine on the north and the bridge on the east.
 A mirrored instance swaps the west and east pin edges, and its bump sites
 must then be checked again against the chip's bump map.
 
-.. list-table:: Signal pins of the abstract, run 28
+.. list-table:: Signal pins of the abstract, run 33
    :header-rows: 1
    :widths: 12 12 14 62
 
@@ -226,27 +224,27 @@ The chip balances its registers that talk to the block against the
 insertion delay of ``clk_core`` inside the block.
 The table gives the early and late delay from the ``clk_core`` pin to the
 block's registers at an input transition of 20 ps, with the 5% derates of
-the constraints, as the Liberty models of run 28 carry it.
+the constraints, as the Liberty models of run 33 carry it.
 
-.. list-table:: ``clk_core`` insertion delay to the block's registers, run 28 (ps)
+.. list-table:: ``clk_core`` insertion delay to the block's registers, run 33 (ps)
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - SS
-     - 273.2
-     - 341.6
+     - 271.6
+     - 347.1
    * - TT
-     - 207.9
-     - 255.7
+     - 208.1
+     - 260.9
    * - FF
-     - 169.7
-     - 209.8
+     - 170.2
+     - 213.6
 
-At SS the clock report of run 28 gives a mean latency of 314.1 ps over the
-``clk_core`` registers (307.0 to 335.7 ps), and 354.6 ps over the
-``clk_half`` and the ``clk_quarter`` registers.
+At SS the clock report of run 33 gives a mean latency of 318.3 ps over the
+``clk_core`` registers (309.1 to 331.2 ps), 363.7 ps over the ``clk_half``
+registers and 357.1 ps over the ``clk_quarter`` registers.
 The port budgets of ``s_axis_`` and ``qe_`` ports count from that mean.
 A top balanced to the latency of an earlier stage than the routed block
 misses hold at the block's edge, so the chip must use these views.
@@ -260,7 +258,7 @@ capture register is held within 80 ps.
 ``make crossing-report`` writes the table below from the hand-off views,
 and fails where a difference exceeds 80 ps or a slack is negative.
 
-.. list-table:: Crossings of the synchronous clocks, run 28 (ps)
+.. list-table:: Crossings of the synchronous clocks, run 33 (ps)
    :header-rows: 1
 
    * - Launch
@@ -272,51 +270,51 @@ and fails where a difference exceeds 80 ps or a slack is negative.
    * - ``clk_core``
      - ``clk_half``
      - 1,763
-     - 165.7
-     - 13.1
-     - 54.4
+     - 154.4
+     - 14.3
+     - 54.9
    * - ``clk_core``
      - ``clk_quarter``
      - 429
-     - 268.4
-     - 15.6
-     - 44.6
+     - 269.7
+     - 18.3
+     - 42.8
    * - ``clk_half``
      - ``clk_core``
      - 1,895
-     - 113.2
-     - 34.6
-     - -50.9
+     - 93.3
+     - 37.0
+     - -54.4
    * - ``clk_half``
      - ``clk_quarter``
      - 8
-     - 1,140.9
-     - 27.4
-     - 2.0
+     - 1,235.6
+     - 37.0
+     - -12.7
    * - ``clk_quarter``
      - ``clk_core``
-     - 1,207
-     - 56.2
-     - 24.7
-     - -42.6
+     - 1,554
+     - 59.3
+     - 39.5
+     - -45.2
    * - ``clk_quarter``
      - ``clk_half``
      - 1
-     - 1,044.2
-     - 65.6
-     - -1.0
+     - 1,119.4
+     - 56.6
+     - 12.6
    * - ``clk_quarter``
      - ``clk_quarter_out``
      - 629
-     - 1,551.5
-     - 27.3
-     - 50.8
+     - 1,365.7
+     - 27.8
+     - 49.3
    * - ``clk_quarter_out``
      - ``clk_quarter``
      - 160
-     - 1,317.1
-     - 40.4
-     - -50.8
+     - 1,261.0
+     - 40.8
+     - -49.8
 
 The ``clk_quarter_out`` rows are the write master's port paths, with the
 forwarded clock counted from its pin.
@@ -330,7 +328,7 @@ Forwarded clock and bridge reset
 ``clk_quarter_out`` is ``clk_core`` passed by a clock gate at every fourth
 rising edge, and it leaves the block from a leaf of the ``clk_quarter``
 tree at the east edge, about 50 ps after the ``clk_quarter`` registers at
-SS (run 28).
+SS (run 33).
 It is high for half a core period, 444 ps of its 3,556 ps period, so the
 bridge must use its rising edge only.
 The bridge's write port of each instance runs on that instance's
@@ -489,9 +487,9 @@ In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 ``test_mode`` must never change while the clocks run.
 Scan is full scan with 16 chains, from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, shifting at 100 MHz on ``scan_clk``.
-Each chain holds 1,498 flops (23,968 in all), and 3 lockup latches join the
-clock trees on chains 0, 12 and 13 (Specification, section Test modes and
-scan).
+Each chain holds 1,527 or 1,528 flops (24,443 in all, run 33), and 3
+lockup latches join the clock trees on chains 0, 12 and 13 (Specification,
+section Test modes and scan).
 In shift mode ``m_axi_aresetn`` stays high and the ``m_axi_`` outputs toggle
 with the chains, so the chip must hold the bridge in its own reset, or
 isolate it, while ``test_mode`` is high.
@@ -513,7 +511,7 @@ to ``signoff/ipcd_power.toml``.
 A chip bump map that moves a bump off these sites, or a mirrored instance,
 needs a new drop analysis.
 
-.. list-table:: Static drop at SS from the feed points, run 25
+.. list-table:: Static drop at SS from the feed points, run 32
    :header-rows: 1
 
    * - Rail
@@ -521,16 +519,16 @@ needs a new drop analysis.
      - Limit
      - Left for the chip within 3%
    * - VDD
-     - 1.31% (8.3 mV)
+     - 1.38% (8.7 mV)
      - 3%
-     - 1.69% (10.6 mV)
+     - 1.62% (10.2 mV)
    * - VSS
-     - 1.97% (12.4 mV)
+     - 1.98% (12.5 mV)
      - 3%
-     - 1.03% (6.5 mV)
+     - 1.02% (6.4 mV)
 
 The drop is counted from the feed points to each cell, at the workload power
-of 83.6 mW per instance (run 25).
+of 83.3 mW per instance (run 32).
 The drop in the chip's grid above the bumps, the bumps and the package adds
 to it.
 Where the chip holds the whole supply path to 3%, its own levels must

@@ -1292,18 +1292,18 @@ Each ``scan_in`` and ``scan_out`` port meets its chain through a
 ``BUFx4_ASAP7_75t_R`` port buffer beside its pin, as the functional ports
 do.
 
-.. list-table:: Scan chains of the routed layout
+.. list-table:: Scan chains of the routed layout (run 33)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - scan flops
-     - 23,968
+     - 24,443
    * - chains
-     - 16 of 1,498 flops each
+     - 16 of 1,527 or 1,528 flops each
    * - flops by domain
-     - ``pclk`` 131, ``clk_core`` 18,907, ``clk_half`` 1,763,
+     - ``pclk`` 131, ``clk_core`` 19,382, ``clk_half`` 1,763,
        ``clk_quarter`` 3,167
    * - lockup latches
      - 3, on chains 0, 12 and 13

@@ -408,3 +408,15 @@ for the command path of the specification's section Body latency
      - 111,152
      - bac3c8a
      - ``routed_command_path.rst``
+   * - 33, the layout of run 32 rebuilt from commit 0e32e9a, hand-off
+       views, own view checks and sign-off slack
+     - GDS, hand-off views
+     - +21.3
+     - 0.0
+     - +4.1 (shift, FF)
+     - not kept
+     - 0
+     - not measured
+     - not measured
+     - 0e32e9a
+     - ``handoff_views.rst``

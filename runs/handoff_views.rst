@@ -161,3 +161,40 @@ The abstract check takes the pin edges and layers of ``flow/pins.tcl``, not
 the spans within each edge.
 OpenSTA stopped with a segmentation fault on the crossing script, which
 therefore runs in the router's timer, as the clock report does.
+
+Run 33: the views of the command path's layout
+==============================================
+
+Run 33 rebuilt the layout from commit 0e32e9a, whose design, constraint and
+flow files are those of run 32 (commit bac3c8a), on another machine, with
+``make layout THREADS=8`` (6 minutes), then ``make views``,
+``make lef-check`` and ``make clock-report`` with ``THREADS=4``, the sign-off
+command's slack check (19 minutes) and ``make views-timing``::
+
+  signoff run signoff/ipcd.toml -j 4 --only slack --out build/flow/signoff/slack
+
+The slack check passed all 39 items with +21.26 ps of setup (func, SS) and
++4.13 ps of hold (shift, FF, the output ``clk_quarter_out``), as in run 32,
+and the crossing report equals that of run 32 in every figure.
+The files of run 32 were not kept, so the two layouts were compared by
+these figures only.
+
+.. code-block:: text
+
+   mode   check  corner  views (ps)  sign-off (ps)  difference (ps)
+   func   setup  SS      21.26       21.26          +0.00            ok
+   func   hold   FF      8.16        8.16           +0.00            ok
+   shift  setup  SS      649.11      649.11         +0.00            ok
+   shift  hold   FF      1.94        4.13           -2.19            ok
+
+The shift hold difference is that of the reference pins: the worst hold
+path in both is ``clk_quarter_out`` against ``scan_clk``, whose output
+budget counts from the hand-off SDC's reference pin in the views and from
+the pin that sign-off chooses at FF.
+``make lef-check`` gave the same pins, straps and obstructions as in run 28.
+The Liberty models give a ``clk_core`` insertion of 271.6 to 347.1 ps at SS,
+208.1 to 260.9 ps at TT and 170.2 to 213.6 ps at FF at an input transition
+of 20 ps.
+The clock report gives a largest insertion of 331.2, 370.4 and 367.6 ps and
+a skew of 22.1, 18.8 and 21.7 ps for ``clk_core``, ``clk_half`` and
+``clk_quarter``.
