@@ -178,6 +178,12 @@ def dictionary_case():
     dictionary(0, ["gold", "bronze"], delta=True)
     batch(9)
 
+    # two deltas right behind a batch. in the held pass of the dictionary run
+    # the batch's close waits in the command path, so the second delta
+    # finishes its walk while the buffers of the first are passed on
+    dictionary(0, ["jet"], delta=True)
+    dictionary(0, ["ivory", "rust"], delta=True)
+
     # two replacements with no batch between them
     dictionary(1, ["point", "line", "plane"])
     dictionary(1, ["cube", "sphere", "cone", "torus", "prism", "pyramid"])
