@@ -1532,6 +1532,32 @@ module ipcd_tb;
     final_checks();
   endtask
 
+  // with the write responses withheld no event passes that of the first record batch, so the dictionary batches'
+  // completions back up into the store, and the command path and then the stream stand still
+  task automatic run_response_held_pass();
+    int quiet;
+    int seen;
+    slave_mode <= #(SKEW) 2'd3;
+    begin_pass(1'b0);
+    quiet = 0;
+    seen = stream_index;
+    while (quiet < HELD_QUIET_CYCLES && stream_index < stream_count) begin
+      @(posedge clk_core);
+      quiet = (stream_index == seen) ? quiet + 1 : 0;
+      seen = stream_index;
+    end
+    if (stream_index >= stream_count)
+      report("stream ran to its end with the write responses withheld");
+    if (descriptor_index != 0)
+      report($sformatf("%0d descriptors released with the write responses withheld", descriptor_index));
+    $display("write responses withheld: stream stood at beat %0d of %0d", stream_index, stream_count);
+    slave_mode <= #(SKEW) 2'd0;
+    wait_pass(1'b0);
+    dict_random = 1'b0;
+    settle();
+    final_checks();
+  endtask
+
   // runs
   task automatic run_reset_core();
     logic [31:0] data;
@@ -1931,6 +1957,13 @@ module ipcd_tb;
           if (armed)
             run_held_pass();
           slave_error_beat <= #(SKEW) -1;
+        end
+        if (test_name == "dictionary") begin
+          stream_run <= #(SKEW) 1'b0;
+          @(posedge clk_core);
+          both_reset_pulse();
+          dict_random = 1'b1;
+          run_response_held_pass();
         end
       end
     endcase

@@ -33,6 +33,7 @@ module ipcd_tb_axi_slave (
   localparam int DEPTH = 256;
   localparam logic [1:0] MODE_RANDOM = 2'd1;
   localparam logic [1:0] MODE_HOLD = 2'd2;
+  localparam logic [1:0] MODE_NO_RESPONSE = 2'd3;
 
   logic [7:0]  aw_length [0:DEPTH-1];
   logic [7:0]  wb_length [0:DEPTH-1];
@@ -247,7 +248,8 @@ module ipcd_tb_axi_slave (
           stray_open <= 1'b0;
         else
           response_head <= response_head + 1;
-      end else if (!bvalid && response_head != response_tail && response_due[response_head % DEPTH] <= cycle) begin
+      end else if (!bvalid && response_head != response_tail && response_due[response_head % DEPTH] <= cycle &&
+                   mode != MODE_NO_RESPONSE) begin
         bvalid <= #(SKEW) 1'b1;
         bresp <= #(SKEW) response_code[response_head % DEPTH];
       end
