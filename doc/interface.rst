@@ -713,6 +713,9 @@ corresponding base, two entries a row.
 
 A read of a slot that is not readable also gives an error.
 With an error, ``qe_dict_rsp_data`` is 0.
+``qe_dict_rsp_data`` and ``qe_dict_rsp_error`` carry a response only in a
+cycle with ``qe_dict_rsp_valid`` high, and their value in other cycles is
+not defined.
 The bytes of a values row after the end of a dictionary batch's values
 read as 0.
 Requests wait while the store writes, so ``qe_dict_req_ready`` can stay low
