@@ -478,9 +478,9 @@ def cuts_case():
     for region in range(9):
         case.region(region)
     case.dictionary_share(0, 0, 4, 0, 4)
+    case.apb.append((model.ADDRESS_IRQ_ENABLE, 1))
     tags = ["low", "mid", "high", "peak"]
     expected = {}
-    offset = 0
 
     def columns(rows=6):
         return [
@@ -490,10 +490,22 @@ def cuts_case():
             [rng.randrange(len(tags)) for _ in range(rows)],
         ]
 
-    # streams cut by tlast inside the metadata of a schema, inside that of a record batch and right after it,
-    # each followed by a good stream
-    cuts = [(False, 0.5), (True, 0.5), (True, 1.0)]
-    for batch, share in cuts:
+    def good_stream():
+        stream = Stream(fields)
+        stream.schema()
+        stream.dictionary(0, tags)
+        stream.record_batch(columns())
+        stream.record_batch(columns(rows=9))
+        stream.end()
+        case.streams.append(stream)
+        return len(stream.messages)
+
+    # streams cut by tlast inside the metadata of a schema, inside that of a record batch, right after it and
+    # 40 bytes before the end of its body, each between two good streams, so that the lines below the cut
+    # message's regions hold committed data
+    offset = good_stream()
+    cuts = [(False, "half"), (True, "half"), (True, "metadata"), (True, "body")]
+    for batch, place in cuts:
         stream = Stream(fields)
         if batch:
             stream.schema()
@@ -502,18 +514,13 @@ def cuts_case():
         else:
             message = arrow_ipc.schema_message(fields)
         metadata_length = int.from_bytes(message[4:8], "little")
-        index = stream.raw(message[:8 + int(metadata_length * share) // 8 * 8])
+        kept = {"half": 8 + metadata_length // 2 // 8 * 8, "metadata": 8 + metadata_length,
+                "body": len(message) - 40}[place]
+        index = stream.raw(message[:kept])
         expected[offset + index] = ("lost", model.STREAM_LOST)
         case.streams.append(stream.data)
         offset += len(stream.messages)
-
-        stream = Stream(fields)
-        stream.schema()
-        stream.dictionary(0, tags)
-        stream.record_batch(columns())
-        stream.end()
-        case.streams.append(stream)
-        offset += len(stream.messages)
+        offset += good_stream()
     case.expected_log = expected
     return case
 
