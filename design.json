@@ -82,7 +82,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=reset_crossings"
+      "+test=reset_crossings",
+      "+test=cuts"
     ]
   },
   "spec": "doc/specification.rst",
