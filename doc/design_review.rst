@@ -10,10 +10,12 @@ and the test or run that covers it.
 Rows R1 to R11 come from the first reading, and rows R12 to R17 from the
 second.
 Row R18 comes from the gate-level simulation of the synthesized netlist.
-Rows R19 onward come from a reading of the command path change (trailing
+Rows R19 to R24 come from a reading of the command path change (trailing
 checks, buffers ahead of nodes, write-offset restore and region hint)
 against the requirements and the specification, and each was checked
 against the RTL of commit a7c0de1 in the simulator before any change.
+Row R25 comes from the ``cuts`` run, once it checked only what the
+documents define.
 The runs named in the last column are those of the testbench unless the row
 says otherwise, and ``versions.m`` and ``pipeline.m`` are the two Murphi
 models of the protocol models document.
@@ -287,6 +289,21 @@ models of the protocol models document.
      - minor
      - The table says 17 at most.
      - none (text)
+   * - R25
+     - A record batch cut by ``s_axis_tlast`` inside its metadata or body
+       records STREAM_LOST, and the block then releases a descriptor with
+       error 0 for it and commits its zero-filled writes, so the query
+       engine sees the cut batch as accepted.
+     - moderate
+     - The Interface document leaves a cut message's writes and descriptor
+       unspecified (section Stream format accepted), so the block meets it,
+       and no change is made.
+       The query engine can tell the cut batch only by STREAM_LOST and the
+       message index in ERROR_CODE.
+       Whether a cut batch should yield a rejected descriptor, and whether
+       REJECTED counts a cut message, are left open.
+     - ``cuts`` (four cuts, the cut message's writes and descriptor left
+       open)
 
 Open rows
 =========
@@ -294,6 +311,8 @@ Open rows
 Rows R5 and R23 are open, because the RTL misses the target that they
 protect, R23 only at a start of the stream that the committed runs do not
 take.
+Row R25 is open on the interface, which leaves a cut batch's descriptor
+undefined.
 Rows R10 and R15 are closed by the command path of the specification's
 section Body latency, with the checks trailing the writes: the bench
 measures 21 cycles on ``workload`` (31 before) and 24 on ``short`` (34
