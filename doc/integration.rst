@@ -11,6 +11,7 @@ the memory-fabric bridge, APB slave, interrupt and scan chains.
 Each instance decodes a 4 KB APB window (``apb_paddr`` has 12 bits), so the
 chip's APB decoder gives the two instances separate bases.
 
+Release 1.0 is commit c8a5f01 (``runs/release.rst``).
 Figures below name the run they come from (``runs/README.rst``).
 Run 32 is ``make signoff`` on a clean clone of commit bac3c8a, with the
 command path of the specification's section Body latency and the hold
@@ -570,7 +571,13 @@ Not yet signed off
 
 The following are open at the time of writing.
 
-* The mutant score of the testbench, 24 of 30 against 26.
+* The mutant score of the testbench, 25 of 30 against 26, which fails the
+  sign-off command's release bars (run 35, ``runs/release.rst``).
+* A record batch cut by ``s_axis_tlast`` inside its message records
+  STREAM_LOST and still yields a descriptor with error 0 (Design review,
+  R25), so the query engine cannot tell a cut batch by its descriptor
+  alone; STREAM_LOST in ERROR_STATUS, with the message index in
+  ERROR_CODE, names it.
 * Body latency, 24 core cycles at most, which the testbench measures at 21
   for the workload, 24 for short messages (25 at a later start of the
   stream) and 49 with buffers padded only to 8 bytes (Specification, section
