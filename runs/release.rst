@@ -13,7 +13,8 @@ with the lock.
 
 Run 34 is ``make layout`` (``THREADS=8``), the hand-off views and the
 project's own checks, and then ``make signoff SIGNOFF_THREADS=6``, which
-found the layout and views current, ran the own checks again, the sign-off
+found the layout, views and own checks current but for the reset runs from
+random starts, which it ran again (all 20 passed), and then ran the sign-off
 command's full run and the views' timing against it.
 A first ``make signoff`` with ``SIGNOFF_THREADS=2`` was stopped after 22
 minutes, in its sign-off run, and started again with 6 threads, to end
