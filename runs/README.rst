@@ -420,3 +420,25 @@ for the command path of the specification's section Body latency
      - not measured
      - 0e32e9a
      - ``handoff_views.rst``
+   * - 34, ``make signoff`` from a clean clone, release 1.0
+     - GDS, hand-off views, own checks, sign-off
+     - +21.3
+     - 0.0
+     - +4.1 (shift, FF)
+     - not kept
+     - 0
+     - 17,304
+     - 111,152
+     - c8a5f01
+     - ``release.rst``
+   * - 35, ``make release`` on the layout of run 34
+     - sign-off with the release bars
+     - +21.3
+     - 0.0
+     - +4.1 (shift, FF)
+     - not kept
+     - 0
+     - 17,304
+     - 111,152
+     - c8a5f01
+     - ``release.rst``

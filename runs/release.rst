@@ -23,6 +23,27 @@ Run 35 is ``make release``, the sign-off command with its release bars on
 the same layout, made while the views and own checks of run 34 were built.
 The final DEF of the clone equals that of run 33 byte for byte.
 
+Run 34: make signoff
+====================
+
+The sign-off command's full run took 91 minutes with 6 threads, its last
+55 minutes alone on the machine, and ended:
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 5468 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF OPEN ipcd (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lock check passed, and the record check wrote its 18 figures to
+``runs/signoff.csv``, which came out equal to the committed file of run 32.
+Every own check passed, with the crossing report equal to that of run 33.
+``make signoff`` then timed the hand-off views alone against this run and
+passed, with the figures of run 33 (func setup 21.26 ps and func hold
+8.16 ps equal to sign-off's, shift setup 649.11 ps, shift hold 1.94 ps
+from the views against 4.13 ps), and exited 0.
+
 Run 35: the release bars
 ========================
 

@@ -11,18 +11,22 @@ shift.
 
 ![Layout](runs/layout.png)
 
-The picture is the routed layout of run 32 (commit bac3c8a) without its wires, drawn by
-`make picture`. The 13 macros are green and named, and the standard-cell area is shaded by
+The picture is the routed layout of run 32 (commit bac3c8a), which runs 33 and 34 rebuilt with
+the same final DEF, without its wires, drawn by `make picture`. The 13 macros are green and named, and the standard-cell area is shaded by
 placement density in 5 um squares, dark blue where it is sparse. The staging macros stand in two
 columns in the east strip, the dictionary macros on the north edge, the metadata SRAM on the west
 edge and the two region table macros in the centre. The die is 179.658 um by 224.100 um, the
 outline fixed at the RTL freeze.
 
 The job is done when sign-off passes and the crossing report meets the crossing skew target.
-Run 32 is `make signoff` on a clean clone of commit bac3c8a: the layout from the committed
-files, the hand-off views with the crossing report, the project's own checks and the sign-off
-command's full run. It ended SIGNOFF OPEN: 26 checks passed and the only open item is the mutant score, listed in `signoff/pending`. The crossing report meets the 80 ps target on every pair
-of synchronous clocks (below). The block is **not signed off**. The mutant score and the other items below stay open, each with its figure and cause.
+
+Release 1.0 is commit c8a5f01. Run 34 is `make signoff` on a clean clone of it: the layout from
+the committed files, the hand-off views with the crossing report, the project's own checks and
+the sign-off command's full run. It ended SIGNOFF OPEN: 27 checks passed, including the lock, and the only open item is the mutant score, listed in `signoff/pending`. Run 35 is `make release` on the same
+clone and layout, the sign-off command with its release bars, and it ended SIGNOFF FAIL on that item alone (28 passed)
+(`runs/release.rst`). The crossing report meets the 80 ps target on every pair of synchronous
+clocks (below). The block is **not signed off**: the mutant score stays open, and so do the
+items listed below, each with its figure and cause.
 
 The RTL was frozen at commit 236ccf8 (run 25). The freeze was lifted once, on the report of run
 25's body latency figures, for the command path with trailing checks (`runs/command_path.rst`);
@@ -32,23 +36,23 @@ an RTL change needs such a reason and a record in `runs/`.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| setup in func and shift, SS, TT and FF, extracted parasitics | met | met, worst +21.3 ps (func, SS) | run 32, bac3c8a |
-| hold in func and shift, SS, TT and FF | met | met, worst +4.1 ps (shift, FF) | run 32, bac3c8a |
-| insertion delay at SS | 350 ps `clk_core`, 420 ps divided clocks | 331.2 ps `clk_core`, 370.4 ps `clk_half`, 367.6 ps `clk_quarter` (largest) | run 32, bac3c8a |
-| skew within each domain | 80 ps | 22.1, 18.8 and 21.7 ps | run 32, bac3c8a |
-| latency difference at each crossing among the synchronous clocks | 80 ps | at most 54.9 ps (`clk_core` to `clk_half`, crossing report) | run 32, bac3c8a |
-| crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; sign-off passes sdc, constrained, exceptions and crossings | run 32, bac3c8a |
-| static IR drop at SS | 3% | 1.38% VDD, 1.98% VSS | run 32, bac3c8a |
-| body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 32, bac3c8a |
-| body latency, 64-byte padding, no backpressure | 24 core cycles | 21 (`workload`), 24 (`short`); 25 at a later start of `short`, not a committed run (open) | bench, run 32, bac3c8a |
-| body latency, 8-byte padding | unmet by design for 3 or more tails in a line | 49 | bench `padding8`, run 32, bac3c8a |
-| line and branch coverage | 90% | 97.10% of lines, 95.93% of branches | run 32, bac3c8a |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 24 of 30, 16 of 20 in control logic (open) | run 32, bac3c8a |
-| SLVT share of cells | at most 35% | 5.50% of standard cells | run 32, bac3c8a |
-| outline and utilization | 54% at the freeze, die at most 40,262 um2 | core 177.498 x 221.940 um, die 40,261.4 um2; 54.9% at the floorplan, 61.8% placed | run 32, bac3c8a |
-| scan | 16 chains within 10% of each other | 16 chains of 1,527 to 1,528 flops, 3 lockup latches, shifted through in simulation | run 32, bac3c8a |
-| size | about 50,000 cells in the requirements, planned at 97,780 by unit | 97,738 cells synthesized (`EXTRACTORS` = 4), 111,152 cells placed and routed | `make unit-cells` at 92b2aa3; run 32, bac3c8a |
-| power at SS, workload | estimate | 83.3 mW | run 32, bac3c8a |
+| setup in func and shift, SS, TT and FF, extracted parasitics | met | met, worst +21.3 ps (func, SS) | run 34, c8a5f01 |
+| hold in func and shift, SS, TT and FF | met | met, worst +4.1 ps (shift, FF) | run 34, c8a5f01 |
+| insertion delay at SS | 350 ps `clk_core`, 420 ps divided clocks | 331.2 ps `clk_core`, 370.4 ps `clk_half`, 367.6 ps `clk_quarter` (largest) | run 34, c8a5f01 |
+| skew within each domain | 80 ps | 22.1, 18.8 and 21.7 ps | run 34, c8a5f01 |
+| latency difference at each crossing among the synchronous clocks | 80 ps | at most 54.9 ps (`clk_core` to `clk_half`, crossing report) | run 34, c8a5f01 |
+| crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; sign-off passes sdc, constrained, exceptions and crossings | run 34, c8a5f01 |
+| static IR drop at SS | 3% | 1.38% VDD, 1.98% VSS | run 34, c8a5f01 |
+| body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 34, c8a5f01 |
+| body latency, 64-byte padding, no backpressure | 24 core cycles | 21 (`workload`), 24 (`short`); 25 at a later start of `short`, not a committed run (open) | bench, run 34, c8a5f01 |
+| body latency, 8-byte padding | unmet by design for 3 or more tails in a line | 49 | bench `padding8`, run 34, c8a5f01 |
+| line and branch coverage | 90% | 97.47% of lines, 96.19% of branches | run 34, c8a5f01 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30, 15 of 20 in control logic (open) | run 34, c8a5f01 |
+| SLVT share of cells | at most 35% | 5.50% of standard cells | run 34, c8a5f01 |
+| outline and utilization | 54% at the freeze, die at most 40,262 um2 | core 177.498 x 221.940 um, die 40,261.4 um2; 54.9% at the floorplan, 61.8% placed | run 34, c8a5f01 |
+| scan | 16 chains within 10% of each other | 16 chains of 1,527 to 1,528 flops, 3 lockup latches, shifted through in simulation | run 34, c8a5f01 |
+| size | about 50,000 cells in the requirements, planned at 97,780 by unit | 97,738 cells synthesized (`EXTRACTORS` = 4), 111,152 cells placed and routed | `make unit-cells` at 92b2aa3; run 34, c8a5f01 |
+| power at SS, workload | estimate | 83.3 mW | run 34, c8a5f01 |
 
 Every miss stands in `signoff/pending` with its figure and cause. The specification's planned
 size is corrected to the synthesized function, unit by unit (`doc/specification.rst`, section
@@ -57,7 +61,7 @@ Data flow). `EXTRACTORS` stays at 4: no setting from 2 to 6 comes near 50,000 ce
 
 ## Crossing report
 
-The hand-off report of run 32 (`make crossing-report`, `build/flow/views/ipcd_crossings.txt`),
+The hand-off report of run 34 (`make crossing-report`, `build/flow/views/ipcd_crossings.txt`),
 from the final layout with extracted parasitics: setup slack at SS, hold slack at FF and the
 largest latency difference (capture minus launch, at SS) over the register pairs of each
 directed pair of synchronous clocks. Paths into clock gate enables are listed in the report but
@@ -76,18 +80,22 @@ not judged on the difference.
 
 ## Open items
 
-- Mutants: 24 of 30, 16 of 20 in control logic against 26 of 30. Five survivors change no port output in any cycle of the
-  runs under inputs that the interface allows, and no stimulus is known for the walker's
-  `~sending_buffers` term (`signoff/pending`).
+- Mutants: 25 of 30, 15 of 20 in control logic, against 26 of 30 (`signoff/pending`). The `dictionary` run's
+  pass with write responses withheld now catches the walker's `~sending_buffers` term. Four of
+  the five survivors change no port output in any defined cycle under inputs that the interface
+  allows (a redundant term of the framer's last-lane search, a staging macro rewriting its last
+  word in place, extra reads of a dictionary macro, and the write master's response flag on the
+  first edges after reset), and the fifth shows only in `test_mode` with `rst_n` low.
 - Body latency of short messages at a later start of the stream: 25 core cycles (design review
   R23; the fix, a region hint taken one cycle earlier, is not made).
 - Body latency with 8-byte padding: 49 core cycles, unmet by design.
+- A record batch cut by `s_axis_tlast` inside its message records STREAM_LOST and still yields a
+  descriptor with error 0; the interface leaves a cut message's writes and descriptor open
+  (design review R25). The `cuts` run checks every outcome that the documents define and leaves
+  those out (`tb/README.rst`, section Cut streams).
 - A rejected record batch of many one-line buffers drains slowly (293 cycles for 128 buffers in
   a scratch case, not a committed run; `runs/command_path.rst`).
-- The `cuts` run (streams cut by `s_axis_tlast` inside a message) stays out of the listed runs,
-  because the block and the reference model disagree on the cut message (`tb/README.rst`).
-- Release 1.0 is not declared: the sign-off command's release bars (`make release`) were not
-  run on this layout.
+- The release bars are not met (run 35), for the items above that stand in `signoff/pending`.
 
 ## Layout of the repository
 
