@@ -350,6 +350,36 @@ def errors_case():
     case.streams.append(stream)
     offset += len(stream.messages)
 
+    # a batch of 128 one-line buffers in all 128 regions rejected at its last
+    # node, which the walker reads after the buffers, then short batches that
+    # queue behind its writes. it streams ahead of the lost walks below, whose
+    # later messages the model does not count, and draws from its own
+    # generator, so the later messages keep their contents
+    for region in range(9, model.REGIONS):
+        case.region(region)
+    wide_rng = random.Random(19)
+    wide = [Field("c%02d" % column, "int32") for column in range(64)]
+    stream = Stream(wide)
+    stream.schema()
+    wide_columns = []
+    for column in range(64):
+        values = [wide_rng.randint(-2 ** 31, 2 ** 31 - 1) for _ in range(16)]
+        values[wide_rng.randrange(16)] = None
+        wide_columns.append(values)
+    index = stream.record_batch(wide_columns, well_formed=False, buffers_first=True, edit_nodes=last_node_nulls)
+    expected[offset + index] = ("record_batch", model.NODE)
+    stream.end()
+    case.streams.append(stream)
+    offset += len(stream.messages)
+    single = [Field("value", "int64", nullable=False)]
+    stream = Stream(single)
+    stream.schema()
+    for _ in range(8):
+        stream.record_batch([[wide_rng.randint(-2 ** 40, 2 ** 40) for _ in range(8)]])
+    stream.end()
+    case.streams.append(stream)
+    offset += len(stream.messages)
+
     # root offset beyond the ring, so the body length is never found
     stream = Stream(fields)
     stream.schema()
@@ -417,7 +447,6 @@ def errors_case():
 
     # a one-column batch rejected by a node fault after its buffer has been
     # written, then a dictionary batch and a batch that writes the same region
-    single = [Field("value", "int64", nullable=False)]
     stream = Stream(single)
     stream.schema()
     for _ in range(2):
