@@ -278,6 +278,7 @@ module ipcd_tb;
   int    core_reset_min = CORE_RESET_CYCLES;
   bit    register_rules = 1'b0;
   bit    config_read_back = 1'b0;
+  int    start_phase = -1;
 
   function automatic int total_errors();
     return error_count + slave_errors + sink_errors;
@@ -1041,6 +1042,24 @@ module ipcd_tb;
       report("m_axi_aresetn released apart from a clk_quarter_out rising edge");
   end
 
+  // phase of the stream against clk_quarter_out
+  // counted in core edges since its last rising edge, at the edge that takes the first beat behind the configuration.
+  // at a rising edge the count is 0 or 4, whichever process runs first
+  localparam int QUARTER_PHASES = 4;
+
+  int stream_phase = -1;
+
+  function automatic int quarter_phase();
+    return int'((core_rises - quarter_rise_core) % QUARTER_PHASES);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      stream_phase <= -1;
+    else if (s_axis_tvalid && s_axis_tready && stream_index == 1)
+      stream_phase <= quarter_phase();
+  end
+
   // no unknown control output once the first reset has acted
   always @(posedge clk_core) begin
     if (x_armed) begin
@@ -1323,7 +1342,10 @@ module ipcd_tb;
     apply_config();
     if (config_read_back)
       read_back_config();
+    // the first beat behind the configuration is taken two core edges after the release
     @(posedge clk_core);
+    while (start_phase >= 0 && quarter_phase() != (start_phase + 2) % QUARTER_PHASES)
+      @(posedge clk_core);
     stream_limit <= #(SKEW) (cut_checks && cut_count > 0) ? cut_start[0] : stream_count;
     pass_start_ns = $realtime;
   endtask
@@ -1472,8 +1494,9 @@ module ipcd_tb;
   // figures
   int  body_last_beat [0:MAX_MESSAGES-1];
 
-  task automatic body_figures(input int limit, output real beats_per_cycle, output int latency, output int measured);
-    int worst;
+  task automatic body_figures(input int limit, input string label, output real beats_per_cycle, output int latency,
+                              output int worst);
+    int measured;
     longint beats;
     longint cycles;
     int first;
@@ -1516,7 +1539,7 @@ module ipcd_tb;
           cycles_to_write = int'($floor((last_write_time[message] - accept_time[body_last_beat[message]]) / period_ns + 0.5));
           measured = measured + 1;
           if (limit > 0 && cycles_to_write > limit)
-            report($sformatf("message %0d: last W beat %0d core cycles after its last body beat, limit %0d",
+            report($sformatf("%smessage %0d: last W beat %0d core cycles after its last body beat, limit %0d", label,
                              message, cycles_to_write, limit));
           if (cycles_to_write > latency) begin
             latency = cycles_to_write;
@@ -1528,7 +1551,58 @@ module ipcd_tb;
     if (measured == 0)
       report("no message with body writes to measure latency on");
     else
-      $display("latency measured on %0d messages, largest on message %0d", measured, worst);
+      $display("%slatency measured on %0d messages, largest on message %0d", label, measured, worst);
+  endtask
+
+  // the stream at every phase of clk_quarter_out: the first pass starts as a single pass does, and each later one
+  // follows both resets and starts one phase further on
+  int pass_phase [0:QUARTER_PHASES-1];
+
+  task automatic run_phase_passes(output real beats_per_cycle, output int latency);
+    real pass_beats;
+    int pass_latency;
+    int pass_worst;
+    int worst_pass;
+    int worst_message;
+    int passes;
+
+    beats_per_cycle = 0.0;
+    latency = 0;
+    worst_pass = 0;
+    worst_message = -1;
+    for (int pass = 0; pass < QUARTER_PHASES; pass++) begin
+      if (pass > 0) begin
+        stream_run <= #(SKEW) 1'b0;
+        @(posedge clk_core);
+        both_reset_pulse();
+        register_rules = 1'b0;
+        start_phase = (pass_phase[0] + pass) % QUARTER_PHASES;
+      end
+      run_clean_pass(1'b0);
+      pass_phase[pass] = stream_phase;
+      body_figures(BODY_LATENCY_LIMIT, $sformatf("pass %0d: ", pass), pass_beats, pass_latency, pass_worst);
+      $display("pass %0d: stream at phase %0d of clk_quarter_out, %0.4f body beats a cycle, latency %0d on message %0d",
+               pass, pass_phase[pass], pass_beats, pass_latency, pass_worst);
+      if (pass == 0 || pass_beats < beats_per_cycle)
+        beats_per_cycle = pass_beats;
+      if (pass == 0 || pass_latency > latency) begin
+        latency = pass_latency;
+        worst_pass = pass;
+        worst_message = pass_worst;
+      end
+    end
+    start_phase = -1;
+
+    for (int phase = 0; phase < QUARTER_PHASES; phase++) begin
+      passes = 0;
+      for (int pass = 0; pass < QUARTER_PHASES; pass++)
+        if (pass_phase[pass] == phase)
+          passes = passes + 1;
+      if (passes != 1)
+        report($sformatf("phase %0d of clk_quarter_out reached in %0d passes, expected 1", phase, passes));
+    end
+    $display("largest latency %0d core cycles, on message %0d in pass %0d at phase %0d", latency, worst_message,
+             worst_pass, pass_phase[worst_pass]);
   endtask
 
   // write response test: one burst of a clean record batch answers SLVERR
@@ -2108,7 +2182,7 @@ module ipcd_tb;
   initial begin
     real beats_per_cycle;
     int latency;
-    int measured;
+    int worst;
     bit armed;
     string bresp_case;
 
@@ -2192,30 +2266,28 @@ module ipcd_tb;
         run_reset_crossings();
       end
       default: begin
-        // short keeps its start time, because its body latency sits at the target and a later start against
-        // clk_quarter_out takes one message to 25 cycles
+        // short starts without the read-back, so its first pass keeps the start it has always had
         register_rules = 1'b1;
         config_read_back = test_name != "short";
         if (test_name == "cuts")
           run_cut_pass();
+        else if (test_name == "workload" || test_name == "short")
+          run_phase_passes(beats_per_cycle, latency);
         else
           run_clean_pass(test_name == "random_ready");
         register_rules = 1'b0;
         config_read_back = 1'b0;
         dict_random = 1'b0;
         if (test_name == "workload") begin
-          body_figures(BODY_LATENCY_LIMIT, beats_per_cycle, latency, measured);
           $display("FIGURE body_beats_per_cycle %0.4f", beats_per_cycle);
           $display("FIGURE body_latency_cycles %0d", latency);
         end
         if (test_name == "padding8") begin
-          body_figures(0, beats_per_cycle, latency, measured);
+          body_figures(0, "", beats_per_cycle, latency, worst);
           $display("FIGURE body_latency_8byte_cycles %0d", latency);
         end
-        if (test_name == "short") begin
-          body_figures(BODY_LATENCY_LIMIT, beats_per_cycle, latency, measured);
+        if (test_name == "short")
           $display("FIGURE body_latency_short_cycles %0d", latency);
-        end
         if (test_name == "errors") begin
           stream_run <= #(SKEW) 1'b0;
           @(posedge clk_core);
