@@ -1605,6 +1605,107 @@ module ipcd_tb;
              worst_pass, pass_phase[worst_pass]);
   endtask
 
+  // drain of a batch of one-line buffers, one in each region, taken as the case's message with the most write
+  // beats, and the cycles in which the stream behind it offers a beat that s_axis_tready refuses
+  localparam int DRAIN_BUFFERS = 128;
+
+  int drain_message = -1;
+  int drain_body_beat = -1;
+  int drain_last_write = -1;
+  int drain_stalls = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_n && drain_message >= 0 && stream_index > drain_body_beat && beat_tail <= drain_last_write &&
+        s_axis_tvalid && !s_axis_tready)
+      drain_stalls <= drain_stalls + 1;
+  end
+
+  task automatic find_drain_batch();
+    int beats;
+    int most;
+    int regions;
+    int region;
+    bit used [0:127];
+    int message;
+    int body_beats;
+
+    most = 0;
+    for (int m = 0; m < message_count && m < MAX_MESSAGES; m++) begin
+      beats = 0;
+      for (int i = 0; i < write_count; i++)
+        if (int'(write_file[i + 1][655:640]) == m)
+          beats = beats + 1;
+      if (beats > most) begin
+        most = beats;
+        drain_message = m;
+      end
+    end
+
+    for (int r = 0; r < 128; r++)
+      used[r] = 1'b0;
+    regions = 0;
+    for (int i = 0; i < write_count; i++) begin
+      message = int'(write_file[i + 1][655:640]);
+      if (message == drain_message) begin
+        drain_last_write = i;
+        region = -1;
+        for (int r = 0; r < 128; r++)
+          if (region_known(r) && write_file[i + 1][623:576] >= region_base(r) &&
+              write_file[i + 1][623:576] < region_base(r) + 48'(region_size(r)))
+            region = r;
+        if (region >= 0 && !used[region]) begin
+          used[region] = 1'b1;
+          regions = regions + 1;
+        end
+      end
+    end
+    // the testbench numbers the messages from the stream, also those behind a lost walk that the model does not
+    // count, so the batch must also have a body that holds its buffers
+    body_beats = 0;
+    for (int i = 0; i < stream_count; i++) begin
+      if (beat_message[i] == drain_message && stream_file[i + 1][152]) begin
+        body_beats = body_beats + 1;
+        if (stream_file[i + 1][153])
+          drain_body_beat = i;
+      end
+    end
+
+    if (drain_message < 0 || most != DRAIN_BUFFERS || regions != DRAIN_BUFFERS || drain_body_beat < 0 || message_type[drain_message] != 3 ||
+        body_beats < 4 * DRAIN_BUFFERS) begin
+      report($sformatf("case %s has no batch of %0d one-line buffers in as many regions (message %0d, %0d write beats in %0d regions, %0d body beats)",
+                       case_name, DRAIN_BUFFERS, drain_message, most, regions, body_beats));
+      drain_message = -1;
+    end
+  endtask
+
+  task automatic drain_figures();
+    int cycles;
+    int next;
+    int next_cycles;
+    int message;
+    if (drain_message < 0)
+      return;
+    cycles = int'($floor((last_write_time[drain_message] - accept_time[drain_body_beat]) / period_ns + 0.5));
+    next = -1;
+    for (int i = drain_last_write + 1; i < write_count && next < 0; i++) begin
+      message = int'(write_file[i + 1][655:640]);
+      if (write_file[i + 1][639])
+        next = message;
+    end
+    next_cycles = 0;
+    for (int i = stream_count - 1; i >= 0 && next >= 0; i--) begin
+      if (beat_message[i] == next && stream_file[i + 1][153]) begin
+        next_cycles = int'($floor((last_write_time[next] - accept_time[i]) / period_ns + 0.5));
+        break;
+      end
+    end
+    $display("drain: message %0d, last of %0d one-line W beats %0d core cycles after its last body beat, %0d cycles of them with a beat refused, message %0d behind it %0d cycles",
+             drain_message, DRAIN_BUFFERS, cycles, drain_stalls, next, next_cycles);
+    $display("FIGURE rejected_batch_drain_cycles %0d", cycles);
+    $display("FIGURE rejected_batch_stall_cycles %0d", drain_stalls);
+    drain_message = -1;
+  endtask
+
   // write response test: one burst of a clean record batch answers SLVERR
   task automatic inject_write_error(output bit armed);
     int batch;
@@ -2253,6 +2354,8 @@ module ipcd_tb;
     x_armed = 1'b1;
     if (test_name == "reset_core" || test_name == "reset_both" || test_name == "reset_crossings")
       stray_inputs = 1'b1;
+    if (test_name == "errors")
+      find_drain_batch();
 
     case (test_name)
       "reset_core": begin
@@ -2289,6 +2392,7 @@ module ipcd_tb;
         if (test_name == "short")
           $display("FIGURE body_latency_short_cycles %0d", latency);
         if (test_name == "errors") begin
+          drain_figures();
           stream_run <= #(SKEW) 1'b0;
           @(posedge clk_core);
           load_case(bresp_case);
