@@ -1777,6 +1777,37 @@ module ipcd_tb;
     final_checks();
   endtask
 
+  // the hold must stop the command path ahead of a record batch with two dictionary batches right behind it, both
+  // taken in full, so that on release the second finishes its walk while the buffers of the first are passed on
+  task automatic check_held_batch();
+    int held;
+    int last_beat;
+    if (beat_tail >= write_count) begin
+      report("every write beat came with the write responses withheld");
+      return;
+    end
+    held = int'(write_file[beat_tail + 1][655:640]);
+    if (beat_tail > 0 && int'(write_file[beat_tail][655:640]) == held)
+      report($sformatf("message %0d stopped after some of its write beats, with the write responses withheld", held));
+    if (held + 2 >= message_count || held + 2 >= MAX_MESSAGES || message_type[held] != 3 ||
+        message_type[held + 1] != 2 || message_type[held + 2] != 2) begin
+      report($sformatf("the write responses withheld stop ahead of message %0d, which is not a record batch with two dictionary batches behind it",
+                       held));
+      return;
+    end
+    last_beat = -1;
+    for (int i = 0; i < stream_count; i++)
+      if (beat_message[i] == held + 2)
+        last_beat = i;
+    if (last_beat < 0 || !stream_file[last_beat + 1][153])
+      report($sformatf("dictionary batch %0d has no body in the stream", held + 2));
+    else if (stream_index <= last_beat)
+      report($sformatf("the stream stood at beat %0d with the write responses withheld, short of beat %0d that ends dictionary batch %0d",
+                       stream_index, last_beat, held + 2));
+    $display("write responses withheld: %0d write beats ahead of record batch %0d, dictionary batches %0d and %0d end at beat %0d",
+             beat_tail, held, held + 1, held + 2, last_beat);
+  endtask
+
   // with the write responses withheld no event passes that of the first record batch, so the dictionary batches'
   // completions back up into the store, and the command path and then the stream stand still
   task automatic run_response_held_pass();
@@ -1796,6 +1827,7 @@ module ipcd_tb;
     if (descriptor_index != 0)
       report($sformatf("%0d descriptors released with the write responses withheld", descriptor_index));
     $display("write responses withheld: stream stood at beat %0d of %0d", stream_index, stream_count);
+    check_held_batch();
     slave_mode <= #(SKEW) 2'd0;
     wait_pass(1'b0);
     dict_random = 1'b0;
