@@ -278,6 +278,7 @@ module ipcd_tb;
   int    core_reset_min = CORE_RESET_CYCLES;
   bit    register_rules = 1'b0;
   bit    config_read_back = 1'b0;
+  int    start_phase = -1;
 
   function automatic int total_errors();
     return error_count + slave_errors + sink_errors;
@@ -1041,6 +1042,24 @@ module ipcd_tb;
       report("m_axi_aresetn released apart from a clk_quarter_out rising edge");
   end
 
+  // phase of the stream against clk_quarter_out
+  // counted in core edges since its last rising edge, at the edge that takes the first beat behind the configuration.
+  // at a rising edge the count is 0 or 4, whichever process runs first
+  localparam int QUARTER_PHASES = 4;
+
+  int stream_phase = -1;
+
+  function automatic int quarter_phase();
+    return int'((core_rises - quarter_rise_core) % QUARTER_PHASES);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      stream_phase <= -1;
+    else if (s_axis_tvalid && s_axis_tready && stream_index == 1)
+      stream_phase <= quarter_phase();
+  end
+
   // no unknown control output once the first reset has acted
   always @(posedge clk_core) begin
     if (x_armed) begin
@@ -1323,7 +1342,10 @@ module ipcd_tb;
     apply_config();
     if (config_read_back)
       read_back_config();
+    // the first beat behind the configuration is taken two core edges after the release
     @(posedge clk_core);
+    while (start_phase >= 0 && quarter_phase() != (start_phase + 2) % QUARTER_PHASES)
+      @(posedge clk_core);
     stream_limit <= #(SKEW) (cut_checks && cut_count > 0) ? cut_start[0] : stream_count;
     pass_start_ns = $realtime;
   endtask
@@ -1472,8 +1494,9 @@ module ipcd_tb;
   // figures
   int  body_last_beat [0:MAX_MESSAGES-1];
 
-  task automatic body_figures(input int limit, output real beats_per_cycle, output int latency, output int measured);
-    int worst;
+  task automatic body_figures(input int limit, input string label, output real beats_per_cycle, output int latency,
+                              output int worst);
+    int measured;
     longint beats;
     longint cycles;
     int first;
@@ -1516,7 +1539,7 @@ module ipcd_tb;
           cycles_to_write = int'($floor((last_write_time[message] - accept_time[body_last_beat[message]]) / period_ns + 0.5));
           measured = measured + 1;
           if (limit > 0 && cycles_to_write > limit)
-            report($sformatf("message %0d: last W beat %0d core cycles after its last body beat, limit %0d",
+            report($sformatf("%smessage %0d: last W beat %0d core cycles after its last body beat, limit %0d", label,
                              message, cycles_to_write, limit));
           if (cycles_to_write > latency) begin
             latency = cycles_to_write;
@@ -1528,7 +1551,159 @@ module ipcd_tb;
     if (measured == 0)
       report("no message with body writes to measure latency on");
     else
-      $display("latency measured on %0d messages, largest on message %0d", measured, worst);
+      $display("%slatency measured on %0d messages, largest on message %0d", label, measured, worst);
+  endtask
+
+  // the stream at every phase of clk_quarter_out: the first pass starts as a single pass does, and each later one
+  // follows both resets and starts one phase further on
+  int pass_phase [0:QUARTER_PHASES-1];
+
+  task automatic run_phase_passes(output real beats_per_cycle, output int latency);
+    real pass_beats;
+    int pass_latency;
+    int pass_worst;
+    int worst_pass;
+    int worst_message;
+    int passes;
+
+    beats_per_cycle = 0.0;
+    latency = 0;
+    worst_pass = 0;
+    worst_message = -1;
+    for (int pass = 0; pass < QUARTER_PHASES; pass++) begin
+      if (pass > 0) begin
+        stream_run <= #(SKEW) 1'b0;
+        @(posedge clk_core);
+        both_reset_pulse();
+        register_rules = 1'b0;
+        start_phase = (pass_phase[0] + pass) % QUARTER_PHASES;
+      end
+      run_clean_pass(1'b0);
+      pass_phase[pass] = stream_phase;
+      body_figures(BODY_LATENCY_LIMIT, $sformatf("pass %0d: ", pass), pass_beats, pass_latency, pass_worst);
+      $display("pass %0d: stream at phase %0d of clk_quarter_out, %0.4f body beats a cycle, latency %0d on message %0d",
+               pass, pass_phase[pass], pass_beats, pass_latency, pass_worst);
+      if (pass == 0 || pass_beats < beats_per_cycle)
+        beats_per_cycle = pass_beats;
+      if (pass == 0 || pass_latency > latency) begin
+        latency = pass_latency;
+        worst_pass = pass;
+        worst_message = pass_worst;
+      end
+    end
+    start_phase = -1;
+
+    for (int phase = 0; phase < QUARTER_PHASES; phase++) begin
+      passes = 0;
+      for (int pass = 0; pass < QUARTER_PHASES; pass++)
+        if (pass_phase[pass] == phase)
+          passes = passes + 1;
+      if (passes != 1)
+        report($sformatf("phase %0d of clk_quarter_out reached in %0d passes, expected 1", phase, passes));
+    end
+    $display("largest latency %0d core cycles, on message %0d in pass %0d at phase %0d", latency, worst_message,
+             worst_pass, pass_phase[worst_pass]);
+  endtask
+
+  // drain of a batch of one-line buffers, one in each region, taken as the case's message with the most write
+  // beats, and the cycles in which the stream behind it offers a beat that s_axis_tready refuses
+  localparam int DRAIN_BUFFERS = 128;
+
+  int drain_message = -1;
+  int drain_body_beat = -1;
+  int drain_last_write = -1;
+  int drain_stalls = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_n && drain_message >= 0 && stream_index > drain_body_beat && beat_tail <= drain_last_write &&
+        s_axis_tvalid && !s_axis_tready)
+      drain_stalls <= drain_stalls + 1;
+  end
+
+  task automatic find_drain_batch();
+    int beats;
+    int most;
+    int regions;
+    int region;
+    bit used [0:127];
+    int message;
+    int body_beats;
+
+    most = 0;
+    for (int m = 0; m < message_count && m < MAX_MESSAGES; m++) begin
+      beats = 0;
+      for (int i = 0; i < write_count; i++)
+        if (int'(write_file[i + 1][655:640]) == m)
+          beats = beats + 1;
+      if (beats > most) begin
+        most = beats;
+        drain_message = m;
+      end
+    end
+
+    for (int r = 0; r < 128; r++)
+      used[r] = 1'b0;
+    regions = 0;
+    for (int i = 0; i < write_count; i++) begin
+      message = int'(write_file[i + 1][655:640]);
+      if (message == drain_message) begin
+        drain_last_write = i;
+        region = -1;
+        for (int r = 0; r < 128; r++)
+          if (region_known(r) && write_file[i + 1][623:576] >= region_base(r) &&
+              write_file[i + 1][623:576] < region_base(r) + 48'(region_size(r)))
+            region = r;
+        if (region >= 0 && !used[region]) begin
+          used[region] = 1'b1;
+          regions = regions + 1;
+        end
+      end
+    end
+    // the testbench numbers the messages from the stream, also those behind a lost walk that the model does not
+    // count, so the batch must also have a body that holds its buffers
+    body_beats = 0;
+    for (int i = 0; i < stream_count; i++) begin
+      if (beat_message[i] == drain_message && stream_file[i + 1][152]) begin
+        body_beats = body_beats + 1;
+        if (stream_file[i + 1][153])
+          drain_body_beat = i;
+      end
+    end
+
+    if (drain_message < 0 || most != DRAIN_BUFFERS || regions != DRAIN_BUFFERS || drain_body_beat < 0 || message_type[drain_message] != 3 ||
+        body_beats < 4 * DRAIN_BUFFERS) begin
+      report($sformatf("case %s has no batch of %0d one-line buffers in as many regions (message %0d, %0d write beats in %0d regions, %0d body beats)",
+                       case_name, DRAIN_BUFFERS, drain_message, most, regions, body_beats));
+      drain_message = -1;
+    end
+  endtask
+
+  task automatic drain_figures();
+    int cycles;
+    int next;
+    int next_cycles;
+    int message;
+    if (drain_message < 0)
+      return;
+    cycles = int'($floor((last_write_time[drain_message] - accept_time[drain_body_beat]) / period_ns + 0.5));
+    next = -1;
+    for (int i = drain_last_write + 1; i < write_count && next < 0; i++) begin
+      message = int'(write_file[i + 1][655:640]);
+      if (write_file[i + 1][639])
+        next = message;
+    end
+    next_cycles = 0;
+    for (int i = stream_count - 1; i >= 0 && next >= 0; i--) begin
+      if (beat_message[i] == next && stream_file[i + 1][153]) begin
+        next_cycles = int'($floor((last_write_time[next] - accept_time[i]) / period_ns + 0.5));
+        break;
+      end
+    end
+    $display("drain: message %0d, last of %0d one-line W beats %0d core cycles after its last body beat, %0d cycles of them with a beat refused, message %0d behind it %0d cycles",
+             drain_message, DRAIN_BUFFERS, cycles, drain_stalls, next, next_cycles);
+    $display("FIGURE rejected_batch_drain_cycles %0d", cycles);
+    $display("FIGURE rejected_batch_stall_cycles %0d", drain_stalls);
+    drain_message = -1;
   endtask
 
   // write response test: one burst of a clean record batch answers SLVERR
@@ -1602,6 +1777,37 @@ module ipcd_tb;
     final_checks();
   endtask
 
+  // the hold must stop the command path ahead of a record batch with two dictionary batches right behind it, both
+  // taken in full, so that on release the second finishes its walk while the buffers of the first are passed on
+  task automatic check_held_batch();
+    int held;
+    int last_beat;
+    if (beat_tail >= write_count) begin
+      report("every write beat came with the write responses withheld");
+      return;
+    end
+    held = int'(write_file[beat_tail + 1][655:640]);
+    if (beat_tail > 0 && int'(write_file[beat_tail][655:640]) == held)
+      report($sformatf("message %0d stopped after some of its write beats, with the write responses withheld", held));
+    if (held + 2 >= message_count || held + 2 >= MAX_MESSAGES || message_type[held] != 3 ||
+        message_type[held + 1] != 2 || message_type[held + 2] != 2) begin
+      report($sformatf("the write responses withheld stop ahead of message %0d, which is not a record batch with two dictionary batches behind it",
+                       held));
+      return;
+    end
+    last_beat = -1;
+    for (int i = 0; i < stream_count; i++)
+      if (beat_message[i] == held + 2)
+        last_beat = i;
+    if (last_beat < 0 || !stream_file[last_beat + 1][153])
+      report($sformatf("dictionary batch %0d has no body in the stream", held + 2));
+    else if (stream_index <= last_beat)
+      report($sformatf("the stream stood at beat %0d with the write responses withheld, short of beat %0d that ends dictionary batch %0d",
+                       stream_index, last_beat, held + 2));
+    $display("write responses withheld: %0d write beats ahead of record batch %0d, dictionary batches %0d and %0d end at beat %0d",
+             beat_tail, held, held + 1, held + 2, last_beat);
+  endtask
+
   // with the write responses withheld no event passes that of the first record batch, so the dictionary batches'
   // completions back up into the store, and the command path and then the stream stand still
   task automatic run_response_held_pass();
@@ -1621,6 +1827,7 @@ module ipcd_tb;
     if (descriptor_index != 0)
       report($sformatf("%0d descriptors released with the write responses withheld", descriptor_index));
     $display("write responses withheld: stream stood at beat %0d of %0d", stream_index, stream_count);
+    check_held_batch();
     slave_mode <= #(SKEW) 2'd0;
     wait_pass(1'b0);
     dict_random = 1'b0;
@@ -2108,7 +2315,7 @@ module ipcd_tb;
   initial begin
     real beats_per_cycle;
     int latency;
-    int measured;
+    int worst;
     bit armed;
     string bresp_case;
 
@@ -2179,6 +2386,8 @@ module ipcd_tb;
     x_armed = 1'b1;
     if (test_name == "reset_core" || test_name == "reset_both" || test_name == "reset_crossings")
       stray_inputs = 1'b1;
+    if (test_name == "errors")
+      find_drain_batch();
 
     case (test_name)
       "reset_core": begin
@@ -2192,31 +2401,30 @@ module ipcd_tb;
         run_reset_crossings();
       end
       default: begin
-        // short keeps its start time, because its body latency sits at the target and a later start against
-        // clk_quarter_out takes one message to 25 cycles
+        // short starts without the read-back, so its first pass keeps the start it has always had
         register_rules = 1'b1;
         config_read_back = test_name != "short";
         if (test_name == "cuts")
           run_cut_pass();
+        else if (test_name == "workload" || test_name == "short")
+          run_phase_passes(beats_per_cycle, latency);
         else
           run_clean_pass(test_name == "random_ready");
         register_rules = 1'b0;
         config_read_back = 1'b0;
         dict_random = 1'b0;
         if (test_name == "workload") begin
-          body_figures(BODY_LATENCY_LIMIT, beats_per_cycle, latency, measured);
           $display("FIGURE body_beats_per_cycle %0.4f", beats_per_cycle);
           $display("FIGURE body_latency_cycles %0d", latency);
         end
         if (test_name == "padding8") begin
-          body_figures(0, beats_per_cycle, latency, measured);
+          body_figures(0, "", beats_per_cycle, latency, worst);
           $display("FIGURE body_latency_8byte_cycles %0d", latency);
         end
-        if (test_name == "short") begin
-          body_figures(BODY_LATENCY_LIMIT, beats_per_cycle, latency, measured);
+        if (test_name == "short")
           $display("FIGURE body_latency_short_cycles %0d", latency);
-        end
         if (test_name == "errors") begin
+          drain_figures();
           stream_run <= #(SKEW) 1'b0;
           @(posedge clk_core);
           load_case(bresp_case);
