@@ -601,19 +601,18 @@ class Ipcd:
             index = self.message_index
             self.message_index += 1
             self.counters["messages"] += 1
-            if position + 8 + meta_length > len(data):
-                self.lose(index, STREAM_LOST)
-                break
-            metadata = data[position + 8:position + 8 + meta_length]
+
+            # a message cut by tlast is completed with zero bytes and walked as it stands
+            body_start = position + 8 + meta_length
+            metadata = data[position + 8:body_start].ljust(meta_length, b"\0")
             walk = walk_message(metadata)
             if walk.lost:
                 self.lose(index, walk.error)
                 break
 
-            body_start = position + 8 + meta_length
             body_end = body_start + walk.body_length
             if body_end > len(data):
-                self.lose(index, STREAM_LOST)
+                self.cut(walk, data[body_start:body_end].ljust(walk.body_length, b"\0"), index)
                 break
             if walk.body_length:
                 for beat in range(body_start // BEAT_BYTES, (body_end - 1) // BEAT_BYTES + 1):
@@ -631,6 +630,16 @@ class Ipcd:
         if error:
             self.finish_message(error, index)
 
+    def cut(self, walk, body, index):
+        # the cut records STREAM_LOST once, and the message then ends as one that the walker rejected
+        self.lose(index)
+        if walk.message_type == RECORD_BATCH:
+            self.record_batch(walk, body, index, STREAM_LOST)
+        elif walk.message_type == DICTIONARY_BATCH:
+            self.dictionary_batch(walk, body, index, STREAM_LOST)
+        else:
+            self.finish_message(STREAM_LOST, index)
+
     def finish_message(self, error, index):
         self.counters["rejected"] += 1
         self.record_error(error, index)
@@ -647,9 +656,9 @@ class Ipcd:
             self.finish_message(walk.error, index)
             self.log.append((index, "other", walk.error))
 
-    def record_batch(self, walk, body, index):
+    def record_batch(self, walk, body, index, cut_error=0):
         slot_vector = sum(slot << i for i, slot in enumerate(self.current_slot))
-        error = walk.error
+        error = cut_error or walk.error
         if not error:
             error = self.scatter(walk, body, index)
         else:
@@ -721,8 +730,9 @@ class Ipcd:
             self.writes.append(WriteBeat(index, False, beat_address, strobe,
                                          chunk + bytes(LINE_BYTES - len(chunk))))
 
-    def dictionary_batch(self, walk, body, index):
-        error = walk.error
+    def dictionary_batch(self, walk, body, index, cut_error=0):
+        # a cut batch records no code of its own
+        error = cut_error or walk.error
         if walk.bound:
             dictionary_id = walk.dictionary_id
             if not walk.delta:

@@ -105,14 +105,15 @@ def check_region_image(streams, apb_writes, block):
 @pytest.mark.parametrize("case", [case for case in CASES if case.name != "errors"],
                          ids=lambda case: case.name)
 def test_region_image_matches_pyarrow(case):
-    # a raw stream of unsupported or cut messages writes nothing, and a stream
-    # with a rejected batch is left out
+    # a raw stream of unsupported or cut messages writes only lines that the next batch of the same regions
+    # writes over, and a stream with a rejected batch is left out
     kept = [stream for stream in case.streams if not isinstance(stream, Stream) or stream.well_formed]
     block = model.Ipcd(case.apb)
     block.run([stream.data if isinstance(stream, Stream) else stream for stream in kept])
     streams = [stream.data for stream in kept if isinstance(stream, Stream)]
     check_region_image(streams, case.apb, block)
-    assert all(descriptor.error == 0 for descriptor in block.descriptors)
+    cut_batches = [entry for entry in block.log if entry[1:] == ("record_batch", model.STREAM_LOST)]
+    assert [d.error for d in block.descriptors if d.error] == [model.STREAM_LOST] * len(cut_batches)
 
 
 def test_pyarrow_writer_stream():
@@ -494,18 +495,163 @@ def test_error_code_index_counts_from_reset():
     assert block.apb_read(model.ADDRESS_MESSAGES) == 2
 
 
-@pytest.mark.parametrize("place, messages, rejected", [
-    ("prefix", 1, 0), ("metadata", 2, 1), ("body", 2, 1)])
-def test_stream_cut_inside_message(place, messages, rejected):
-    stream = small_stream(8)
-    schema_bytes = len(stream.parts[0])
-    end = {"prefix": schema_bytes + 4, "metadata": schema_bytes + 24,
-           "body": len(stream.data) - 8 - 32}[place]
-    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data[:end])
-    assert block.apb_read(model.ADDRESS_MESSAGES) == messages
-    assert block.apb_read(model.ADDRESS_REJECTED) == rejected
+# streams cut by tlast
+
+def two_column_stream():
+    fields = [Field("value", "int64", nullable=False), Field("count", "int32")]
+    stream = Stream(fields)
+    stream.schema()
+    stream.record_batch([list(range(100, 124)), [None, 7] * 12])
+    stream.end()
+    return stream
+
+
+def cut_run(end, apb=(), behind=None):
+    # the stream of a Schema and a two-column batch, cut after end bytes, then a good stream
+    stream = two_column_stream()
+    apb = list(apb) + region_writes(0, 0) + [write for region in range(1, 4)
+                                              for write in region_writes(region, 0x4000 * region, offset=0x80)]
+    block = model.Ipcd(apb)
+    block.run([stream.data[:end], (behind or two_column_stream()).data])
+    return stream, block
+
+
+def batch_layout(stream):
+    # message start, header vtable and buffers vector of the batch, as stream positions
+    start = len(stream.parts[0])
+    message = stream.parts[1]
+    metadata = model.Metadata(message[8:8 + int.from_bytes(message[4:8], "little")])
+    header = metadata.table(metadata.table(metadata.read(0, "<I")).reference(2))
+    return start, start + 8 + header.vtable, start + 8 + header.reference(2)
+
+
+def test_cut_inside_prefix_announces_nothing():
+    stream, block = cut_run(len(two_column_stream().parts[0]) + 5)
+    assert block.apb_read(model.ADDRESS_MESSAGES) == 1 + 2
+    assert block.apb_read(model.ADDRESS_REJECTED) == 0
+    assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST
     assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST | 1 << 8
+    assert [d.sequence for d in block.descriptors] == [0]
+    assert {beat.message for beat in block.writes} == {2}
+
+
+def test_cut_before_header_type_is_drained():
+    # the Message table reads as zeros, so the walk finds no record batch and nothing is released
+    start, _, _ = batch_layout(two_column_stream())
+    stream, block = cut_run(start + 8 + 8)
+    assert block.apb_read(model.ADDRESS_MESSAGES) == 2 + 2
+    assert block.apb_read(model.ADDRESS_REJECTED) == 1
+    assert block.apb_read(model.ADDRESS_RECORD_BATCHES) == 1
+    assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST | 1 << 8
+    assert [d.sequence for d in block.descriptors] == [0]
+
+
+def test_cut_ahead_of_batch_header_gives_empty_descriptor():
+    _, vtable, _ = batch_layout(two_column_stream())
+    stream, block = cut_run(vtable)
+    cut, good = block.descriptors
+    assert (cut.error, cut.length, cut.node_count, cut.buffer_count, cut.sequence) == (model.STREAM_LOST, 0, 0, 0, 0)
+    assert (good.error, good.sequence) == (0, 1)
+    assert {beat.message for beat in block.writes} == {3}
+    assert block.apb_read(model.ADDRESS_RECORD_BATCHES) == 2
+    assert block.apb_read(model.ADDRESS_REJECTED) == 1
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST | 1 << 8
+
+
+def test_cut_inside_buffers_vector_writes_kept_buffers_as_zeros():
+    # buffers 0 and 1 arrive, so the 24 values of column 0 are written as zero lines, and the rest read as empty
+    _, _, buffers = batch_layout(two_column_stream())
+    stream, block = cut_run(buffers + 4 + 2 * 16)
+    cut = block.descriptors[0]
+    assert (cut.error, cut.length, cut.node_count, cut.buffer_count) == (model.STREAM_LOST, 24, 2, 4)
+    written = [beat for beat in block.writes if beat.message == 1]
+    assert [(beat.address, beat.strobe, beat.last) for beat in written] == [
+        (0x4080, 2 ** 64 - 1, False), (0x40C0, 2 ** 64 - 1, False), (0x4100, 2 ** 64 - 1, True)]
+    assert all(beat.data == bytes(64) for beat in written)
+
+
+def test_cut_inside_body_writes_above_offsets_and_moves_none():
+    stream, block = cut_run(len(two_column_stream().data) - 8 - 40)
+    cut, good = block.descriptors
+    assert (cut.error, cut.length, cut.node_count, cut.buffer_count) == (model.STREAM_LOST, 24, 2, 4)
+    assert (good.error, good.sequence) == (0, 1)
+    written = [beat for beat in block.writes if beat.message == 1]
+    again = [beat for beat in block.writes if beat.message == 3]
+    # the good batch behind writes over the same lines, and the cut's last bytes read as zeros
+    assert [beat.address for beat in written] == [beat.address for beat in again]
+    assert written[-1].last and written[-1].strobe == again[-1].strobe
+    assert [beat.data for beat in written[:-1]] == [beat.data for beat in again[:-1]]
+    assert written[-1].data != again[-1].data and written[-1].data.endswith(bytes(16))
+    assert block.region_offset[1:4] == [2 + 3, 2 + 1, 2 + 2]
+    assert block.apb_read(model.ADDRESS_REJECTED) == 1
+    assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST
+
+
+def test_cut_batch_whose_walk_fails_early_is_lost():
+    # the root offset points past the ring, so the body length is never read and no descriptor follows
+    fields = [Field("value", "int64", nullable=False)]
+    stream = Stream(fields)
+    stream.schema()
+    stream.record_batch([list(range(8))], root_gap=2200)
+    block = model.Ipcd(region_writes(0, 0) + region_writes(1, 0x4000)).run(stream.data[:-16])
     assert block.descriptors == [] and block.writes == []
+    assert block.apb_read(model.ADDRESS_REJECTED) == 1
+    assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST | 1 << model.WALK_RANGE
+
+
+def test_cut_schema_counts_as_rejected():
+    stream, block = cut_run(len(two_column_stream().parts[0]) - 8)
+    assert block.apb_read(model.ADDRESS_SCHEMAS) == 1
+    assert block.apb_read(model.ADDRESS_REJECTED) == 1
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST
+
+
+def cut_dictionary_block(values, delta):
+    # id 2 holds "ab", "cde" in slot 1 and "fg" in slot 0, open in slot 0, when the cut batch comes
+    fields = [Field("word", "utf8", dictionary=2)]
+    lead = Stream(fields)
+    lead.schema()
+    lead.dictionary(2, ["ab", "cde"])
+    lead.dictionary(2, ["fg"])
+    lead.record_batch([[0]])
+    lead.dictionary(2, values, delta)
+    behind = Stream(fields)
+    behind.schema()
+    behind.record_batch([[0, None]])
+    behind.dictionary(2, ["x"], delta=True)
+    behind.record_batch([[0]])
+    behind.end()
+    shares = [(model.dict_values_address(2), 10 | 4 << 8), (model.dict_offsets_address(2), 20 | 2 << 8)]
+    apb = shares + region_writes(0, 0x1_0000) + region_writes(1, 0x2_0000)
+    block = model.Ipcd(apb).run([lead.data[:-40], behind.data])
+    return block
+
+
+def test_cut_delta_keeps_entries_and_closes_slot():
+    block = cut_dictionary_block(["hij", "klm"], True)
+    assert id_bits(block) == [(0, 1), (0, 0), (0, 0)]
+    assert block.dictionary_read(2, 0, model.KIND_ENTRY, 0) == (0, 0x2_00000000)
+    assert block.dictionary_read(2, 0, model.KIND_ENTRY, 1) == (1, 0)
+    assert block.dictionary_read(2, 0, model.KIND_VALUE, 0) == (0, 0x6766)
+    assert block.dictionary_read(2, 0, model.KIND_VALUE, 2) == (1, 0)
+    assert block.dictionary_read(2, 1, model.KIND_ENTRY, 1) == (0, 0x5_00000002)
+    assert block.apb_read(model.ADDRESS_DICTIONARY_BATCHES) == 2
+    assert block.apb_read(model.ADDRESS_REJECTED) == 2
+    # the later delta finds the slot closed
+    assert [entry[2] for entry in block.log if entry[1] == "dictionary_batch"][-1] == model.DICT_INVALID
+    assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST | 4 << 8
+
+
+def test_cut_replacement_leaves_old_slot_and_takes_new_one():
+    block = cut_dictionary_block(["hij", "klm"], False)
+    assert id_bits(block) == [(0, 1), (1, 0), (1, 0)]
+    assert block.dictionary_read(2, 1, model.KIND_ENTRY, 0) == (1, 0)
+    assert block.dictionary_read(2, 1, model.KIND_VALUE, 0) == (1, 0)
+    assert block.dictionary_read(2, 0, model.KIND_ENTRY, 0) == (0, 0x2_00000000)
+    assert block.dictionary_read(2, 0, model.KIND_VALUE, 0) == (0, 0x6766)
+    assert block.apb_read(model.ADDRESS_DICTIONARY_BATCHES) == 2
+    assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST | 1 << model.DICT_INVALID
 
 
 def test_apb_unmapped_and_read_only():
