@@ -477,56 +477,119 @@ def empty_nodes_beyond_ring_stream(fields, columns):
     return stream
 
 
+def batch_tables(message):
+    # positions in the metadata of the header table's vtable and of the buffers vector
+    length = int.from_bytes(message[4:8], "little")
+    metadata = model.Metadata(message[8:8 + length])
+    header = metadata.table(metadata.table(metadata.read(0, "<I")).reference(2))
+    return header.vtable, header.reference(2)
+
+
 def cuts_case():
     rng = random.Random(18)
     case = Case("cuts")
     fields = error_fields()
-    for region in range(9):
+    readers = fields + [Field("shade", "utf8", dictionary=1), Field("mark", "utf8", dictionary=2)]
+    for region in range(13):
         case.region(region)
     case.dictionary_share(0, 0, 4, 0, 4)
+    case.dictionary_share(1, 32, 8, 32, 8)
+    case.dictionary_share(2, 64, 8, 64, 8)
     case.apb.append((model.ADDRESS_IRQ_ENABLE, 1))
     tags = ["low", "mid", "high", "peak"]
+    shades = ["ash", "bone", "coal", "dusk", "fern"]
+    sizes = {0: len(tags), 1: 0, 2: 0}
     expected = {}
+    offset = [0]
 
-    def columns(rows=6):
-        return [
+    def columns(stream_fields, rows=6):
+        values = [
             [rng.randint(0, 999) for _ in range(rows)],
             [rng.randint(-2 ** 40, 2 ** 40) for _ in range(rows)],
             [word(rng) for _ in range(rows)],
             [rng.randrange(len(tags)) for _ in range(rows)],
         ]
+        for field in stream_fields[len(fields):]:
+            values.append([rng.randrange(sizes[field.dictionary]) for _ in range(rows)])
+        return values
 
-    def good_stream():
-        stream = Stream(fields)
+    def dictionary(stream, dictionary_id, values, delta=False):
+        sizes[dictionary_id] = (sizes[dictionary_id] if delta else 0) + len(values)
+        stream.dictionary(dictionary_id, values, delta)
+
+    def add(stream):
+        case.streams.append(stream)
+        offset[0] += len(stream.messages)
+
+    def good_stream(stream_fields=fields):
+        stream = Stream(stream_fields)
         stream.schema()
         stream.dictionary(0, tags)
-        stream.record_batch(columns())
-        stream.record_batch(columns(rows=9))
+        stream.record_batch(columns(stream_fields))
+        stream.record_batch(columns(stream_fields, rows=9))
         stream.end()
-        case.streams.append(stream)
-        return len(stream.messages)
+        add(stream)
+        return stream
 
-    # streams cut by tlast inside the metadata of a schema, inside that of a record batch, right after it and
-    # 40 bytes before the end of its body, each between two good streams, so that the lines below the cut
-    # message's regions hold committed data
-    offset = good_stream()
-    cuts = [(False, "half"), (True, "half"), (True, "metadata"), (True, "body")]
-    for batch, place in cuts:
+    def cut_stream(message, kept, lead=True):
         stream = Stream(fields)
-        if batch:
+        if lead:
             stream.schema()
             stream.dictionary(0, tags)
-            message = arrow_ipc.record_batch_message(fields, columns())
-        else:
-            message = arrow_ipc.schema_message(fields)
-        metadata_length = int.from_bytes(message[4:8], "little")
-        kept = {"half": 8 + metadata_length // 2 // 8 * 8, "metadata": 8 + metadata_length,
-                "body": len(message) - 40}[place]
         index = stream.raw(message[:kept])
-        expected[offset + index] = ("lost", model.STREAM_LOST)
+        expected[offset[0] + index] = ("lost", model.STREAM_LOST)
+        # the zero-completed metadata must walk without a fault, so that STREAM_LOST is the cut's only code
+        length = int.from_bytes(message[4:8], "little")
+        metadata = message[8:kept][:length].ljust(length, b"\0")
+        if model.walk_message(metadata).error:
+            raise AssertionError("cuts: message %d walks with a fault" % (offset[0] + index))
         case.streams.append(stream.data)
-        offset += len(stream.messages)
-        offset += good_stream()
+        offset[0] += len(stream.messages)
+
+    # a good stream ahead of every cut and behind it, so that the lines below the cut message's regions hold
+    # committed data and the stream behind shows the state that the cut left
+    good_stream()
+    schema = arrow_ipc.schema_message(fields)
+    cut_stream(schema, 8 + (len(schema) - 8) // 2 // 8 * 8, lead=False)
+    good_stream()
+    for place in ("half", "metadata", "body", "prefix", "early", "late"):
+        message = arrow_ipc.record_batch_message(fields, columns(fields))
+        length = int.from_bytes(message[4:8], "little")
+        header_vtable, buffers = batch_tables(message)
+        kept = {"half": 8 + length // 2 // 8 * 8, "metadata": 8 + length, "body": len(message) - 40,
+                "prefix": 6, "early": 8 + header_vtable, "late": 8 + buffers + 4 + 16 * 7}[place]
+        if place == "prefix":
+            # nothing is announced, so STREAM_LOST goes to the first message of the next stream
+            stream = Stream(fields)
+            stream.schema()
+            stream.dictionary(0, tags)
+            stream.parts.append(message[:kept])
+            case.streams.append(stream.data)
+            offset[0] += len(stream.messages)
+            expected[offset[0]] = ("lost", model.STREAM_LOST)
+        else:
+            cut_stream(message, kept)
+        good_stream()
+
+    # the dictionary cuts, each followed by a stream that reads ids 1 and 2 and replaces neither. id 2 is
+    # replaced twice first, so the slot that its cut replacement takes was readable
+    stream = Stream(readers)
+    stream.schema()
+    stream.dictionary(0, tags)
+    dictionary(stream, 1, shades)
+    dictionary(stream, 2, ["pale", "deep"])
+    stream.record_batch(columns(readers))
+    dictionary(stream, 1, ["gilt", "haze", "iris"], delta=True)
+    dictionary(stream, 2, ["rough", "smooth", "matte"])
+    stream.record_batch(columns(readers))
+    stream.end()
+    add(stream)
+    for dictionary_id, delta in ((1, True), (2, False)):
+        values = [word(rng, 6, 9) for _ in range(6)]
+        message = arrow_ipc.dictionary_message(dictionary_id, values, delta)
+        cut_stream(message, len(message) - 40)
+        # its ids come from an earlier stream, so pyarrow cannot read it alone
+        good_stream(readers).well_formed = False
     case.expected_log = expected
     return case
 

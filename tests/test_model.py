@@ -654,6 +654,22 @@ def test_cut_replacement_leaves_old_slot_and_takes_new_one():
     assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST | 1 << model.DICT_INVALID
 
 
+def test_cuts_case_outcomes():
+    case = generate_cases.cuts_case()
+    block = case.run()
+    cuts = sorted(case.expected_log)
+    ends = {index: kind for index, kind, code in block.log if code == model.STREAM_LOST and kind != "lost"}
+    # the cut Schema and the prefix cut end as lost only
+    assert [ends.get(index, "lost") for index in cuts] == [
+        "lost", "record_batch", "record_batch", "record_batch", "lost", "record_batch", "record_batch",
+        "dictionary_batch", "dictionary_batch"]
+    lost = [d for d in block.descriptors if d.error]
+    assert [d.error for d in lost] == [model.STREAM_LOST] * 5
+    assert [d.sequence for d in block.descriptors] == list(range(len(block.descriptors)))
+    assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST
+    assert block.apb_read(model.ADDRESS_REJECTED) == len(cuts) - 1
+
+
 def test_apb_unmapped_and_read_only():
     block = model.Ipcd()
     assert block.apb_write(model.ADDRESS_ID, 0) == 0
