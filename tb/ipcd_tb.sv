@@ -457,6 +457,9 @@ module ipcd_tb;
   longint message_start [0:MAX_MESSAGES-1];
   int     message_stream [0:MAX_MESSAGES-1];
   bit     message_cut [0:MAX_MESSAGES-1];
+  // a stream that ends inside a prefix, noted under the index of the next message
+  bit     prefix_cut [0:MAX_MESSAGES];
+  int     prefix_stream [0:MAX_MESSAGES];
   int     message_count = 0;
 
   function automatic logic [7:0] stream_byte(input longint position);
@@ -515,6 +518,8 @@ module ipcd_tb;
 
     for (int i = 0; i < stream_count; i++)
       beat_message[i] = -1;
+    for (int i = 0; i <= MAX_MESSAGES; i++)
+      prefix_cut[i] = 1'b0;
     message = 0;
     position = 0;
     guard = 0;
@@ -523,6 +528,10 @@ module ipcd_tb;
     while (position < longint'(stream_count) * 16 && guard < 4 * MAX_MESSAGES) begin
       guard = guard + 1;
       if (position + 8 > limit) begin
+        if (position < limit && message <= MAX_MESSAGES) begin
+          prefix_cut[message] = 1'b1;
+          prefix_stream[message] = stream_first;
+        end
         position = longint'(last_beat + 1) * 16;
         stream_first = last_beat + 1;
         if (last_beat + 1 < stream_count)
@@ -637,16 +646,13 @@ module ipcd_tb;
   end
 
   // cut streams
-  // the writes and the descriptor of a message cut by tlast are open, so while the stream stands behind the cut
-  // its beats need only land in the free part of a region and at most one descriptor may come
   localparam int MAX_CUTS = 16;
   localparam int CUT_QUIET_CYCLES = 1000;
 
   bit          cut_checks = 1'b0;
-  bit          cut_window = 1'b0;
   int          cut_count = 0;
-  int          cut_current = 0;
   int          cut_message [0:MAX_CUTS-1];
+  bit          cut_prefix [0:MAX_CUTS-1];
   int          cut_start [0:MAX_CUTS-1];
   int          cut_resume [0:MAX_CUTS-1];
   int          cut_writes = 0;
@@ -659,28 +665,6 @@ module ipcd_tb;
     return config_known[512 + 4 * region] && config_known[513 + 4 * region] &&
            config_known[514 + 4 * region] && config_known[515 + 4 * region];
   endfunction
-
-  function automatic logic [47:0] region_base(input int region);
-    return {config_shadow[513 + 4 * region][15:0], config_shadow[512 + 4 * region][31:6], 6'd0};
-  endfunction
-
-  function automatic logic [31:0] region_size(input int region);
-    return config_shadow[514 + 4 * region] & 32'hFFFF_FFC0;
-  endfunction
-
-  task automatic check_cut_write(input logic [47:0] address);
-    int region;
-    region = -1;
-    for (int r = 0; r < 128; r++)
-      if (region_known(r) && address >= region_base(r) && address < region_base(r) + 48'(region_size(r)))
-        region = r;
-    cut_writes = cut_writes + 1;
-    if (region < 0)
-      report($sformatf("write beat at %h of cut message %0d lies in no region", address, cut_message[cut_current]));
-    else if (address < region_base(region) + 48'(cut_floor[region]))
-      report($sformatf("write beat at %h of cut message %0d lies below offset %h of region %0d", address,
-                       cut_message[cut_current], cut_floor[region], region));
-  endtask
 
   // write beat scoreboard; a W beat may come before its AW, so beats wait here for their address
   localparam int WRITE_QUEUE = 512;
@@ -754,13 +738,9 @@ module ipcd_tb;
           report("too many W beats ahead of their AW for the testbench");
       end
       while (head < beats && current < bursts) begin
-        if (cut_window) begin
-          check_cut_write(burst_address[current % WRITE_QUEUE] + 48'(64 * offset));
-        end else begin
-          check_write(index, burst_address[current % WRITE_QUEUE] + 48'(64 * offset), beat_queue[head % WRITE_QUEUE],
-                      beat_time[head % WRITE_QUEUE]);
-          index = index + 1;
-        end
+        check_write(index, burst_address[current % WRITE_QUEUE] + 48'(64 * offset), beat_queue[head % WRITE_QUEUE],
+                    beat_time[head % WRITE_QUEUE]);
+        index = index + 1;
         if (beat_queue[head % WRITE_QUEUE][576]) begin
           current = current + 1;
           offset = 0;
@@ -784,16 +764,12 @@ module ipcd_tb;
   always @(posedge clk_core) begin
     if (!rst_n) begin
       descriptor_index <= 0;
-    end else if (qe_batch_valid && qe_batch_ready && cut_window) begin
-      cut_descriptors <= cut_descriptors + 1;
     end else if (qe_batch_valid && qe_batch_ready) begin
       logic [127:0] expected;
       if (descriptor_index >= descriptor_count) begin
         report($sformatf("descriptor %0d beyond the %0d expected: %h", descriptor_index, descriptor_count, qe_batch_data));
       end else begin
-        // the sequence numbers count the descriptors of cut messages too
         expected = descriptor_expected[descriptor_index];
-        expected[127:120] = expected[127:120] + 8'(cut_descriptors);
         if (qe_batch_data !== expected)
           report($sformatf("descriptor %0d is %h, expected %h (sequence %0d, error %0d, expected error %0d)",
                            descriptor_index, qe_batch_data, expected, expected[127:120], qe_batch_data[115:112],
@@ -1630,36 +1606,42 @@ module ipcd_tb;
 
   // cut streams: the stream stops ahead of each cut stream and again ahead of the first record batch behind the
   // cut, until the block is quiet, so that the beats and descriptors in between can only be the cut message's
-  task automatic find_cuts();
+  task automatic add_cut(input int message, input bit prefix, input int first_beat);
     int resume;
+    if (cut_count == MAX_CUTS) begin
+      report($sformatf("case %s cuts more than %0d messages", case_name, MAX_CUTS));
+      return;
+    end
+    if (!prefix && !(message_type[message] inside {1, 2, 3}))
+      report($sformatf("message %0d is cut with header type %0d", message, message_type[message]));
+    resume = stream_count;
+    for (int n = prefix ? message : message + 1; n < message_count && n < MAX_MESSAGES && resume == stream_count; n++)
+      if (message_type[n] == 3 && !message_cut[n])
+        resume = int'(message_start[n] >>> 4);
+    cut_message[cut_count] = message;
+    cut_prefix[cut_count] = prefix;
+    cut_start[cut_count] = first_beat;
+    cut_resume[cut_count] = resume;
+    // the first beat goes in with the reset, ahead of any stop
+    if (first_beat == 0 || (cut_count > 0 && first_beat < cut_resume[cut_count - 1]))
+      report($sformatf("message %0d is cut in the first stream or ahead of the record batch behind the last cut",
+                       message));
+    for (int n = 0; n < message_count && n < MAX_MESSAGES; n++)
+      if ((prefix || n != message) && message_start[n] >= 16 * longint'(first_beat) &&
+          message_start[n] < 16 * longint'(resume) && message_type[n] != 1 && message_type[n] != 2)
+        report($sformatf("message %0d lies next to the cut of message %0d and is neither a Schema nor a dictionary batch",
+                         n, message));
+    cut_count = cut_count + 1;
+  endtask
+
+  task automatic find_cuts();
     cut_checks = 1'b1;
     cut_count = 0;
-    for (int m = 0; m < message_count && m < MAX_MESSAGES; m++) begin
-      if (!message_cut[m])
-        continue;
-      if (cut_count == MAX_CUTS) begin
-        report($sformatf("case %s cuts more than %0d messages", case_name, MAX_CUTS));
-        return;
-      end
-      if (message_type[m] != 1 && message_type[m] != 3)
-        report($sformatf("message %0d is cut with header type %0d, and only a Schema or a record batch can be", m,
-                         message_type[m]));
-      resume = stream_count;
-      for (int n = m + 1; n < message_count && n < MAX_MESSAGES && resume == stream_count; n++)
-        if (message_type[n] == 3 && !message_cut[n])
-          resume = int'(message_start[n] >>> 4);
-      cut_message[cut_count] = m;
-      cut_start[cut_count] = message_stream[m];
-      cut_resume[cut_count] = resume;
-      // the first beat goes in with the reset, ahead of any stop
-      if (message_stream[m] == 0 || (cut_count > 0 && message_stream[m] < cut_resume[cut_count - 1]))
-        report($sformatf("message %0d is cut in the first stream or ahead of the record batch behind the last cut", m));
-      for (int n = 0; n < message_count && n < MAX_MESSAGES; n++)
-        if (n != m && message_start[n] >= 16 * longint'(message_stream[m]) && message_start[n] < 16 * longint'(resume) &&
-            message_type[n] != 1 && message_type[n] != 2)
-          report($sformatf("message %0d lies next to the cut of message %0d and is neither a Schema nor a dictionary batch",
-                           n, m));
-      cut_count = cut_count + 1;
+    for (int m = 0; m <= message_count && m < MAX_MESSAGES; m++) begin
+      if (prefix_cut[m])
+        add_cut(m, 1'b1, prefix_stream[m]);
+      if (m < message_count && message_cut[m])
+        add_cut(m, 1'b0, message_stream[m]);
     end
     if (cut_count == 0)
       report($sformatf("case %s cuts no message", case_name));
@@ -1681,17 +1663,21 @@ module ipcd_tb;
     end
   endtask
 
+  function automatic int writes_before(input int message);
+    int count;
+    count = 0;
+    for (int i = 0; i < write_count; i++)
+      if (int'(write_file[i + 1][655:640]) < message)
+        count = count + 1;
+    return count;
+  endfunction
+
   task automatic open_cut(input int cut);
     logic [31:0] data;
     logic error;
-    int ahead;
-    ahead = 0;
-    for (int i = 0; i < write_count; i++)
-      if (int'(write_file[i + 1][655:640]) < cut_message[cut])
-        ahead = ahead + 1;
-    if (write_index != ahead)
+    if (write_index != writes_before(cut_message[cut]))
       report($sformatf("%0d write beats ahead of the cut of message %0d, expected %0d", write_index,
-                       cut_message[cut], ahead));
+                       cut_message[cut], writes_before(cut_message[cut])));
     apb_read(12'h008, data, error);
     if (error !== 1'b0 || data !== 32'd0)
       report($sformatf("ERROR_STATUS %h ahead of the cut of message %0d, expected 0", data, cut_message[cut]));
@@ -1701,14 +1687,12 @@ module ipcd_tb;
         cut_floor[r] = data & 32'hFFFF_FFC0;
       end
     end
-    cut_current = cut;
-    cut_writes_before = cut_writes;
-    cut_descriptors_before = cut_descriptors;
-    cut_window = 1'b1;
+    cut_writes_before = write_index;
+    cut_descriptors_before = descriptor_index;
   endtask
 
-  // the offsets that the cut message advanced are written back, so the good stream behind it writes where the
-  // model does
+  // a cut record batch moves no offset. an offset that moved is written back, so that the good stream behind
+  // the cut is still checked where the model writes it
   task automatic close_cut(input int cut);
     logic [31:0] status;
     logic [31:0] code;
@@ -1716,35 +1700,54 @@ module ipcd_tb;
     logic [11:0] address;
     logic error;
     int message;
+    int writes;
+    int descriptors;
+    int expected;
+    int moved;
     message = cut_message[cut];
-    cut_window = 1'b0;
-    if (cut_descriptors - cut_descriptors_before > 1)
-      report($sformatf("%0d descriptors of cut message %0d, at most 1 expected", cut_descriptors - cut_descriptors_before,
-                       message));
+    writes = write_index - cut_writes_before;
+    descriptors = descriptor_index - cut_descriptors_before;
+    cut_writes = cut_writes + writes;
+    cut_descriptors = cut_descriptors + descriptors;
+    if (write_index != writes_before(cut_prefix[cut] ? message : message + 1))
+      report($sformatf("%0d write beats behind the cut of message %0d, expected %0d", write_index, message,
+                       writes_before(cut_prefix[cut] ? message : message + 1)));
+    // only a cut record batch can release a descriptor with STREAM_LOST
+    expected = (!cut_prefix[cut] && cut_descriptors_before < descriptor_count &&
+                descriptor_expected[cut_descriptors_before][115:112] == 4'd1) ? 1 : 0;
+    if (descriptors != expected)
+      report($sformatf("%0d descriptors of cut message %0d, expected %0d", descriptors, message, expected));
 
     apb_read(12'h008, status, error);
     apb_read(12'h00C, code, error);
-    if (status[1] !== 1'b1)
-      report($sformatf("ERROR_STATUS %h after the cut of message %0d, without STREAM_LOST", status, message));
-    if (code[31:8] !== 24'(message) || code[7:4] !== 4'd0 || code[3:0] == 4'd0 || status[int'(code[3:0])] !== 1'b1)
-      report($sformatf("ERROR_CODE %h after the cut of message %0d with ERROR_STATUS %h", code, message, status));
+    if (status !== 32'h0000_0002)
+      report($sformatf("ERROR_STATUS %h after the cut of message %0d, expected 00000002", status, message));
+    if (code !== {24'(message), 8'h01})
+      report($sformatf("ERROR_CODE %h after the cut of message %0d, expected %h", code, message,
+                       {24'(message), 8'h01}));
     repeat (4) @(posedge pclk);
     if (apb_irq !== (status != 0 && config_shadow[1][0]))
       report($sformatf("apb_irq %b after the cut of message %0d with ERROR_STATUS %h", apb_irq, message, status));
-    $display("cut message %0d: ERROR_STATUS %h, ERROR_CODE %h, %0d write beats, %0d descriptors", message, status,
-             code, cut_writes - cut_writes_before, cut_descriptors - cut_descriptors_before);
+    $display("cut %s%0d: ERROR_STATUS %h, ERROR_CODE %h, %0d write beats, %0d descriptors",
+             cut_prefix[cut] ? "ahead of message " : "message ", message, status, code, writes, descriptors);
 
+    moved = 0;
     for (int r = 0; r < 128; r++) begin
       if (region_known(r)) begin
         address = 12'(12'h80C + 16 * r);
         apb_read(address, data, error);
         data = data & 32'hFFFF_FFC0;
-        if (error !== 1'b0 || data < cut_floor[r] || data > region_size(r))
-          report($sformatf("region offset %h reads %h after the cut of message %0d, expected %h to %h", address, data,
-                           message, cut_floor[r], region_size(r)));
-        apb_write(address, cut_floor[r]);
+        if (error !== 1'b0 || data !== cut_floor[r]) begin
+          if (moved == 0)
+            report($sformatf("region offset %h reads %h after the cut of message %0d, expected %h", address, data,
+                             message, cut_floor[r]));
+          moved = moved + 1;
+          apb_write(address, cut_floor[r]);
+        end
       end
     end
+    if (moved > 1)
+      $display("%0d region offsets moved by the cut of message %0d", moved, message);
 
     apb_write(12'h008, status);
     apb_read(12'h008, data, error);
@@ -1755,28 +1758,11 @@ module ipcd_tb;
       report($sformatf("apb_irq still high after ERROR_STATUS was cleared behind the cut of message %0d", message));
   endtask
 
-  // each cut may count as its type and as rejected, or not, and its descriptor counts in RECORD_BATCHES
-  task automatic check_cut_counters(input int schema_cuts, input logic [31:0] schemas, input logic [31:0] batches,
-                                    input logic [31:0] rejected);
-    logic [31:0] data;
-    logic error;
-    apb_read(12'h014, data, error);
-    if (error !== 1'b0 || data < schemas || data > schemas + 32'(schema_cuts))
-      report($sformatf("register 014 is %h, expected %h to %h", data, schemas, schemas + 32'(schema_cuts)));
-    apb_read(12'h018, data, error);
-    if (error !== 1'b0 || data !== batches + 32'(cut_descriptors))
-      report($sformatf("register 018 is %h, expected %h with %0d descriptors of cut messages", data,
-                       batches + 32'(cut_descriptors), cut_descriptors));
-    apb_read(12'h020, data, error);
-    if (error !== 1'b0 || data > rejected || data + 32'(cut_count) < rejected)
-      report($sformatf("register 020 is %h, expected %h to %h", data, rejected - 32'(cut_count), rejected));
-  endtask
-
   task automatic run_cut_pass();
     int schema_cuts;
     logic [31:0] schemas;
-    logic [31:0] batches;
-    logic [31:0] rejected;
+    logic [31:0] data;
+    logic error;
 
     find_cuts();
     begin_pass(1'b0);
@@ -1790,17 +1776,16 @@ module ipcd_tb;
     end
     wait_pass(1'b0);
     settle();
-    $display("cut streams: %0d cut messages, %0d write beats and %0d descriptors of theirs", cut_count, cut_writes,
+    $display("cut streams: %0d cuts, %0d write beats and %0d descriptors of cut messages", cut_count, cut_writes,
              cut_descriptors);
 
-    // ERROR_STATUS was cleared behind every cut, and the counts that the cuts leave open are checked apart
+    // ERROR_STATUS was cleared behind every cut, so ERROR_CODE holds no defined code at the end. a cut Schema may
+    // count in SCHEMAS or not
     schema_cuts = 0;
     for (int cut = 0; cut < cut_count; cut++)
-      if (message_type[cut_message[cut]] == 1)
+      if (!cut_prefix[cut] && message_type[cut_message[cut]] == 1)
         schema_cuts = schema_cuts + 1;
     schemas = '0;
-    batches = '0;
-    rejected = '0;
     for (int i = 0; i < register_count; i++) begin
       case (register_file[i + 1][43:32])
         12'h008: register_expected[i] = '0;
@@ -1809,19 +1794,13 @@ module ipcd_tb;
           schemas = register_expected[i];
           register_care[i] = '0;
         end
-        12'h018: begin
-          batches = register_expected[i];
-          register_care[i] = '0;
-        end
-        12'h020: begin
-          rejected = register_expected[i];
-          register_care[i] = '0;
-        end
         default: ;
       endcase
     end
     final_checks();
-    check_cut_counters(schema_cuts, schemas, batches, rejected);
+    apb_read(12'h014, data, error);
+    if (error !== 1'b0 || data < schemas || data > schemas + 32'(schema_cuts))
+      report($sformatf("register 014 is %h, expected %h to %h", data, schemas, schemas + 32'(schema_cuts)));
   endtask
 
   // runs
