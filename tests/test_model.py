@@ -506,14 +506,14 @@ def two_column_stream():
     return stream
 
 
-def cut_run(end, apb=(), behind=None):
-    # the stream of a Schema and a two-column batch, cut after end bytes, then a good stream
+def cut_run(end):
+    # the stream of a Schema and a two-column batch, cut after end bytes, then the same stream whole
     stream = two_column_stream()
-    apb = list(apb) + region_writes(0, 0) + [write for region in range(1, 4)
-                                              for write in region_writes(region, 0x4000 * region, offset=0x80)]
+    apb = region_writes(0, 0) + [write for region in range(1, 4)
+                                 for write in region_writes(region, 0x4000 * region, offset=0x80)]
     block = model.Ipcd(apb)
-    block.run([stream.data[:end], (behind or two_column_stream()).data])
-    return stream, block
+    block.run([stream.data[:end], two_column_stream().data])
+    return block
 
 
 def batch_layout(stream):
@@ -526,7 +526,7 @@ def batch_layout(stream):
 
 
 def test_cut_inside_prefix_announces_nothing():
-    stream, block = cut_run(len(two_column_stream().parts[0]) + 5)
+    block = cut_run(len(two_column_stream().parts[0]) + 5)
     assert block.apb_read(model.ADDRESS_MESSAGES) == 1 + 2
     assert block.apb_read(model.ADDRESS_REJECTED) == 0
     assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST
@@ -538,7 +538,7 @@ def test_cut_inside_prefix_announces_nothing():
 def test_cut_before_header_type_is_drained():
     # the Message table reads as zeros, so the walk finds no record batch and nothing is released
     start, _, _ = batch_layout(two_column_stream())
-    stream, block = cut_run(start + 8 + 8)
+    block = cut_run(start + 8 + 8)
     assert block.apb_read(model.ADDRESS_MESSAGES) == 2 + 2
     assert block.apb_read(model.ADDRESS_REJECTED) == 1
     assert block.apb_read(model.ADDRESS_RECORD_BATCHES) == 1
@@ -549,7 +549,7 @@ def test_cut_before_header_type_is_drained():
 
 def test_cut_ahead_of_batch_header_gives_empty_descriptor():
     _, vtable, _ = batch_layout(two_column_stream())
-    stream, block = cut_run(vtable)
+    block = cut_run(vtable)
     cut, good = block.descriptors
     assert (cut.error, cut.length, cut.node_count, cut.buffer_count, cut.sequence) == (model.STREAM_LOST, 0, 0, 0, 0)
     assert (good.error, good.sequence) == (0, 1)
@@ -562,7 +562,7 @@ def test_cut_ahead_of_batch_header_gives_empty_descriptor():
 def test_cut_inside_buffers_vector_writes_kept_buffers_as_zeros():
     # buffers 0 and 1 arrive, so the 24 values of column 0 are written as zero lines, and the rest read as empty
     _, _, buffers = batch_layout(two_column_stream())
-    stream, block = cut_run(buffers + 4 + 2 * 16)
+    block = cut_run(buffers + 4 + 2 * 16)
     cut = block.descriptors[0]
     assert (cut.error, cut.length, cut.node_count, cut.buffer_count) == (model.STREAM_LOST, 24, 2, 4)
     written = [beat for beat in block.writes if beat.message == 1]
@@ -572,7 +572,7 @@ def test_cut_inside_buffers_vector_writes_kept_buffers_as_zeros():
 
 
 def test_cut_inside_body_writes_above_offsets_and_moves_none():
-    stream, block = cut_run(len(two_column_stream().data) - 8 - 40)
+    block = cut_run(len(two_column_stream().data) - 8 - 40)
     cut, good = block.descriptors
     assert (cut.error, cut.length, cut.node_count, cut.buffer_count) == (model.STREAM_LOST, 24, 2, 4)
     assert (good.error, good.sequence) == (0, 1)
@@ -601,7 +601,7 @@ def test_cut_batch_whose_walk_fails_early_is_lost():
 
 
 def test_cut_schema_counts_as_rejected():
-    stream, block = cut_run(len(two_column_stream().parts[0]) - 8)
+    block = cut_run(len(two_column_stream().parts[0]) - 8)
     assert block.apb_read(model.ADDRESS_SCHEMAS) == 1
     assert block.apb_read(model.ADDRESS_REJECTED) == 1
     assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST
