@@ -667,6 +667,14 @@ module ipcd_tb;
            config_known[514 + 4 * region] && config_known[515 + 4 * region];
   endfunction
 
+  function automatic logic [47:0] region_base(input int region);
+    return {config_shadow[513 + 4 * region][15:0], config_shadow[512 + 4 * region][31:6], 6'd0};
+  endfunction
+
+  function automatic logic [31:0] region_size(input int region);
+    return config_shadow[514 + 4 * region] & 32'hFFFF_FFC0;
+  endfunction
+
   // write beat scoreboard; a W beat may come before its AW, so beats wait here for their address
   localparam int WRITE_QUEUE = 512;
 
