@@ -169,6 +169,10 @@ module ipcd #(
   logic         region_rsp_valid;
   logic [31:0]  region_rsp_rdata;
   logic         count_message;
+  logic         message_cut;
+  logic         batch_cut;
+  logic         verdict_valid;
+  logic         verdict_cut;
   logic         lost_valid;
   logic         count_schema;
   logic         count_record_batch;
@@ -231,6 +235,7 @@ module ipcd #(
     .body_word       (body_word),
     .body_word_last  (body_word_last),
     .count_message   (count_message),
+    .message_cut     (message_cut),
     .lost_valid      (lost_valid)
   );
 
@@ -255,6 +260,8 @@ module ipcd #(
     .body_ready         (body_ready),
     .body_length        (body_length),
     .body_lost          (body_lost),
+    .message_done       (count_message),
+    .message_cut        (message_cut),
     .item_valid         (item_valid),
     .item_ready         (item_ready),
     .item_kind          (item_kind),
@@ -271,6 +278,9 @@ module ipcd #(
     .item_length        (item_length),
     .hint_valid         (hint_valid),
     .hint_index         (hint_index),
+    .batch_cut          (batch_cut),
+    .verdict_valid      (verdict_valid),
+    .verdict_cut        (verdict_cut),
     .bind_valid         (bind_valid),
     .bind_ready         (bind_ready),
     .bind_kind          (bind_kind),
@@ -318,6 +328,7 @@ module ipcd #(
     .item_length        (item_length),
     .hint_valid         (hint_valid),
     .hint_index         (hint_index),
+    .batch_cut          (batch_cut),
     .region_req_valid   (region_req_valid),
     .region_req_ready   (region_req_ready),
     .region_req_write   (region_req_write),
@@ -393,6 +404,8 @@ module ipcd #(
     .dict_reject           (dict_reject),
     .dict_data             (dict_data),
     .dict_bytes            (dict_bytes),
+    .verdict_valid         (verdict_valid),
+    .verdict_cut           (verdict_cut),
     .dict_done_valid       (dict_done_valid),
     .dict_done_ready       (dict_done_ready),
     .dict_done_rejected    (dict_done_rejected),
@@ -417,6 +430,8 @@ module ipcd #(
     .core_reset             (core_reset),
     .core_quarter_next      (core_quarter_next),
     .all_released           (all_released),
+    .message_done           (count_message),
+    .message_cut            (message_cut),
     .alloc_valid            (alloc_valid),
     .alloc_ready            (alloc_ready),
     .alloc_length           (alloc_length),

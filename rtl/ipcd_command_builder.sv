@@ -19,6 +19,7 @@ module ipcd_command_builder (
   input  logic [31:0]  item_length,
   input  logic         hint_valid,
   input  logic [6:0]   hint_index,
+  input  logic         batch_cut,
 
   input  logic         region_req_valid,
   output logic         region_req_ready,
@@ -81,6 +82,9 @@ module ipcd_command_builder (
   logic         guard_ok;
   logic         skip;
   logic [127:0] advanced;
+  logic         cut_pending;
+  logic         close_rejected;
+  logic         late_restore;
 
   // write offsets of rejected batches, restored as each row is next read
   logic [127:0] restore;
@@ -230,6 +234,11 @@ module ipcd_command_builder (
   assign accept_close = item_valid & is_close & (emit_step == EMIT_IDLE) & ~writeback_valid & queue_space;
   assign close_error = (item_error != 4'd0) ? item_error : message_error;
 
+  // a batch found cut after its close item was sent is rejected at its close, or at once if the close has
+  // been taken, because nothing of the next message has reached the builder yet
+  assign close_rejected = item_rejected | cut_pending | batch_cut;
+  assign late_restore = batch_cut & ~streaming;
+
   always_comb begin
     item_ready = 1'b1;
     if (is_message)
@@ -354,9 +363,11 @@ module ipcd_command_builder (
       entry_state <= ENTRY_READING;
     end else if (accept_region) begin
       entry_state <= ENTRY_EMPTY;
-    end else if (accept_close && (item_rejected || batch_started && entry_index != first_index)) begin
+    end else if (accept_close && (close_rejected || batch_started && entry_index != first_index)) begin
       // the entry read after the last buffer is dropped for the next batch's
       // first, and after a rejected batch it can hold an advanced offset
+      entry_state <= ENTRY_EMPTY;
+    end else if (late_restore) begin
       entry_state <= ENTRY_EMPTY;
     end else if (entry_state == ENTRY_READING) begin
       entry_state <= ENTRY_READY;
@@ -488,7 +499,7 @@ module ipcd_command_builder (
       restore_next[writeback_index] = 1'b0;
     if (access_merge && access_field == 2'd3)
       restore_next[access_index] = 1'b0;
-    if (accept_close && item_rejected)
+    if ((accept_close && close_rejected) || late_restore)
       restore_next = restore_next | advanced;
   end
 
@@ -510,11 +521,17 @@ module ipcd_command_builder (
           advanced[item_index] <= 1'b1;
       end
       restore <= restore_next;
-      if (accept_close) begin
+      // the advanced regions are kept past the close for a late cut
+      if (accept_close)
         streaming <= 1'b0;
-        advanced <= '0;
-      end
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || accept_close)
+      cut_pending <= 1'b0;
+    else if (batch_cut && streaming)
+      cut_pending <= 1'b1;
   end
 
   always_ff @(posedge clk_core) begin

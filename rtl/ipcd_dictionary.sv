@@ -16,6 +16,8 @@ module ipcd_dictionary (
   input  logic [12:0]  dict_values_bytes,
   input  logic [511:0] dict_data,
   input  logic [6:0]   dict_bytes,
+  input  logic         verdict_valid,
+  input  logic         verdict_cut,
 
   output logic         dict_done_valid,
   input  logic         dict_done_ready,
@@ -153,6 +155,14 @@ module ipcd_dictionary (
   logic         done_transfer;
   logic         done_next;
 
+  // the framer's verdict on each dictionary batch, in stream order
+  logic [15:0]  verdicts;
+  logic [4:0]   verdict_head;
+  logic [4:0]   verdict_tail;
+  logic         verdict_ready;
+  logic         verdict_pop;
+  logic         batch_cut;
+
   function automatic logic [7:0] field(input logic [127:0] packed_fields, input logic [3:0] id);
     return packed_fields[8 * id +: 8];
   endfunction
@@ -268,6 +278,29 @@ module ipcd_dictionary (
 
   assign check_refused = check_invalid | check_overflow | batch_reject;
 
+  // an END waits for the framer's verdict, because a body can be cut after the batch's last line has been
+  // written, and a cut batch is then refused as one that the walker rejected
+  assign verdict_ready = verdict_head != verdict_tail;
+  assign verdict_pop = state == WRITER_START && line_kind == KIND_END && verdict_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      verdict_head <= 5'd0;
+      verdict_tail <= 5'd0;
+    end
+    else begin
+      verdict_head <= verdict_head + 5'(verdict_pop);
+      verdict_tail <= verdict_tail + 5'(verdict_valid);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (verdict_valid)
+      verdicts[verdict_tail[3:0]] <= verdict_cut;
+    if (verdict_pop)
+      batch_cut <= verdicts[verdict_head[3:0]];
+  end
+
   // writer state
   always_comb begin
     state_next = state;
@@ -285,7 +318,8 @@ module ipcd_dictionary (
           KIND_VALUES:
             state_next = (batch_accepted && rows_done < batch_value_rows[7:0]) ? WRITER_VALUES : WRITER_IDLE;
           default:
-            state_next = (batch_accepted && low_valid) ? WRITER_FLUSH : WRITER_COMMIT;
+            if (verdict_ready)
+              state_next = (batch_accepted && low_valid) ? WRITER_FLUSH : WRITER_COMMIT;
         endcase
 
       WRITER_CHECK:
@@ -478,6 +512,9 @@ module ipcd_dictionary (
         version_open[batch_index] <= 1'b0;
       end
     end
+    else if (state == WRITER_COMMIT && !dict_done_valid && batch_cut) begin
+      version_open[batch_index] <= 1'b0;
+    end
     else if (state == WRITER_COMMIT && !dict_done_valid && batch_accepted) begin
       version_readable[batch_index] <= 1'b1;
       version_open[batch_index] <= 1'b1;
@@ -495,7 +532,7 @@ module ipcd_dictionary (
       version_entries[batch_index] <= 10'd0;
       version_rows[batch_index] <= 8'd0;
     end
-    else if (state == WRITER_COMMIT && !dict_done_valid && batch_accepted) begin
+    else if (state == WRITER_COMMIT && !dict_done_valid && batch_accepted && !batch_cut) begin
       version_entries[batch_index] <= check_entries_total[9:0];
       version_rows[batch_index] <= check_rows_total[7:0];
     end
@@ -518,7 +555,7 @@ module ipcd_dictionary (
       dict_done_error <= 4'd0;
     end
     else if (state == WRITER_COMMIT && !dict_done_valid) begin
-      dict_done_rejected <= ~batch_accepted;
+      dict_done_rejected <= ~batch_accepted | batch_cut;
       dict_done_error <= batch_error;
     end
   end
@@ -636,6 +673,7 @@ module ipcd_dictionary (
       checking <= 1'b1;
     else if (checking) begin
       assert (!(op_valid && lookup_valid && !lookup_error));
+      assert (!(verdict_valid && verdict_tail - verdict_head == 5'd16));
     end
   end
 `endif

@@ -31,6 +31,7 @@ module ipcd_framer (
   output logic         body_word_last,
 
   output logic         count_message,
+  output logic         message_cut,
   output logic         lost_valid
 );
 
@@ -262,6 +263,11 @@ module ipcd_framer (
   // is recorded with the index of its own message
   assign message_end = (emit_word && final_word) || (decision_use && (decision_lost || decision_length == 32'd0));
 
+  // a cut message ends rejected, unless its body is lost too, which keeps the walker's outcome
+  logic message_was_cut;
+
+  assign message_was_cut = (emit_word && final_word) ? (padding || truncated) : (padding && !decision_lost);
+
   // errors that lose the stream: marker, length, cut prefix, truncation, walk failure
   always_comb begin
     lost_now = 1'b0;
@@ -394,6 +400,11 @@ module ipcd_framer (
       count_message <= message_end;
       lost_valid <= lost_now;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (message_end)
+      message_cut <= message_was_cut;
   end
 
   always_ff @(posedge clk_core) begin

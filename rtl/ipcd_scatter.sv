@@ -32,6 +32,7 @@ module ipcd_scatter (
   input  logic [31:0]  item_length,
   input  logic         hint_valid,
   input  logic [6:0]   hint_index,
+  input  logic         batch_cut,
 
   input  logic         region_req_valid,
   output logic         region_req_ready,
@@ -119,6 +120,7 @@ module ipcd_scatter (
     .item_length       (item_length),
     .hint_valid        (hint_valid),
     .hint_index        (hint_index),
+    .batch_cut         (batch_cut),
     .region_req_valid  (region_req_valid),
     .region_req_ready  (region_req_ready),
     .region_req_write  (region_req_write),

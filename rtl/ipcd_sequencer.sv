@@ -4,6 +4,9 @@ module ipcd_sequencer (
   input  logic         core_quarter_next,
   input  logic         all_released,
 
+  input  logic         message_done,
+  input  logic         message_cut,
+
   input  logic         alloc_valid,
   output logic         alloc_ready,
   input  logic [63:0]  alloc_length,
@@ -35,6 +38,7 @@ module ipcd_sequencer (
 
   localparam logic [1:0] TYPE_DICTIONARY = 2'd1;
   localparam logic [1:0] TYPE_RECORD = 2'd2;
+  localparam logic [3:0] ERROR_STREAM_LOST = 4'd1;
   localparam logic [3:0] ERROR_DICT_ID = 4'd10;
   localparam int QUEUE = 16;
   localparam int UNFINISHED = 32;
@@ -65,6 +69,12 @@ module ipcd_sequencer (
   logic [3:0]  held_error;
   logic [3:0]  held_id;
   logic        held_record;
+  logic        held_cut;
+  logic [3:0]  held_code;
+
+  logic [31:0] message_cuts;
+  logic [4:0]  messages_ended;
+  logic        message_finished;
 
   logic [15:0] dictionary_valid;
   logic        head_ready;
@@ -114,6 +124,23 @@ module ipcd_sequencer (
   assign event_transfer = core_quarter_next & event_valid & event_ready;
   assign unevented = (queue_write + 5'(alloc_transfer)) != (queue_event + 5'(held_record));
 
+  // the framer's verdict on each message it has finished, by message index modulo 32
+  // an event waits until its message has left the framer, because a cut found after the message's writes or
+  // dictionary lines still rejects it. the pipeline holds fewer than 32 finished messages without an event
+  always_ff @(posedge clk_core) begin
+    if (core_reset)
+      messages_ended <= 5'd0;
+    else
+      messages_ended <= messages_ended + 5'(message_done);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (message_done)
+      message_cuts[messages_ended] <= message_cut;
+  end
+
+  assign message_finished = messages_ended != message_count[4:0];
+
   // a record batch event waits until its allocation is queued
   // ready stays low until the quarter domain is out of reset, because its
   // event registers hold no known value before their first clk_quarter edge
@@ -121,7 +148,7 @@ module ipcd_sequencer (
     if (core_reset)
       event_ready <= 1'b0;
     else
-      event_ready <= all_released & ~event_transfer & ~event_held
+      event_ready <= all_released & ~event_transfer & ~event_held & message_finished
                      & (~event_valid | (event_message_type != TYPE_RECORD) | unevented);
   end
 
@@ -137,14 +164,17 @@ module ipcd_sequencer (
       held_type <= event_message_type;
       held_error <= event_error;
       held_id <= event_dict_id;
+      held_cut <= message_cuts[message_count[4:0]];
     end
   end
 
   assign held_record = event_held & (held_type == TYPE_RECORD);
+  // a cut message ends with STREAM_LOST, which the framer has recorded already
+  assign held_code = held_cut ? ERROR_STREAM_LOST : held_error;
 
   always_ff @(posedge clk_core) begin
     if (held_record) begin
-      batch_error[queue_event[3:0]] <= held_error;
+      batch_error[queue_event[3:0]] <= held_code;
       batch_valid[queue_event[3:0]] <= dictionary_valid;
     end
   end
@@ -160,8 +190,8 @@ module ipcd_sequencer (
   always_ff @(posedge clk_core) begin
     if (core_reset)
       dictionary_valid <= 16'd0;
-    else if (event_held && held_type == TYPE_DICTIONARY && held_error != ERROR_DICT_ID)
-      dictionary_valid[held_id] <= held_error == 4'd0;
+    else if (event_held && held_type == TYPE_DICTIONARY && held_code != ERROR_DICT_ID)
+      dictionary_valid[held_id] <= held_code == 4'd0;
   end
 
   // descriptor output register
@@ -265,9 +295,10 @@ module ipcd_sequencer (
     end
     else begin
       count_record_batch <= pop;
-      count_dictionary_batch <= event_held & (held_type == TYPE_DICTIONARY) & (held_error == 4'd0);
-      count_rejected <= event_held & (held_error != 4'd0);
-      error_valid <= event_held & (held_error != 4'd0);
+      count_dictionary_batch <= event_held & (held_type == TYPE_DICTIONARY) & (held_code == 4'd0);
+      count_rejected <= event_held & (held_code != 4'd0);
+      // STREAM_LOST is recorded by the framer alone
+      error_valid <= event_held & (held_code != 4'd0) & (held_code != ERROR_STREAM_LOST);
       error_code <= event_held ? held_error : 4'd0;
       error_message <= message_count;
     end
@@ -283,6 +314,7 @@ module ipcd_sequencer (
     else if (checking) begin
       assert (!(alloc_transfer && slot_write - slot_finish == 6'(UNFINISHED)));
       assert (!(held_record && queue_event == queue_write));
+      assert (!(message_done && 5'(messages_ended - message_count[4:0]) == 5'd31));
     end
   end
 `endif

@@ -22,6 +22,8 @@ module ipcd_walker #(
   input  logic         body_ready,
   output logic [31:0]  body_length,
   output logic         body_lost,
+  input  logic         message_done,
+  input  logic         message_cut,
 
   output logic         item_valid,
   input  logic         item_ready,
@@ -39,6 +41,10 @@ module ipcd_walker #(
   output logic [31:0]  item_length,
   output logic         hint_valid,
   output logic [6:0]   hint_index,
+  output logic         batch_cut,
+
+  output logic         verdict_valid,
+  output logic         verdict_cut,
 
   output logic         bind_valid,
   input  logic         bind_ready,
@@ -1270,6 +1276,52 @@ module ipcd_walker #(
     end
   end
 
+  // framer's verdict
+  // the framer ends the current message before it announces the next one, so the verdict is always the
+  // current message's, and a cut record batch or dictionary batch is rejected however late it is found
+  logic cut_seen;
+  logic cut_now;
+  logic framer_done;
+  logic framer_done_now;
+  logic cut_after_finish;
+  logic verdict_sent;
+  logic verdict_push;
+
+  assign cut_now = cut_seen | (message_done & message_cut);
+  assign framer_done_now = framer_done | message_done;
+  assign cut_after_finish = message_done & message_cut & record_batch & (state == WALK_IDLE);
+  assign verdict_push = dictionary_batch & framer_done_now & ~verdict_sent;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset || accept_message) begin
+      cut_seen <= 1'b0;
+      framer_done <= 1'b0;
+      verdict_sent <= 1'b0;
+    end
+    else begin
+      cut_seen <= cut_now;
+      framer_done <= framer_done_now;
+      verdict_sent <= verdict_sent | verdict_push;
+    end
+  end
+
+  // a cut found after the close item was sent restores the batch's offsets in the builder
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      batch_cut <= 1'b0;
+      verdict_valid <= 1'b0;
+    end
+    else begin
+      batch_cut <= cut_after_finish & ~close_pending;
+      verdict_valid <= verdict_push;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (verdict_push)
+      verdict_cut <= cut_now;
+  end
+
   // record batch items
   // a record batch opens with its message item at the header hop, passes its
   // buffers as they are queued and closes with its error once it is checked
@@ -1303,9 +1355,11 @@ module ipcd_walker #(
 
   always_ff @(posedge clk_core) begin
     if (finish_done && record_batch) begin
-      close_error <= final_error;
+      close_error <= cut_now ? STREAM_LOST : final_error;
       close_pushes <= stream_pushes;
     end
+    else if (cut_after_finish)
+      close_error <= STREAM_LOST;
   end
 
   // items to the command builder
@@ -1376,8 +1430,8 @@ module ipcd_walker #(
     else if (close_load) begin
       item_kind <= 2'd3;
       item_message_type <= TYPE_RECORD;
-      item_rejected <= close_error != 4'd0;
-      item_error <= close_error;
+      item_rejected <= cut_after_finish || close_error != 4'd0;
+      item_error <= cut_after_finish ? STREAM_LOST : close_error;
     end
     else if (record_taken && record_valid) begin
       item_kind <= 2'd0;
