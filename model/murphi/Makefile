@@ -3,7 +3,7 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 THREADS ?= 2
-LIMIT ?= 300
+LIMIT ?= 1200
 
 # expected failure of each broken variant, as printed by the verifier
 versions.1 := replacement resets a slot that an unfinished batch names
@@ -12,12 +12,15 @@ versions.3 := deadlock
 versions.4 := valid vector differs from the stream
 versions.5 := released batch reads a complete version
 versions.6 := valid vector differs from the stream
+versions.7 := cut dictionary batch becomes readable
 pipeline.1 := replacement resets a slot that a released batch names
 pipeline.2 := descriptor offered twice
 pipeline.3 := no entry is readable before it is written
 pipeline.4 := valid vector differs from the stream
+pipeline.5 := cut dictionary batch becomes readable
+pipeline.6 := cut record batch released as accepted
 
-BROKEN := $(foreach n,1 2 3 4 5 6,versions.$(n)) $(foreach n,1 2 3 4,pipeline.$(n))
+BROKEN := $(foreach n,1 2 3 4 5 6 7,versions.$(n)) $(foreach n,1 2 3 4 5 6,pipeline.$(n))
 FIXED := versions.0 pipeline.0
 
 all: fixed broken

@@ -13,6 +13,8 @@ const
   NO_OFFER_BUBBLE: 2;
   EARLY_COMMIT: 3;
   VALID_AT_RELEASE: 4;
+  CUT_END_EARLY: 5;
+  CUT_EVENT_EARLY: 6;
 
 type
   id_t: scalarset(IDS);
@@ -24,7 +26,7 @@ type
   position_t: 0..DEPTH-1;
   phase_t: 0..3;
   kind_t: enum { RECORD_BATCH, REPLACEMENT, DELTA };
-  verdict_t: enum { ACCEPTED, WALK_ERROR, OVERFLOW, INVALID };
+  verdict_t: enum { ACCEPTED, WALK_ERROR, OVERFLOW, INVALID, CUT };
   stage_t: enum { BOUND, ALLOCATED, EVENTED, OFFERED, TAKEN, DONE };
   progress_t: enum { SEND_BEGIN, SEND_LINE, SEND_END, WAIT_DONE, COMPLETE };
   command_t: enum { DICT_BEGIN, DICT_LINE, DICT_END };
@@ -58,6 +60,7 @@ type
     written: boolean;
     progress: progress_t;
     verdict: verdict_t;
+    cut: boolean;
   end;
 
 var
@@ -68,8 +71,16 @@ var
   header_kind: kind_t;
   header_id: id_t;
   header_error: boolean;
+  header_cut: boolean;
   alloc_handle: handle_t;
   reference: array [id_t] of reference_t;
+
+  -- framer: the newest message has not left it yet, whether it is cut, and whether it is still in the
+  -- scatter's queue
+  framer_open: boolean;
+  framer_cut: boolean;
+  framer_record: boolean;
+  framer_queued: boolean;
 
   -- slot table registers
   current: array [id_t] of slot_t;
@@ -130,6 +141,12 @@ begin
     end;
   end;
   return BATCHES;
+end;
+
+-- only the newest message can still be inside the framer
+function ended(p: position_t): boolean;
+begin
+  return !(framer_open & framer_queued & p = queue_length - 1);
 end;
 
 function oldest_dictionary_to_send(): depth_t;
@@ -209,6 +226,9 @@ begin
       queue[p] := queue[p + 1];
     end;
   end;
+  if framer_open & queue_length = 1 then
+    framer_queued := false;
+  end;
   queue_length := queue_length - 1;
   undefine queue[queue_length];
   if dict_valid then
@@ -216,6 +236,18 @@ begin
   end;
   if line_full then
     line_position := line_position - 1;
+  end;
+end;
+
+-- a message that is not cut leaves the framer at once, because its verdict only lets work go on that waits
+-- for it, and one that is cut leaves it in any later cycle
+procedure framer_takes(r: boolean);
+begin
+  if header_cut then
+    framer_open := true;
+    framer_cut := true;
+    framer_record := r;
+    framer_queued := true;
   end;
 end;
 
@@ -237,18 +269,23 @@ begin
   queue[queue_length] := m;
   queue_length := queue_length + 1;
   alloc_handle := h;
+  framer_takes(true);
 end;
 
+-- the stream sees a cut dictionary batch as one that the walker rejected
 procedure bind_dictionary();
 var
   i: id_t;
   m: message_t;
+  rejected: boolean;
 begin
   i := header_id;
+  rejected := header_error | header_cut;
   undefine m;
   m.kind := header_kind;
   m.id := i;
   m.walk_error := header_error;
+  m.cut := header_cut;
   if header_kind = REPLACEMENT then
     if exists h: handle_t do
          h < batches & batch[h].stage != DONE & batch[h].slots[i] = other(current[i])
@@ -262,10 +299,10 @@ begin
     if VARIANT = NO_SLOT_BYPASS then
       current[i] := other(current[i]);
     end;
-    reference[i].valid := !header_error;
-    reference[i].entries := (header_error ? 0 : 1);
+    reference[i].valid := !rejected;
+    reference[i].entries := (rejected ? 0 : 1);
   else
-    if header_error | !reference[i].valid | reference[i].entries = CAPACITY then
+    if rejected | !reference[i].valid | reference[i].entries = CAPACITY then
       reference[i].valid := false;
       reference[i].entries := 0;
     else
@@ -276,6 +313,7 @@ begin
   m.progress := SEND_BEGIN;
   queue[queue_length] := m;
   queue_length := queue_length + 1;
+  framer_takes(false);
 end;
 
 startstate "reset"
@@ -285,7 +323,12 @@ begin
   undefine header_kind;
   undefine header_id;
   undefine header_error;
+  undefine header_cut;
   undefine alloc_handle;
+  framer_open := false;
+  undefine framer_cut;
+  undefine framer_record;
+  undefine framer_queued;
   for i: id_t do
     reference[i].valid := false;
     reference[i].entries := 0;
@@ -320,9 +363,13 @@ begin
   undefine finish_slots;
 end;
 
-ruleset choice: choice_t; i: id_t; engine_ready: boolean; engine_done: boolean; writes: boolean do
+ruleset choice: choice_t; i: id_t; engine_ready: boolean; engine_done: boolean; writes: boolean;
+        cut: boolean; framer_end: boolean do
   rule "clock"
     (walker != WALKER_IDLE -> choice = NOTHING) &
+    (cut -> (choice = NEW_RECORD | choice = NEW_REPLACEMENT | choice = NEW_DELTA)) &
+    (choice != NOTHING -> !framer_open) &
+    (framer_end -> (framer_open & walker != WALKER_HEADER)) &
     (engine_done -> exists h: handle_t do h < batches & batch[h].stage = TAKEN end) &
     (writes -> (queue_length > 0 & queue[0].kind = RECORD_BATCH & !queue[0].written))
   ==>
@@ -341,6 +388,7 @@ ruleset choice: choice_t; i: id_t; engine_ready: boolean; engine_done: boolean; 
     old_current: array [id_t] of slot_t;
     old_count: array [id_t] of array [slot_t] of count_t;
     old_sequencer_valid: array [id_t] of boolean;
+    store_waits: boolean;
     h: count_t;
     p: depth_t;
   begin
@@ -394,6 +442,7 @@ ruleset choice: choice_t; i: id_t; engine_ready: boolean; engine_done: boolean; 
       undefine header_kind;
       undefine header_id;
       undefine header_error;
+      undefine header_cut;
     elsif walker = WALKER_ALLOC then
       batch[alloc_handle].stage := ALLOCATED;
       undefine alloc_handle;
@@ -472,8 +521,12 @@ ruleset choice: choice_t; i: id_t; engine_ready: boolean; engine_done: boolean; 
       just_loaded := false;
     end;
 
-    -- store pipeline on clk_core
-    if line_full then
+    -- store pipeline on clk_core; an END waits for the framer's verdict on its batch
+    store_waits := line_full & line_command = DICT_END & VARIANT != CUT_END_EARLY;
+    if store_waits then
+      store_waits := !ended(line_position);
+    end;
+    if line_full & !store_waits then
       p := line_position;
       switch line_command
       case DICT_BEGIN:
@@ -511,6 +564,16 @@ ruleset choice: choice_t; i: id_t; engine_ready: boolean; engine_done: boolean; 
           end;
         end;
       case DICT_END:
+        -- a cut batch is refused at END as one that the walker rejected
+        if queue[p].cut & ended(p) then
+          if store_verdict = ACCEPTED & queue[p].kind = DELTA then
+            version[queue[p].id][queue[p].slot].open := false;
+          end;
+          store_verdict := CUT;
+        end;
+        if store_verdict = ACCEPTED & queue[p].cut then
+          error "cut dictionary batch becomes readable";
+        end;
         if store_verdict = ACCEPTED then
           if queue[p].kind = DELTA then
             if VARIANT != EARLY_COMMIT then
@@ -581,13 +644,28 @@ ruleset choice: choice_t; i: id_t; engine_ready: boolean; engine_done: boolean; 
     end;
 
     -- sequencer event ready: a record batch event needs its allocation first
-    event_ready := !(queue_length > 0 & queue[0].kind = RECORD_BATCH) |
-                   (first_unevented() < BATCHES & first_stage(ALLOCATED) = first_unevented());
+    -- framer's verdict on the newest message
+    if framer_end then
+      if !framer_queued & framer_cut & framer_record then
+        error "cut record batch released as accepted";
+      end;
+      framer_open := false;
+      undefine framer_cut;
+      undefine framer_record;
+      undefine framer_queued;
+    end;
+
+    -- sequencer event ready: an event needs its message to have left the framer, and a record batch event
+    -- its allocation
+    event_ready := (queue_length = 0 | VARIANT = CUT_EVENT_EARLY | ended(0)) &
+                   (!(queue_length > 0 & queue[0].kind = RECORD_BATCH) |
+                    (first_unevented() < BATCHES & first_stage(ALLOCATED) = first_unevented()));
 
     -- walker takes a new header
     if walker = WALKER_IDLE & choice != NOTHING then
       walker := WALKER_HEADER;
       header_error := false;
+      header_cut := cut;
       switch choice
       case NEW_RECORD:
         header_kind := RECORD_BATCH;

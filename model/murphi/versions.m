@@ -15,6 +15,7 @@ const
   REJECT_KEEPS_VALID: 4;
   OVERFLOW_DISCARDS: 5;
   REJECT_NOT_SENT: 6;
+  CUT_END_EARLY: 7;
 
 type
   id_t: scalarset(IDS);
@@ -25,7 +26,7 @@ type
   depth_t: 0..DEPTH;
   position_t: 0..DEPTH-1;
   kind_t: enum { RECORD_BATCH, REPLACEMENT, DELTA };
-  verdict_t: enum { ACCEPTED, WALK_ERROR, OVERFLOW, INVALID };
+  verdict_t: enum { ACCEPTED, WALK_ERROR, OVERFLOW, INVALID, CUT };
   stage_t: enum { FREE, BOUND, ALLOCATED, RELEASED };
   phase_t: enum { SEND_BEGIN, SEND_LINE, SEND_END, WAIT_DONE, DONE };
   command_t: enum { DICT_BEGIN, DICT_LINE, DICT_END };
@@ -57,12 +58,14 @@ type
     blockers: array [handle_t] of boolean;
     phase: phase_t;
     verdict: verdict_t;
+    cut: boolean;
   end;
 
   header_t: record
     kind: kind_t;
     id: id_t;
     walk_error: boolean;
+    cut: boolean;
   end;
 
 var
@@ -74,6 +77,11 @@ var
 
   -- the stream's own view of each id's current version
   reference: array [id_t] of reference_t;
+
+  -- framer: the newest message is cut and has not left it yet, and whether that message is still in the
+  -- scatter's queue
+  framer_open: boolean;
+  framer_queued: boolean;
 
   -- slot table
   current: array [id_t] of slot_t;
@@ -106,6 +114,12 @@ var
 function other(s: slot_t): slot_t;
 begin
   return 1 - s;
+end;
+
+-- only the newest message can still be inside the framer
+function ended(p: position_t): boolean;
+begin
+  return !(framer_open & framer_queued & p = queue_length - 1);
 end;
 
 function sending(f: phase_t): boolean;
@@ -231,6 +245,9 @@ begin
       queue[p] := queue[p + 1];
     end;
   end;
+  if framer_open & queue_length = 1 then
+    framer_queued := false;
+  end;
   queue_length := queue_length - 1;
   undefine queue[queue_length];
   if store_active then
@@ -245,6 +262,8 @@ begin
   undefine header;
   alloc_pending := false;
   undefine alloc_handle;
+  framer_open := false;
+  undefine framer_queued;
   for i: id_t do
     reference[i].valid := false;
     reference[i].entries := 0;
@@ -294,6 +313,16 @@ begin
   return queue_length < DEPTH & (k = REPLACEMENT -> replacement_ready(i));
 end;
 
+-- a message that is not cut leaves the framer at once, because its verdict only lets work go on that waits
+-- for it, and one that is cut leaves it at any later step
+procedure framer_takes(c: boolean);
+begin
+  if c then
+    framer_open := true;
+    framer_queued := true;
+  end;
+end;
+
 procedure bind_record();
 var
   h: handle_t;
@@ -323,7 +352,8 @@ begin
   undefine header;
 end;
 
-procedure bind_dictionary(k: kind_t; i: id_t; e: boolean);
+-- the stream sees a cut dictionary batch as one that the walker rejected
+procedure bind_dictionary(k: kind_t; i: id_t; e: boolean; c: boolean);
 var
   m: message_t;
 begin
@@ -331,6 +361,7 @@ begin
   m.kind := k;
   m.id := i;
   m.walk_error := e;
+  m.cut := c;
 
   if k = REPLACEMENT then
     for h: handle_t do
@@ -340,10 +371,10 @@ begin
     if VARIANT = ENGINE_RELEASE then
       released[i][current[i]] := false;
     end;
-    reference[i].valid := !e;
-    reference[i].entries := (e ? 0 : 1);
+    reference[i].valid := !(e | c);
+    reference[i].entries := (e | c ? 0 : 1);
   else
-    if e | !reference[i].valid | reference[i].entries = CAPACITY then
+    if e | c | !reference[i].valid | reference[i].entries = CAPACITY then
       reference[i].valid := false;
       reference[i].entries := 0;
     else
@@ -355,12 +386,15 @@ begin
 
   queue[queue_length] := m;
   queue_length := queue_length + 1;
+  framer_takes(c);
   walker_busy := false;
   undefine header;
 end;
 
+-- the framer announces the next message only after the last one has left it. only replacements are cut
+-- here, because a cut delta and a cut record batch meet the same waits in the pipeline model
 rule "walker walks a record batch header"
-  !walker_busy & !alloc_pending
+  !walker_busy & !alloc_pending & !framer_open
 ==>
 begin
   if record_ready() then
@@ -372,18 +406,19 @@ begin
   end;
 end;
 
-ruleset k: kind_t; i: id_t; e: boolean do
+ruleset k: kind_t; i: id_t; e: boolean; c: boolean do
   rule "walker walks a dictionary batch header"
-    !walker_busy & !alloc_pending & k != RECORD_BATCH & (k = DELTA -> !e)
+    !walker_busy & !alloc_pending & !framer_open & k != RECORD_BATCH & (k = DELTA -> !e) & (c -> (k = REPLACEMENT & !e))
   ==>
   begin
     if dictionary_ready(k, i) then
-      bind_dictionary(k, i, e);
+      bind_dictionary(k, i, e, c);
     else
       walker_busy := true;
       header.kind := k;
       header.id := i;
       header.walk_error := e;
+      header.cut := c;
     end;
   end;
 end;
@@ -399,7 +434,16 @@ rule "slot table binds a waiting dictionary batch"
   walker_busy & header.kind != RECORD_BATCH & dictionary_ready(header.kind, header.id)
 ==>
 begin
-  bind_dictionary(header.kind, header.id, header.walk_error);
+  bind_dictionary(header.kind, header.id, header.walk_error, header.cut);
+end;
+
+-- the framer's verdict on the newest message, which may come after its writes or its dictionary lines
+rule "framer ends the cut message"
+  framer_open & !walker_busy
+==>
+begin
+  framer_open := false;
+  undefine framer_queued;
 end;
 
 rule "walker sends the batch allocation"
@@ -469,6 +513,13 @@ begin
     if !store_active | store_position != p then
       error "END outside its dictionary batch";
     end;
+    -- a cut replacement is refused at END, which leaves its slot as the BEGIN left it
+    if queue[p].cut & ended(p) then
+      store_verdict := CUT;
+    end;
+    if store_verdict = ACCEPTED & queue[p].cut then
+      error "cut dictionary batch becomes readable";
+    end;
     if store_verdict = ACCEPTED then
       if queue[p].kind = DELTA then
         version[i][s].entries := version[i][s].entries + 1;
@@ -491,6 +542,7 @@ end;
 ruleset p: position_t do
   rule "scatter sends a dictionary command"
     p < queue_length & queue[p].kind != RECORD_BATCH & sending(queue[p].phase) &
+    (queue[p].phase = SEND_END -> (ended(p) | VARIANT = CUT_END_EARLY)) &
     (forall q: position_t do
       q < p -> (queue[q].kind = RECORD_BATCH | !sending(queue[q].phase))
     end)
