@@ -485,13 +485,45 @@ error.
 A stream that ends at a message boundary without that marker is not an
 error.
 
-A stream that ends inside a message is outside the accepted format.
-When it ends inside the 8-byte prefix, no message is announced, and
-STREAM_LOST is recorded under the index of the next message.
+A stream that ends inside a message is outside the accepted format, and the
+block never lets the cut message reach the query engine as accepted.
+When the stream ends inside the 8-byte prefix, no message is announced,
+STREAM_LOST is recorded under the index of the next message, and nothing is
+written, no descriptor is released and no dictionary changes.
 When it ends inside the metadata or body, the cut message records
 STREAM_LOST once under its own index, and the block completes its metadata
-and body with zero bytes.
-Its writes and descriptor are not specified.
+and body with zero bytes and walks the completed metadata.
+The message then ends as the table gives.
+
+.. list-table:: Messages cut inside their metadata or body
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Walk of the completed metadata
+     - Outcome
+   * - fails before the body length is known
+     - lost like any message whose walk fails there (section Error codes),
+       with no descriptor
+   * - reads a RecordBatch and its body length
+     - rejected like a record batch that the walker rejects (section Write
+       master), with one descriptor in stream order whose error code is
+       STREAM_LOST, whatever else the walk finds, and whose other fields
+       are those that the walk reached
+   * - reads a DictionaryBatch and binds its slot
+     - ends as a dictionary batch that the walker rejects, as the query
+       engine reads it (section Write master)
+   * - reads any other message
+     - rejected with STREAM_LOST
+
+Apart from a lost message, a cut message records no code but STREAM_LOST.
+Every announced cut message counts once in MESSAGES and once in REJECTED,
+and a cut record batch's descriptor counts in RECORD_BATCHES.
+A record batch cut ahead of its header type is read from the zero bytes as
+another message and yields no descriptor.
+DICTIONARY_BATCHES does not count a cut dictionary batch, and whether
+SCHEMAS counts a cut Schema is not defined.
+The next beat after ``s_axis_tlast`` starts a new stream, and the good
+streams before and after a cut are decoded as any other stream.
 
 Flatbuffer fields read
 ----------------------
@@ -629,8 +661,11 @@ above the committed write offsets, and the next batch that passes writes
 over them.
 This holds for every code of the walker that rejects a record batch,
 including TOO_MANY and WALK_RANGE found at the second vector, after the
-buffers vector has streamed.
-Its descriptor carries the walker's error code, and no write offset moves.
+buffers vector has streamed, and for a record batch cut by
+``s_axis_tlast`` (section Stream format accepted), whose missing bytes are
+written as zero.
+Its descriptor carries the walker's error code, or STREAM_LOST for a cut
+batch, and no write offset moves.
 The data in the lines above a region's write offset is therefore not
 defined for the query engine.
 
@@ -640,6 +675,15 @@ A rejected delta leaves its slot's entries and values as they were, and a
 rejected replacement leaves the new slot's memory as it was, with the slot
 neither readable nor open (Specification, section Dictionary versions and
 release).
+To the query engine, a dictionary batch cut by ``s_axis_tlast`` ends the
+same way.
+A cut delta leaves its slot readable with exactly its entries and values
+from before the delta and closed for later deltas, and later descriptors
+carry a valid bit of 0 for the id.
+A cut replacement leaves the slot that was current before it as it was,
+and its new slot neither readable nor open.
+A cut batch may have written its lines into rows of its slot that no read
+returns.
 
 Each buffer is written by one or more INCR bursts.
 A burst does not cross a 4 KB boundary and does not hold bytes of two
@@ -743,7 +787,8 @@ Error codes
        multiple of 8 or 16,384 bytes or more, a walk that fails before the
        body length is known, a body length of 2^32 or more, or a stream that
        ends inside a message or its prefix
-     - lost
+     - lost, or rejected when the stream ends inside a message's metadata
+       or body (section Stream format accepted)
    * - 2
      - WALK_RANGE
      - an access beyond the metadata length, a table beyond the first 2,048
@@ -921,7 +966,8 @@ APB registers
      - RW
      - none
      - region r, write offset in bytes, bits 31:6, advanced by each buffer
-       written and set back for a record batch that the walker rejects
+       written and set back for a record batch that the walker rejects or
+       that is cut by ``s_axis_tlast``
 
 The counters count modulo 2^32 and are cleared only by ``rst_n``.
 Bits not listed read 0 and ignore writes.
@@ -970,8 +1016,8 @@ Order where requests meet
        other, and the order is free.
        A write to one field does not change another field.
        A read returns the offset before or after the buffer's advance.
-       While a record batch that the walker later rejects is in the block,
-       a read can return an offset that the batch advanced.
+       While a record batch that the walker later rejects, or that is cut,
+       is in the block, a read can return an offset that the batch advanced.
        From the cycle in which the batch is rejected, a read returns the
        offset from before the batch, and an offset written by APB after
        that point replaces it.
@@ -1001,7 +1047,7 @@ Order where requests meet
        record batch is released.
        A read of an index that the delta adds gives an error before that
        point and the new data after it.
-   * - query engine read of a slot that a rejected delta was writing
+   * - query engine read of a slot that a rejected or cut delta was writing
      - The slot keeps its data and stays readable with its entries from
        before the delta.
        It is closed for later deltas, and later descriptors carry a valid

@@ -383,6 +383,13 @@ The registers of the parts above their estimate are held as follows.
 Each extractor takes about 1,230 cells, 364 of them registers, which hold
 two descriptor entries of 129 bits and the 102-bit result.
 
+The handling of cut messages (section Cut streams) adds 205 cells, 73 of
+them registers, which gives 97,943 cells and 24,526 registers at commit
+ed6fa14 (``make synth THREADS=4``).
+Most of the registers hold the verdicts of 32 messages in the sequencer and
+the queue of 16 dictionary verdicts in the store.
+The tables above are not redone for it.
+
 Units
 =====
 
@@ -424,9 +431,14 @@ or more (the length passed to the walker has 14 bits), and at a prefix cut
 by ``s_axis_tlast``.
 It is lost after an announced message when the walker reports the body
 length as lost.
-A message cut by ``s_axis_tlast`` records STREAM_LOST, and the framer
-completes its rows and body words with zero bytes, so that the walker and
-the scatter finish it.
+A message cut by ``s_axis_tlast`` inside its metadata or body records
+STREAM_LOST once, under its own index, and the framer completes its rows and
+body words with zero bytes, so that the walker and the scatter finish it.
+As the message leaves, the framer marks it cut (``message_cut`` beside
+``count_message``) unless its body is lost, and the message is then
+rejected (section Error handling).
+The framer announces the next message only after the current one has left,
+so its verdict always concerns the walker's current message.
 After an end-of-stream marker the framer discards the rest of the stream up
 to ``s_axis_tlast`` without an error.
 A stream that ends at a message boundary without that marker is not an
@@ -539,7 +551,13 @@ an open item, its buffers, and a close item.
 The open item is sent at the header hop and carries the body length in
 lines and in bytes.
 The close item is sent once every node and buffer of the batch has been
-checked, after the batch's last buffer, and carries the error code.
+checked, after the batch's last buffer, and carries the error code, which
+is STREAM_LOST when the framer has marked the batch cut.
+A cut that the framer reports after the close item has been sent reaches the
+command builder as a pulse (``batch_cut``), which cannot be mistaken for a
+later batch, because the next message is not announced before the verdict.
+The walker also passes the framer's verdict on every DictionaryBatch whose
+slot was bound to the dictionary store, in stream order.
 Every other announced message gives exactly one message item, ahead of its
 buffers, which carries the message type, the error code, the number of body
 lines and the number of buffers that follow.
@@ -618,6 +636,11 @@ The restore costs no cycle, so the next message's first buffer meets no
 wait after a rejected batch.
 A batch with REGION_LIMIT alone, or with AXI_RESPONSE, keeps its advanced
 offsets.
+The builder keeps the marks of the last record batch past its close, so a
+``batch_cut`` that arrives after the close moves them into the restore mask
+then and empties the region entry, which may hold an advanced offset.
+A ``batch_cut`` that arrives before the close rejects the batch at its
+close.
 
 A one-line buffer takes one ``clk_quarter`` cycle on the W channel, which is
 four core cycles.
@@ -730,6 +753,15 @@ The store reports the completion of each dictionary batch after its last
 line has been written, with DICT_OVERFLOW or DICT_INVALID when it rejects
 the batch, and with no error when it accepts it or when the walker had
 rejected it, so the event keeps the walker's error.
+An END waits for the framer's verdict on its batch, because a body can be
+cut after the batch's last line has been written.
+The walker places the verdicts in a queue of 16, more than the dictionary
+batches that fit between the walker and the store's END.
+A cut batch is refused at its END like one that the walker rejected, so a
+delta leaves its slot's entry count and rows unchanged and closes the slot,
+and a replacement leaves its new slot neither readable nor open.
+The lines of a cut batch are written all the same, in rows that no read
+reaches.
 
 Slot table and sequencer
 ------------------------
@@ -747,6 +779,12 @@ seen one cycle after it, and each binding takes one extra cycle.
 The sequencer queues up to 16 allocated batches, takes one event for every
 message in stream order, and releases each descriptor once its event has
 come.
+It takes an event only after its message has left the framer, and keeps the
+framer's verdict on each message by its index modulo 32 until then.
+Fewer than 32 messages fit between the framer and the sequencer, so the
+entries never wrap, which a simulation assertion checks.
+The event of a cut message takes STREAM_LOST as its code, which the
+sequencer does not record again, because the framer has recorded it.
 Because events follow stream order, all dictionary batches ahead of a record
 batch are complete by then.
 ``qe_batch_ready`` drives only the load enable of the descriptor register,
@@ -817,7 +855,7 @@ release.
    * - accepted
      - new slot readable and open
      - entries appended, slot stays readable and open
-   * - rejected by the walker, after binding
+   * - rejected by the walker, after binding, or cut by ``s_axis_tlast``
      - new slot neither readable nor open
      - slot keeps its data and stays readable, no longer open
    * - DICT_OVERFLOW
@@ -841,7 +879,8 @@ message model and a cycle model of the pipeline, each with two slots, two
 unfinished batches and a capacity of two entries.
 They check that each released batch reads a complete version, that the
 counts match the unfinished batches, that order is kept and that the stream
-progresses.
+progresses, also with messages cut by ``s_axis_tlast`` whose verdict comes
+late, and that no cut dictionary batch becomes readable.
 Each broken variant that drops one of the rules above must fail one of
 these checks.
 The models, their state counts and run times, and what they leave out are
@@ -917,9 +956,10 @@ Error handling
 
 A message ends in one of four ways.
 An accepted message is written in full.
-A rejected message is checked and found faulty, and nothing of it is
-committed, except that a REGION_LIMIT, DICT_OVERFLOW or AXI_RESPONSE error may
-follow part of its writes.
+A rejected message is checked and found faulty, or is cut by
+``s_axis_tlast``, and nothing of it is committed, except that a
+REGION_LIMIT, DICT_OVERFLOW or AXI_RESPONSE error may follow part of its
+writes.
 A record batch that the walker rejects may leave writes above the committed
 write offsets of its regions, because its checks trail its writes, but it
 moves no offset (Interface document, section Write master).
@@ -936,9 +976,47 @@ stream.
 A message whose body is lost, because its walk fails before the body length
 is known or its body length is 2^32 or more, records the walker's code and
 STREAM_LOST and yields no descriptor.
+
 A message with several faults reports one of them.
 The error codes, their order of precedence, their capture in ERROR_CODE and
 the interrupt are listed in the Interface document.
+
+Cut streams
+-----------
+
+A stream that ends inside a message is outside the accepted format, and the
+cut message never reaches the query engine as accepted.
+A cut inside the 8-byte prefix announces no message, records STREAM_LOST
+under the index of the next message, and writes, releases and changes
+nothing.
+A message cut inside its metadata or body records STREAM_LOST once under its
+own index and is completed with zero bytes.
+If its walk fails before the body length is known, it is lost like any other
+such message.
+Otherwise it is walked as completed and ends rejected with STREAM_LOST,
+whatever else its walk finds, and no other code of it is recorded.
+Either way it counts once in MESSAGES and once in REJECTED.
+A cut record batch whose walk reads header type 3 and the body length is
+rejected like a record batch that the walker rejects.
+Its writes lie above the committed write offsets of its regions, no offset
+moves, and it yields one descriptor in stream order with STREAM_LOST in
+bits 115:112, the fields that its walk reached, and a count in
+RECORD_BATCHES.
+A record batch cut ahead of its header type reads as another message from
+the zero bytes and yields no descriptor.
+A cut DictionaryBatch whose slot was bound ends as one that the walker
+rejected after binding (section Dictionary versions and release), and
+DICTIONARY_BATCHES does not count it.
+Whether a cut Schema counts in SCHEMAS is not defined.
+
+The block learns that a message is cut only when the message leaves the
+framer, which can be after the batch's writes, its dictionary lines or its
+close item.
+The sequencer therefore takes a message's event only after the message has
+left the framer, and the dictionary store ends a dictionary batch only after
+the framer's verdict on it has arrived.
+Both waits keep stream order, and for a message that is not cut they end a
+few cycles after its last byte has been taken at the port.
 
 Clocks
 ======
@@ -1665,6 +1743,15 @@ configures 128 regions ahead of the stream.
 Synthesis of that commit gives 97,738 cells (``make synth``), and placement
 gives a worst setup slack of +17.9 ps at SS on ``clk_core``
 (``make place``, endpoint ``u_walker.previous_valid``).
+With the handling of cut messages, commit ed6fa14 gives +21.6 ps there
+(``make place THREADS=4``, endpoint ``u_walker.released[0]``), and the same
+command on commit 3f2f41e, before it, gives +15.2 ps (endpoint
+``u_walker.released[2]``).
+The paths through the new logic keep about 30 ps, as they did before it, so
+the difference lies in the placement.
+The twelve testbench runs of the sign-off list, built by hand as the
+testbench notes give, print the same lines at commit ed6fa14 as at commit
+3f2f41e, FIGURE lines included.
 The worst workload message (message 7) now follows the data path, and the
 worst short message is the first record batch after the reset, whose
 region entry is read from the hint.
