@@ -4,9 +4,9 @@ ipcd protocol models
 
 The dictionary version and release protocol is checked by two Murphi models
 in ``model/murphi``.
-``versions.m`` follows the messages among the walker, the slot table, the
-scatter, the dictionary store, the sequencer and the query engine, one
-message a step.
+``versions.m`` follows the messages among the framer, the walker, the slot
+table, the scatter, the dictionary store, the sequencer and the query
+engine, one message a step.
 ``pipeline.m`` follows the same units one ``clk_core`` cycle a step, with
 their registers, the ``clk_quarter`` phase and only the stalls and bypasses
 of the RTL.
@@ -41,6 +41,15 @@ batch is open, a line or END outside its batch, a line of a rejected batch,
 a done with no batch waiting, a record batch event out of order or before
 its allocation, and a finish of a slot whose count is zero.
 
+A replacement can also be cut by ``s_axis_tlast``.
+The stream sees a cut replacement as one that the walker rejected, but the
+block learns of the cut only when the framer's verdict arrives, which is a
+rule of its own at any later step.
+The walker takes no header until the cut message's verdict has come, the
+scatter sends its lines as for an accepted batch, and its END waits for the
+verdict, which refuses the batch.
+A message that is not cut leaves the framer at once.
+
 Pipeline model
 ==============
 
@@ -73,7 +82,15 @@ descriptor register.
      - one command at a time; a BEGIN is checked one cycle after it is
        taken; entries and readability change at END
    * - event_ready
-     - low for a record batch event until its allocation is queued
+     - low for a record batch event until its allocation is queued, and
+       low for any event while its message is inside the framer
+   * - framer verdict
+     - a free input, for a record batch, replacement or delta that the
+       stream cuts, in any cycle after its binding; the walker takes no
+       header while a cut message is inside the framer
+   * - store END
+     - waits in the line register for the verdict of its batch, and a cut
+       batch is refused there, a delta closing its slot
    * - descriptor register
      - loaded when it is empty or taken; no descriptor is offered in the
        cycle after a load
@@ -99,6 +116,9 @@ Properties
      - record batch events match their batches in stream order, the
        valid vector equals the stream's view when the batch was walked,
        and no descriptor is offered twice
+   * - cut
+     - no cut dictionary batch becomes readable, and no cut record batch is
+       released before its verdict (pipeline model)
    * - deadlock
      - a state with no enabled rule is an error
    * - counts
@@ -123,7 +143,7 @@ but the total count.
 Ids are a scalarset, so states equal up to a renaming of ids are stored
 once.
 
-.. list-table:: Results of ``make -C model/murphi`` with 2 threads
+.. list-table:: Results of ``make model THREADS=4`` at commit 1cc33e6
    :header-rows: 1
    :widths: 30 25 25 20
 
@@ -132,15 +152,19 @@ once.
      - Rules fired
      - Time (s)
    * - ``versions.m``
-     - 12,249,769
-     - 39,828,933
-     - 141
+     - 18,138,349
+     - 59,286,545
+     - 173
    * - ``pipeline.m``
-     - 756,229
-     - 4,364,014
-     - 11
+     - 5,771,901
+     - 35,618,808
+     - 122
 
-The whole run, with all broken variants, takes 3 minutes 20 seconds.
+The whole run, with all broken variants, took 7 minutes 48 seconds on a
+loaded machine with Rumur 2025.02.02, within the limit of 1,200 s for each
+verifier.
+With no message cut, the message model has 12,249,769 states and the
+pipeline model 756,229, as before the framer's verdict was added.
 
 Broken variants
 ===============
@@ -185,6 +209,11 @@ Each must fail, and the Makefile checks its message.
      - valid vector differs from the stream
      - replacement of id 1; two replacements of id 1 that the walker
        rejects; delta of id 1; record batch
+   * - versions 7
+     - a dictionary batch's END does not wait for the framer's verdict
+     - cut dictionary batch becomes readable
+     - replacement of id 1; cut replacement of id 0 whose END goes ahead of
+       its verdict
    * - pipeline 1
      - a replacement takes the slot before the binding
      - replacement resets a slot that a released batch names
@@ -203,6 +232,15 @@ Each must fail, and the Makefile checks its message.
      - valid vector differs from the stream
      - two record batches, then a replacement, with ``qe_batch_ready`` low
        until the replacement's event
+   * - pipeline 5
+     - the store ends a dictionary batch without waiting for the verdict
+     - cut dictionary batch becomes readable
+     - cut replacement whose END reaches the store ahead of its verdict
+   * - pipeline 6
+     - the sequencer takes an event while its message is inside the framer
+     - cut record batch released as accepted
+     - cut record batch whose writes end and whose event is taken ahead of
+       its verdict
 
 Variants 2 and 3 of the message model are the deadlock of two replacements
 without a record batch between them, and the rejected dictionary batch that
@@ -243,6 +281,14 @@ The protocol that passes has these rules, which the RTL follows.
 * The descriptor register is loaded only through its enable, and the head
   of the queue moves one cycle after a load, so no descriptor is offered
   in that cycle.
+* The block learns that a message is cut only from the framer's verdict,
+  which can come after the message's dictionary lines or its writes.
+  The store ends a dictionary batch only with its verdict and refuses a cut
+  one, and the sequencer takes an event only once its message has left the
+  framer.
+  Neither wait changes the order of completion or release, and since the
+  framer announces the next message only after the verdict, the verdict
+  always concerns the newest message.
 
 What the models leave out
 =========================
@@ -250,6 +296,15 @@ What the models leave out
 The models do not cover the data values, the byte layout, the rebasing of
 offsets or the offsets row that two deltas both write, which the testbench
 checks through the dictionary reads.
+A message that is not cut leaves the framer at once, which drops only the
+states in which work waits for a verdict that changes nothing.
+The message model cuts only replacements, because cut deltas took it past
+54 million states, more than four times its size, before the run was
+stopped, and the pipeline model, with one id, cuts record batches,
+replacements and deltas.
+The waits for the verdict cannot hold up the framer, because the realigner
+drops a message's lines without its event or its END, but the models leave
+out the staging ring, so this rests on the RTL.
 The walker rejects only replacements, and deltas are rejected only by the
 store, because walker errors on deltas would double the state count.
 A slot that is not current and that no batch or message names has its
@@ -311,3 +366,17 @@ outcome.
      - record batches with ``qe_batch_ready`` low, then a replacement whose
        event arrives before the descriptors are taken; they keep the
        valid bit clear
+   * - cut replacement and cut delta
+     - a replacement or a delta cut by ``s_axis_tlast`` inside its body, then
+       a delta of the same id and a record batch; the delta is rejected
+       with DICT_INVALID, the batch has the id's valid bit clear, a cut
+       delta's slot reads its entries from before it and a cut
+       replacement's slot gives errors
+   * - cut record batch behind its close
+     - a record batch whose body runs past its last buffer, cut in that
+       tail; one descriptor with STREAM_LOST and the region offsets from
+       before the batch
+
+The committed ``cuts`` run leaves a cut message's descriptor, writes and
+dictionary outcome unchecked (testbench notes, section Cut streams), so the
+last two cases are not yet covered by it.
