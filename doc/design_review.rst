@@ -15,7 +15,7 @@ checks, buffers ahead of nodes, write-offset restore and region hint)
 against the requirements and the specification, and each was checked
 against the RTL of commit a7c0de1 in the simulator before any change.
 Row R25 comes from the ``cuts`` run, once it checked only what the
-documents define.
+documents define, and is closed by the RTL of commit ed6fa14.
 The runs named in the last column are those of the testbench unless the row
 says otherwise, and ``versions.m`` and ``pipeline.m`` are the two Murphi
 models of the protocol models document.
@@ -295,15 +295,21 @@ models of the protocol models document.
        error 0 for it and commits its zero-filled writes, so the query
        engine sees the cut batch as accepted.
      - moderate
-     - The Interface document leaves a cut message's writes and descriptor
-       unspecified (section Stream format accepted), so the block meets it,
-       and no change is made.
-       The query engine can tell the cut batch only by STREAM_LOST and the
-       message index in ERROR_CODE.
-       Whether a cut batch should yield a rejected descriptor, and whether
-       REJECTED counts a cut message, are left open.
-     - ``cuts`` (four cuts, the cut message's writes and descriptor left
-       open)
+     - The outcome of a cut is now defined the same way at every cut point
+       (Interface document, section Stream format accepted).
+       A cut record batch ends as one that the walker rejected, with
+       STREAM_LOST in its descriptor, its writes above the committed write
+       offsets and no offset moved, and a cut dictionary batch ends as a
+       rejected one.
+       Every cut message counts once in REJECTED.
+       The framer marks a message cut as it leaves, and the walker, the
+       command builder, the dictionary store and the sequencer apply that
+       verdict (Specification, section Cut streams).
+       The Murphi models cover the verdict, and their three new broken
+       variants fail.
+     - ``cuts`` (cuts inside a prefix, inside record batch metadata and
+       bodies, and inside a delta's and a replacement's body, each checked
+       exactly against the reference model)
 
 Open rows
 =========
@@ -311,8 +317,6 @@ Open rows
 Rows R5 and R23 are open, because the RTL misses the target that they
 protect, R23 only at a start of the stream that the committed runs do not
 take.
-Row R25 is open on the interface, which leaves a cut batch's descriptor
-undefined.
 Rows R10 and R15 are closed by the command path of the specification's
 section Body latency, with the checks trailing the writes: the bench
 measures 21 cycles on ``workload`` (31 before) and 24 on ``short`` (34
