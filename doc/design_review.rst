@@ -272,17 +272,17 @@ models of the protocol models document.
      - After a wrong guess of a batch's first region, the short-message
        latency was said to reach 25 cycles in some phases of ``clk_quarter``.
      - moderate
-     - Not seen in 48 batches that alternate a validity buffer and none,
-       so that each first region differs from the one before, with 1 to 8
-       rows each.
-       The worst message of the run is the first batch after the reset, at
-       24 cycles.
-       It holds at another phase, though: with the stream of ``short``
-       started later (behind a read-back of the configuration), message 117
-       measured 25 cycles.
-       The hint is left as it is, the run keeps its earlier start, and the
-       case stays open (section Open rows).
-     - ``short`` at 24 cycles; the 25-cycle start is not a committed run
+     - With the stream started at each of the four phases of
+       ``clk_quarter``, ``short`` measured 25 cycles at two of them
+       (message 117, and message 1 at one phase), because the region entry
+       was read a cycle after the buffer's row.
+       The walker now names the first region from the buffer's index as its
+       row is read, two cycles ahead of its item, and the command builder
+       reads that entry into a free macro port at the last address mux
+       (commit c1e9e1e).
+       ``short`` then measures 24 at every phase.
+     - ``short`` and ``workload``, each streamed at all four phases, with
+       the phases checked at the ports
    * - R24
      - The workload table in section Body latency gave the realigner's first
        beat at 14 cycles at most, against 17 in the data path table.
@@ -314,9 +314,7 @@ models of the protocol models document.
 Open rows
 =========
 
-Rows R5 and R23 are open, because the RTL misses the target that they
-protect, R23 only at a start of the stream that the committed runs do not
-take.
+Row R5 is open, because the RTL misses the target that it protects.
 Rows R10 and R15 are closed by the command path of the specification's
 section Body latency, with the checks trailing the writes: the bench
 measures 21 cycles on ``workload`` (31 before) and 24 on ``short`` (34
@@ -336,15 +334,6 @@ before) at commit 92b2aa3, and both runs now fail any message above 24.
      - 24
      - 49
      - Each buffer tail in the last line needs its own W beat.
-   * - R23
-     - body latency, ``short`` started later (core cycles)
-     - 24
-     - 25
-     - After a wrong guess of a batch's first region, the region entry is
-       read one cycle after the buffer's row, and in some phases of
-       ``clk_quarter`` the command then waits a further quarter cycle.
-       Taking the hint from the metadata SRAM's read data one cycle
-       earlier is the fix the reading gave, and it is not made.
 
 The testbench applies ``rst_n`` for the specified 8 core cycles, alone and
 together with ``presetn``, and measures the high and low times of
