@@ -442,3 +442,50 @@ for the command path of the specification's section Body latency
      - 111,152
      - c8a5f01
      - ``release.rst``
+   * - 36, the mutant check alone with ``patience`` = 20 in a scratch copy
+       of the configuration
+     - sign-off, mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3f2f41e
+     - ``mutant_proofs.rst``
+   * - 37, as run 36 with ``patience`` = 4
+     - sign-off, mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3f2f41e
+     - ``mutant_proofs.rst``
+   * - 38 and 39, the rtl check alone on the routed layout of release 1.0,
+       with ``patience`` = 4 and without it
+     - sign-off, rtl only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3f2f41e
+     - ``mutant_proofs.rst``
+   * - 40, the drc check alone on the routed layout of release 1.0 with
+       ``--seed 2``, and the windows drawn by 81 seeds
+     - sign-off, drc only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (sign-off deck)
+     - not run
+     - not run
+     - 3f2f41e
+     - ``release.rst``
