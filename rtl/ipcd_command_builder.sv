@@ -173,6 +173,7 @@ module ipcd_command_builder (
   logic         read_issue;
   logic [6:0]   read_index;
   logic [6:0]   next_guess;
+  logic         hint_read;
 
   assign is_message = item_kind == ITEM_MESSAGE;
   assign is_buffer = item_kind == ITEM_BUFFER;
@@ -263,6 +264,13 @@ module ipcd_command_builder (
 
   assign next_guess = guess_after_entry;
 
+  // region hint of a batch's first buffer
+  // the hint arrives late, from the walker's SRAM read, so it enters the macro
+  // address at the last mux and only into a free port. it skips the entry
+  // compare, because its item comes two cycles later, and a hint that finds
+  // the port busy is dropped for the item's own read
+  assign hint_read = hint_valid & streaming & ~stream_started & ~region_item & port_free;
+
   always_comb begin
     read_issue = 1'b0;
     read_index = guess_index;
@@ -273,15 +281,14 @@ module ipcd_command_builder (
       end else if (region_item && !entry_busy_same) begin
         read_issue = 1'b1;
         read_index = item_index;
-      end else if (hint_valid && streaming && !stream_started && !region_item
-                   && !(entry_state != ENTRY_EMPTY && entry_index == hint_index)) begin
-        // the first buffer of a batch, named by the walker as it is queued
-        read_issue = 1'b1;
-        read_index = hint_index;
       end else if (entry_state == ENTRY_EMPTY) begin
         read_issue = 1'b1;
         read_index = guess_index;
       end
+    end
+    if (hint_read) begin
+      read_issue = 1'b1;
+      read_index = hint_index;
     end
   end
 
@@ -323,6 +330,10 @@ module ipcd_command_builder (
       ram_address = region_req_index;
     end else if (read_issue) begin
       ram_enable = 1'b1;
+    end
+    if (hint_read) begin
+      ram_enable = 1'b1;
+      ram_address = hint_index;
     end
   end
 

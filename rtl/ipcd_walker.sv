@@ -614,10 +614,14 @@ module ipcd_walker #(
   logic [1:0]  fresh_count;
   logic [67:0] fresh_first_entry;
   logic [7:0]  stream_pushes;
+  logic        queue_first;
+  logic        queue_second;
 
   assign fresh_first = inflight & inflight_kind & (|load_first);
   assign fresh_second = inflight & inflight_kind & (|load_second);
   assign fresh_index_second = fresh_index + 8'(fresh_first);
+  assign queue_first = record_batch & fresh_first & queueable(descriptor_first);
+  assign queue_second = record_batch & fresh_second & queueable(descriptor_second);
 
   always_ff @(posedge clk_core) begin
     if (core_reset || accept_message) begin
@@ -625,8 +629,8 @@ module ipcd_walker #(
       fresh_index <= 8'd0;
     end
     else begin
-      fresh_valid[0] <= record_batch & fresh_first & queueable(descriptor_first);
-      fresh_valid[1] <= record_batch & fresh_second & queueable(descriptor_second);
+      fresh_valid[0] <= queue_first;
+      fresh_valid[1] <= queue_second;
       fresh_index <= fresh_index + 8'(fresh_first) + 8'(fresh_second);
     end
   end
@@ -638,9 +642,11 @@ module ipcd_walker #(
 
   assign fresh_count = 2'(fresh_valid[0]) + 2'(fresh_valid[1]);
   assign fresh_first_entry = fresh_valid[0] ? fresh_entry[0] : fresh_entry[1];
-  // the first buffer of a batch names its region ahead of its item
-  assign hint_valid = (fresh_count != 2'd0) & (stream_pushes == 8'd0);
-  assign hint_index = fresh_first_entry[67:61];
+
+  // the first buffer of a batch names its region from the row as it is read,
+  // two cycles ahead of its item
+  assign hint_valid = (queue_first | queue_second) & (fresh_valid == 2'b00) & (stream_pushes == 8'd0);
+  assign hint_index = queue_first ? fresh_index[6:0] : fresh_index_second[6:0];
 
   always_ff @(posedge clk_core) begin
     if (core_reset || accept_message)
