@@ -545,7 +545,8 @@ buffers, which carries the message type, the error code, the number of body
 lines and the number of buffers that follow.
 A lost message has 0 body lines.
 The walker also names the region of a record batch's first buffer to the
-builder as it enters the queue (the hint), a cycle ahead of its item.
+builder in the cycle in which the buffer's row leaves the SRAM (the hint),
+two cycles ahead of its item.
 
 .. list-table:: Message item types
    :header-rows: 1
@@ -633,7 +634,10 @@ layout.
 An entry read ahead after a batch's last buffer is dropped at the close
 item for the first index.
 While the first buffer of a batch has not been accepted, the builder reads
-the region that the walker's hint names, unless the entry already holds it.
+the region that the walker's hint names in the cycle of the hint, if no APB
+access or write-back holds the port.
+A hint that finds the port busy is dropped, and the buffer's item then reads
+its own entry.
 An entry is ready in the cycle after its macro read, and the address and
 the room left are formed in the accept cycle.
 
@@ -1433,7 +1437,7 @@ that it takes beyond that adds to the body latency.
 
 The two tables follow the worst message of each run of commit f70e650
 through the command path, as that RTL takes it, as the microarchitecture
-below budgets it, and as the RTL of commit c60f665 takes it.
+below budgets it, and as the RTL of commit 616f3c4 takes it.
 The messages are message 3 of ``workload`` (a record batch of 5 nodes and
 11 buffers with 3,072 body bytes, the first record batch of its stream) and
 message 1 of ``short`` (the first record batch after the reset).
@@ -1453,7 +1457,7 @@ quarter edges.
    * - Step
      - RTL of f70e650
      - Budget
-     - RTL of c60f665
+     - RTL of 616f3c4
    * - message item (the open item in the budget, sent at the header hop)
      - 18
      - -11
@@ -1462,7 +1466,11 @@ quarter edges.
        the RTL of f70e650, buffers first after it)
      - 4
      - -2
-     - -2
+     - 0
+   * - region hint from the row's read data, and its entry read
+     - none
+     - -1
+     - 1
    * - first buffer out of the extractor and the order check
      - 11
      - (trails)
@@ -1475,7 +1483,7 @@ quarter edges.
        guess in the RTL of f70e650, read from the hint after it)
      - 22
      - 2
-     - 4
+     - 3
    * - first command in the quarter queue
      - 26
      - 6 at most
@@ -1512,7 +1520,7 @@ comes with the last metadata row.
    * - Step
      - RTL of f70e650
      - Budget
-     - RTL of c60f665
+     - RTL of 616f3c4
    * - last metadata row written
      - 0
      - 0
@@ -1527,6 +1535,10 @@ comes with the last metadata row.
      - 11
      - 9
      - 9
+   * - region hint from the row's read data, and its entry read
+     - none
+     - 10
+     - 10
    * - last check and message end
      - 19
      - (trails)
@@ -1536,29 +1548,32 @@ comes with the last metadata row.
      - 21
      - 12
      - 12
-   * - buffer accepted, after a wrong index guess in both
+   * - buffer accepted, after a wrong index guess in all three
      - 24
-     - 13
-     - 13
+     - 12
+     - 12
    * - command in the quarter queue
      - 26
-     - 17 at most
-     - 14
+     - 16 at most
+     - 16
    * - realigner fires the beat
      - 30
-     - 21 at most
-     - 18
+     - 20 at most
+     - 20
    * - last W beat
      - 34
-     - 25 at most
-     - 22
+     - 24 at most
+     - 24
 
-With the region entry guessed, as for every later batch of a stream with
-one layout, the builder accepts the buffer in cycle 12 and the last W beat
-comes by cycle 24.
-The budget misses 24 cycles by one only for the first record batch after
-a reset, and only when its buffer is accepted in the cycle after a quarter
-edge.
+The entry of the batch's first buffer is ready in cycle 12, in which the
+buffer's item arrives, both when the builder guessed it, as for every later
+batch of a stream with one layout, and when the hint corrects a wrong
+guess.
+The buffer is therefore accepted in cycle 12 at every phase of
+``clk_quarter``, and the last W beat comes 21 to 24 cycles after the last
+body beat, depending on where the next quarter edge falls.
+In the committed run the accept cycle ends at a quarter edge, which is the
+latest case, and message 1 measures 24.
 The wait for the quarter edge cannot be budgeted closer, because a path
 from the command register straight into the realigner would have one core
 period for the line select and the 512-bit shift.
@@ -1598,11 +1613,22 @@ before.
 
 The buffers vector streams ahead of the nodes vector when the metadata fits
 the SRAM, because the commands depend on it.
-The walker names the region of a batch's first buffer as it queues it, and
-the builder reads that entry while it waits, so that a wrong guess of the
-first index costs one cycle instead of three.
+The walker names the region of a batch's first buffer from the metadata
+SRAM's read data, in the cycle after the buffer's row is read, and the
+builder reads that entry in the same cycle.
+The entry is then ready in the cycle in which the buffer's item arrives, two
+cycles later, so a wrong guess of the first index costs no cycle.
 An entry is ready in the cycle after its macro read, with the address and
 the room formed in the accept cycle.
+
+The hint runs in one core cycle from the metadata SRAM's read data through
+the descriptor select and the queue checks of the walker to the address of
+the region macros.
+To keep that path short, the builder reads a hint without comparing it with
+the entry, takes it into the macro address at the last mux, and takes it
+only when no APB access or write-back holds the port.
+A hint that finds the port busy is dropped, and the item then reads its own
+entry, two cycles later than the hint would have.
 
 Dictionary batches keep their order and their commands.
 Their buffers still wait in the queue until the batch has been checked, and
@@ -1623,12 +1649,13 @@ walker waits only while the queue has fewer than six free entries.
 Measured figures
 ----------------
 
-The figures below are those of commit c60f665, each from one run of the
-bench in the simulator that the sign-off command runs it in
-(``+test=workload``, ``+test=short`` and ``+test=padding8``).
+The figures below are those of commit 616f3c4, each from one run of the
+bench in the simulator that the sign-off command runs it in, built as the
+testbench notes give (``+test=workload``, ``+test=short`` and
+``+test=padding8``, with ``+period_ns=0.888889``).
 The RTL of commit f70e650 measured 31, 34 and 52 cycles on the same runs.
 
-.. list-table:: Measured on the testbench runs, ``EXTRACTORS`` = 4, commit c60f665
+.. list-table:: Measured on the testbench runs, ``EXTRACTORS`` = 4, commit 616f3c4
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1643,7 +1670,7 @@ The RTL of commit f70e650 measured 31, 34 and 52 cycles on the same runs.
    * - body latency, one-column batches of 64 bytes (core cycles)
      - ``short``
      - 24
-     - 22
+     - 24
    * - body latency, 8-byte padding (core cycles)
      - ``padding8``
      - 24
@@ -1654,20 +1681,74 @@ The RTL of commit f70e650 measured 31, 34 and 52 cycles on the same runs.
      - 1.0
 
 Both figures of the target are met.
+The worst workload message (message 7) follows the data path, and the worst
+short message is the first record batch after the reset, whose region entry
+is read from the hint.
+The twelve runs of the sign-off list pass, and every FIGURE line of them is
+the same as on the RTL of commit 3f2f41e.
 
-The RTL and cases of commit 9632e12, whose ``short`` case adds a rejected
-batch of 24 one-line buffers and 48 batches that alternate a validity
-buffer and none, give 21 on ``workload``, 24 on ``short`` and 49 on
-``padding8`` in the same simulator.
-The worst ``short`` message is still the first record batch after the
-reset, which now meets a later phase of ``clk_quarter`` because the case
-configures 128 regions ahead of the stream.
-Synthesis of that commit gives 97,738 cells (``make synth``), and placement
-gives a worst setup slack of +17.9 ps at SS on ``clk_core``
-(``make place``, endpoint ``u_walker.previous_valid``).
-The worst workload message (message 7) now follows the data path, and the
-worst short message is the first record batch after the reset, whose
-region entry is read from the hint.
+The figure of ``short`` depends on the phase of ``clk_quarter`` at which the
+stream starts.
+The table gives the worst message of ``short`` with the stream started 0 to
+3 core cycles after the configuration writes, and started behind a
+read-back of the configuration with the same delays.
+These starts were run with a copy of the testbench that adds the delay and
+the read-back to ``short``, which is not a committed run, on the RTL of
+commit 616f3c4 and on that of commit 3f2f41e, whose hint came from the
+stream register a cycle later.
+
+.. list-table:: Worst body latency of ``short`` by start of the stream (core cycles)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Start of the stream
+     - RTL of 3f2f41e
+     - RTL of 616f3c4
+   * - after the configuration writes (the committed run)
+     - 24
+     - 24
+   * - 1 core cycle later
+     - 23
+     - 23
+   * - 2 core cycles later
+     - 25 (message 117)
+     - 22
+   * - 3 core cycles later
+     - 25 (messages 1 and 117)
+     - 21
+   * - behind the read-back
+     - 25 (message 117)
+     - 22
+   * - behind the read-back, 1 core cycle later
+     - 25 (messages 1 and 117)
+     - 21
+   * - behind the read-back, 2 core cycles later
+     - 24
+     - 24
+   * - behind the read-back, 3 core cycles later
+     - 23
+     - 23
+
+With the hint from the stream register, the entry of a batch's first buffer
+was ready a cycle after its item after a wrong guess.
+Message 117, the first batch behind the rejected batch of 24 buffers, and
+message 1 were then accepted in cycle 13, and where that cycle ended at a
+quarter edge the command waited a further quarter cycle, for 25 cycles.
+``workload``, whose committed run starts behind the read-back, measures 21
+at all four delays on both commits.
+
+Synthesis of commit 616f3c4 gives 99,202 cells, 24,453 of them registers
+(``make synth``), against 97,738 for commit 3f2f41e.
+The hint adds a few gates and no register.
+Most of the difference lies in the buffer queue (1,194 cells), which the
+change does not touch, and comes from synthesis mapping it otherwise in the
+new netlist.
+Placement (``make place THREADS=4``) gives a worst setup slack at SS on
+``clk_core`` of +20.4 ps, at ``u_walker.last_row_index[6]`` from
+``u_walker.lane_value[3][0]``, against +15.2 ps for commit 3f2f41e, at
+``u_walker.released[2]`` from ``u_walker.vector_position[0][0]``.
+The path of the hint, from the read data of the metadata SRAM to the
+address of the region macros, has +57.0 ps.
 
 With buffers padded only to 8 bytes, the last body line can hold the tails
 of up to eight buffers.
