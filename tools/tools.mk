@@ -29,3 +29,23 @@ equivalence = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh
 
 # gate-level checks of the project's own: scan shift and unknown outputs after reset
 include $(dir $(lastword $(MAKEFILE_LIST)))simulate.mk
+
+# mutant proofs of the framer: eqcheck against gatesyn's netlist of the mutant
+mutant_proof = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/mutant_proof.sh
+MUTANT_OUT ?= build/mutant_proof
+mutant_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: mutant-proof mutant-proof-negative
+
+# mutant 7 of the sign-off draw: the last-lane term at position 5 stuck at 0 in end_partial
+mutant-proof:
+	$(mutant_proof) 5 $(MUTANT_OUT)/position_5
+
+# the same term at position 1, which clean_end reads, must give a difference
+mutant-proof-negative:
+	mkdir -p $(MUTANT_OUT)
+	$(mutant_proof) 1 $(MUTANT_OUT)/position_1 > $(MUTANT_OUT)/position_1.txt || true
+	cat $(MUTANT_OUT)/position_1.txt
+	grep -q '^mutant proof: fail, the mutant at position 1 differs' $(MUTANT_OUT)/position_1.txt
+
+.DEFAULT_GOAL := $(mutant_default_goal)
