@@ -104,3 +104,53 @@ Both runs ran the same proof command, with the same conflict limits, so
 ``patience`` does not make the rtl check a full proof either.
 The 13 points include ``u_dictionary.batch_entry_limit[0]``,
 ``u_dictionary.batch_value_rows[9]`` and ``u_framer.msg_meta_length[0]``.
+
+Own proof of survivor 7
+=======================
+
+Mutant 7 sets the term ``3'(i) < window_count && window[i].last`` of the
+framer's last-lane search to 0 at loop position 5, in the logic of
+``end_partial``.
+``clean_end`` reads ``end_partial`` only where ``end_position`` equals
+``need`` - 1, and ``need`` is at most 4, so the term at position 5 should
+reach no output.
+
+``make mutant-proof`` makes this mutant in a copy of
+``rtl/ipcd_framer.sv`` under ``build/`` and has the equivalence tool prove
+it equal to the framer as written, at every output of the module, from a
+reset of one ``clk_core`` tick.
+The equivalence tool reads the mutant as a synthesized netlist, so the
+netlist is first proved equal to the mutant's own text, from the same
+reset, and then to the framer.
+``make mutant-proof-negative`` makes the same change at position 1, which
+``clean_end`` reads, and passes only if the second proof finds a
+difference.
+``tools/README.rst`` gives the command lines.
+
+.. list-table:: Runs at commit 7c92bd4, 2 threads
+   :header-rows: 1
+
+   * - Command
+     - Position
+     - Verdict
+     - Time
+   * - ``make mutant-proof``
+     - 5
+     - equal to the framer from reset
+     - 10 s
+   * - ``make mutant-proof-negative``
+     - 1
+     - differs at ``lost_valid`` in frame 10, so the check passes
+     - 33 s
+
+The same script gave a difference at position 2 (``lost_valid``, frame 10)
+and position 3 (``lost_valid``, frame 12), and proved position 4 equal,
+since ``end_position`` = 4 already leaves ``stream_ends`` low.
+
+Mutant 7 is therefore shown to change no output.
+The proof stands beside the mutant check and does not change its count,
+which still lists the mutant as a survivor, because the check's own proof
+is still stopped by its CPU limit.
+The change that the draw describes was taken to touch ``end_partial``
+alone, with ``end_position`` keeping the term, and the variant in which
+the term is stuck at 0 for both signals was not proved.
