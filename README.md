@@ -61,22 +61,22 @@ Data flow). `EXTRACTORS` stays at 4: no setting from 2 to 6 comes near 50,000 ce
 
 ## Crossing report
 
-The hand-off report of run 34 (`make crossing-report`, `build/flow/views/ipcd_crossings.txt`),
-from the final layout with extracted parasitics: setup slack at SS, hold slack at FF and the
-largest latency difference (capture minus launch, at SS) over the register pairs of each
+The hand-off report of run 41 (`make crossing-report`, `build/flow/views/ipcd_crossings.txt`),
+from the final layout of release 1.1 with extracted parasitics: setup slack at SS, hold slack at FF
+and the largest latency difference (capture minus launch, at SS) over the register pairs of each
 directed pair of synchronous clocks. Paths into clock gate enables are listed in the report but
 not judged on the difference.
 
 | Launch | Capture | Endpoints | Setup at SS (ps) | Hold at FF (ps) | Largest difference (ps) | Target |
 |---|---|---|---|---|---|---|
-| `clk_core` | `clk_half` | 1,763 | 154.4 | 14.3 | 54.9 | 80, met |
-| `clk_core` | `clk_quarter` | 429 | 269.7 | 18.3 | 42.8 | 80, met |
-| `clk_half` | `clk_core` | 1,895 | 93.3 | 37.0 | -54.4 | 80, met |
-| `clk_half` | `clk_quarter` | 8 | 1,235.6 | 37.0 | -12.7 | 80, met |
-| `clk_quarter` | `clk_core` | 1,554 | 59.3 | 39.5 | -45.2 | 80, met |
-| `clk_quarter` | `clk_half` | 1 | 1,119.4 | 56.6 | 12.6 | 80, met |
-| `clk_quarter` | `clk_quarter_out` | 629 | 1,365.7 | 27.8 | 49.3 | 80, met |
-| `clk_quarter_out` | `clk_quarter` | 160 | 1,261.0 | 40.8 | -49.8 | 80, met |
+| `clk_core` | `clk_half` | 1,763 | 128.1 | 14.6 | 54.4 | 80, met |
+| `clk_core` | `clk_quarter` | 429 | 369.7 | 17.9 | 42.5 | 80, met |
+| `clk_half` | `clk_core` | 1,896 | 80.4 | 33.9 | -51.2 | 80, met |
+| `clk_half` | `clk_quarter` | 8 | 1,172.5 | 30.3 | -2.8 | 80, met |
+| `clk_quarter` | `clk_core` | 1,556 | 60.6 | 34.2 | -40.9 | 80, met |
+| `clk_quarter` | `clk_half` | 1 | 1,064.4 | 50.4 | 0.9 | 80, met |
+| `clk_quarter` | `clk_quarter_out` | 629 | 1,384.0 | 18.8 | 57.7 | 80, met |
+| `clk_quarter_out` | `clk_quarter` | 160 | 1,330.0 | 48.5 | -57.7 | 80, met |
 
 ## Open items
 
