@@ -114,12 +114,18 @@ Not checked, or open
 
 - The ``short`` figure is measured at the phases of ``clk_quarter`` that its
   messages happen to meet; the others are not measured (R23).
+  The run now streams its case at all four phases, and the RTL of commit
+  c1e9e1e meets 24 cycles at each (design review, row R23).
 - A rejected record batch of many one-line buffers is slow to drain: with
   128 one-line buffers in 64 columns the batch's own last W beat came 293
   cycles after its last body beat, and with 64 a later short message took
   103 cycles, in runs of a scratch case that is not committed.
-  No committed run covers it, and the cause, the write path's rate on
-  one-line buffers, is not analysed.
+  No committed run covered it then, and the cause, the write path's rate
+  on one-line buffers, is not analysed.
+  The ``errors`` case now holds such a batch, and the ``errors`` run
+  measures 292 cycles from its last body beat to its last W beat, with the
+  stream stalled for 263 of them (testbench notes, section Rejected batch of
+  one-line buffers).
 - The 8-byte padding figure stays unmet by design (49 cycles).
 - The mutant score fell from 25 to 23 of 30 with the change and is 24 of 30
   after the per-message latency check and the empty nodes vector beyond the
