@@ -11,8 +11,8 @@ shift.
 
 ![Layout](runs/layout.png)
 
-The picture is the routed layout of run 32 (commit bac3c8a), which runs 33 and 34 rebuilt with
-the same final DEF, without its wires, drawn by `make picture`. The 13 macros are green and named, and the standard-cell area is shaded by
+The picture is the routed layout of release 1.1 (run 41, commit 19aced0), without its wires,
+drawn by `make picture`. The 13 macros are green and named, and the standard-cell area is shaded by
 placement density in 5 um squares, dark blue where it is sparse. The staging macros stand in two
 columns in the east strip, the dictionary macros on the north edge, the metadata SRAM on the west
 edge and the two region table macros in the centre. The die is 179.658 um by 224.100 um, the
@@ -20,39 +20,41 @@ outline fixed at the RTL freeze.
 
 The job is done when sign-off passes and the crossing report meets the crossing skew target.
 
-Release 1.0 is commit c8a5f01. Run 34 is `make signoff` on a clean clone of it: the layout from
-the committed files, the hand-off views with the crossing report, the project's own checks and
-the sign-off command's full run. It ended SIGNOFF OPEN: 27 checks passed, including the lock, and the only open item is the mutant score, listed in `signoff/pending`. Run 35 is `make release` on the same
-clone and layout, the sign-off command with its release bars, and it ended SIGNOFF FAIL on that item alone (28 passed)
-(`runs/release.rst`). The crossing report meets the 80 ps target on every pair of synchronous
-clocks (below). The block is **not signed off**: the mutant score stays open, and so do the
-items listed below, each with its figure and cause.
+Release 1.1 is commit 19aced0 (`runs/release_1_1.rst`). It takes the short-message latency to 24
+core cycles at every phase of `clk_quarter` (design review R23) and makes a message cut by
+`s_axis_tlast` end as a rejected one (R25). Run 41 is `make signoff` on a clean clone of it: the
+layout from the committed files, the hand-off views with the crossing report, the project's own
+checks and the sign-off command's full run. @@VERDICT41@@ Run 42 is `make release` on the same
+clone and layout, the sign-off command with its release bars: @@VERDICT42@@ The crossing report
+meets the 80 ps target on every pair of synchronous clocks (below). @@SIGNEDOFF@@
 
-The RTL was frozen at commit 236ccf8 (run 25). The freeze was lifted once, on the report of run
-25's body latency figures, for the command path with trailing checks (`runs/command_path.rst`);
-an RTL change needs such a reason and a record in `runs/`.
+Release 1.0 is commit c8a5f01 (runs 34 and 35, `runs/release.rst`).
+
+The RTL was frozen at commit 236ccf8 (run 25). The freeze was lifted for the command path with
+trailing checks (`runs/command_path.rst`) and for design review rows R23 and R25
+(`runs/release_1_1.rst`); an RTL change needs such a reason and a record in `runs/`.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| setup in func and shift, SS, TT and FF, extracted parasitics | met | met, worst +21.3 ps (func, SS) | run 34, c8a5f01 |
-| hold in func and shift, SS, TT and FF | met | met, worst +4.1 ps (shift, FF) | run 34, c8a5f01 |
-| insertion delay at SS | 350 ps `clk_core`, 420 ps divided clocks | 331.2 ps `clk_core`, 370.4 ps `clk_half`, 367.6 ps `clk_quarter` (largest) | run 34, c8a5f01 |
-| skew within each domain | 80 ps | 22.1, 18.8 and 21.7 ps | run 34, c8a5f01 |
-| latency difference at each crossing among the synchronous clocks | 80 ps | at most 54.9 ps (`clk_core` to `clk_half`, crossing report) | run 34, c8a5f01 |
-| crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; sign-off passes sdc, constrained, exceptions and crossings | run 34, c8a5f01 |
-| static IR drop at SS | 3% | 1.38% VDD, 1.98% VSS | run 34, c8a5f01 |
-| body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 34, c8a5f01 |
-| body latency, 64-byte padding, no backpressure | 24 core cycles | 21 (`workload`), 24 (`short`); 25 at a later start of `short`, not a committed run (open) | bench, run 34, c8a5f01 |
-| body latency, 8-byte padding | unmet by design for 3 or more tails in a line | 49 | bench `padding8`, run 34, c8a5f01 |
-| line and branch coverage | 90% | 97.47% of lines, 96.19% of branches | run 34, c8a5f01 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30, 15 of 20 in control logic (open) | run 34, c8a5f01 |
-| SLVT share of cells | at most 35% | 5.50% of standard cells | run 34, c8a5f01 |
-| outline and utilization | 54% at the freeze, die at most 40,262 um2 | core 177.498 x 221.940 um, die 40,261.4 um2; 54.9% at the floorplan, 61.8% placed | run 34, c8a5f01 |
-| scan | 16 chains within 10% of each other | 16 chains of 1,527 to 1,528 flops, 3 lockup latches, shifted through in simulation | run 34, c8a5f01 |
-| size | about 50,000 cells in the requirements, planned at 97,780 by unit | 97,738 cells synthesized (`EXTRACTORS` = 4), 111,152 cells placed and routed | `make unit-cells` at 92b2aa3; run 34, c8a5f01 |
-| power at SS, workload | estimate | 83.3 mW | run 34, c8a5f01 |
+| setup in func and shift, SS, TT and FF, extracted parasitics | met | @@SETUP@@ | run 41, 19aced0 |
+| hold in func and shift, SS, TT and FF | met | @@HOLD@@ | run 41, 19aced0 |
+| insertion delay at SS | 350 ps `clk_core`, 420 ps divided clocks | 328.6 ps `clk_core`, 370.5 ps `clk_half`, 369.2 ps `clk_quarter` (largest, `make clock-report`) | run 41, 19aced0 |
+| skew within each domain | 80 ps | 16.9, 18.6 and 15.4 ps | run 41, 19aced0 |
+| latency difference at each crossing among the synchronous clocks | 80 ps | at most 57.7 ps (`clk_quarter` to `clk_quarter_out`, crossing report) | run 41, 19aced0 |
+| crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; sign-off passes sdc, constrained, exceptions and crossings | run 41, 19aced0 |
+| static IR drop at SS | 3% | @@IR@@ | run 41, 19aced0 |
+| body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 41, 19aced0 |
+| body latency, 64-byte padding, no backpressure | 24 core cycles | 21 (`workload`) and 24 (`short`), each the worst over the four phases of `clk_quarter` (25 on `short` with the RTL of release 1.0) | bench, run 41, 19aced0 |
+| body latency, 8-byte padding | unmet by design for 3 or more tails in a line | 49 | bench `padding8`, run 41, 19aced0 |
+| line and branch coverage | 90% | @@COVERAGE@@ | run 41, 19aced0 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | @@MUTANTS@@ | @@MUTRUN@@ |
+| SLVT share of cells | at most 35% | 5.96% of standard cells | run 41, 19aced0 |
+| outline and utilization | 54% at the freeze, die at most 40,262 um2 | core 177.498 x 221.940 um, die 40,261.4 um2; 55.1% at the floorplan, 62.0% placed | run 41, 19aced0 |
+| scan | 16 chains within 10% of each other | 16 chains of 1,532 to 1,533 flops, shifted through in simulation | run 41, 19aced0 |
+| size | about 50,000 cells in the requirements, planned at 97,780 by unit | 99,000 cells synthesized (`EXTRACTORS` = 4), 113,479 standard cells in the final DEF without fill, decap and tap cells | run 41, 19aced0 |
+| power at SS, workload | estimate | @@POWER@@ | run 41, 19aced0 |
 
 Every miss stands in `signoff/pending` with its figure and cause. The specification's planned
 size is corrected to the synthesized function, unit by unit (`doc/specification.rst`, section
@@ -80,22 +82,21 @@ not judged on the difference.
 
 ## Open items
 
-- Mutants: 25 of 30, 15 of 20 in control logic, against 26 of 30 (`signoff/pending`). The `dictionary` run's
-  pass with write responses withheld now catches the walker's `~sending_buffers` term. Four of
-  the five survivors change no port output in any defined cycle under inputs that the interface
-  allows (a redundant term of the framer's last-lane search, a staging macro rewriting its last
-  word in place, extra reads of a dictionary macro, and the write master's response flag on the
-  first edges after reset), and the fifth shows only in `test_mode` with `rst_n` low.
-- Body latency of short messages at a later start of the stream: 25 core cycles (design review
-  R23; the fix, a region hint taken one cycle earlier, is not made).
+- Mutants: @@MUTOPEN@@ The sign-off command's `patience` setting does not reach its
+  mutant proofs, whose CPU limits stay at 20 s and 43 s (runs 36 and 37,
+  `runs/mutant_proofs.rst`), so the row in `signoff/pending` gives the cause as the command's own.
+  An own proof stands in for the framer's redundant term (`make mutant-proof`, which names its tools
+  in `tools/README.rst`).
 - Body latency with 8-byte padding: 49 core cycles, unmet by design.
-- A record batch cut by `s_axis_tlast` inside its message records STREAM_LOST and still yields a
-  descriptor with error 0; the interface leaves a cut message's writes and descriptor open
-  (design review R25). The `cuts` run checks every outcome that the documents define and leaves
-  those out (`tb/README.rst`, section Cut streams).
-- A rejected record batch of many one-line buffers drains slowly (293 cycles for 128 buffers in
-  a scratch case, not a committed run; `runs/command_path.rst`).
-- The release bars are not met (run 35), for the items above that stand in `signoff/pending`.
+- A rejected record batch of 128 one-line buffers takes 292 core cycles from its last body beat to
+  its last W beat, and the stream stalls for 263 of them (`errors` run, `tb/README.rst`).
+- What the sign-off checks leave out by their own notes: the drc check runs the deck on 83 of the
+  die's 414 windows, and run 43 (`--seed 44`) added others, so @@DRCWIN@@ windows of the release
+  layout were checked, and the markers of the 16 rules that stock blocks also break are not judged
+  (`runs/release_1_1.rst`). The rtl check
+  rests on random cycles for 13 of its 76,118 compare points, and `patience` does not change that
+  (runs 38 and 39).
+- A cut Schema's count in SCHEMAS is not defined, and the `cuts` run leaves it open.
 
 ## Layout of the repository
 
