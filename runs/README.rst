@@ -489,3 +489,47 @@ for the command path of the specification's section Body latency
      - not run
      - 3f2f41e
      - ``release.rst``
+   * - 41, ``make signoff`` from a clean clone, release 1.1
+     - GDS, hand-off views, own checks, sign-off
+     - +34.2
+     - 0.0
+     - +5.6 (shift, FF)
+     - not kept
+     - 0
+     - 17,444
+     - 113,479
+     - 19aced0
+     - ``release_1_1.rst``
+   * - 42, ``make release`` on the layout of run 41
+     - sign-off with the release bars
+     - +34.2
+     - 0.0
+     - +5.6 (shift, FF)
+     - not kept
+     - 0
+     - 17,444
+     - 113,479
+     - 19aced0
+     - ``release_1_1.rst``
+   * - 43, the drc check alone on the layout of run 41 with ``--seed 44``
+     - sign-off, drc only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (sign-off deck)
+     - not run
+     - not run
+     - 19aced0
+     - ``release_1_1.rst``
+   * - 44, the mutant check alone on the clone of run 41
+     - sign-off, mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19aced0
+     - ``release_1_1.rst``

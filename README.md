@@ -24,9 +24,9 @@ Release 1.1 is commit 19aced0 (`runs/release_1_1.rst`). It takes the short-messa
 core cycles at every phase of `clk_quarter` (design review R23) and makes a message cut by
 `s_axis_tlast` end as a rejected one (R25). Run 41 is `make signoff` on a clean clone of it: the
 layout from the committed files, the hand-off views with the crossing report, the project's own
-checks and the sign-off command's full run. @@VERDICT41@@ Run 42 is `make release` on the same
-clone and layout, the sign-off command with its release bars: @@VERDICT42@@ The crossing report
-meets the 80 ps target on every pair of synchronous clocks (below). @@SIGNEDOFF@@
+checks and the sign-off command's full run. It ended SIGNOFF FAIL: 26 checks passed, including the lock, slack, drc, rtl, bench and coverage, the mutant score stayed open (listed in `signoff/pending`), and gatesim failed, because the gate-level run of `short` on the final netlist, four times longer since it streams its case at every phase, gave no verdict within the check's 20 minutes, so the runs behind it were not made. Run 42 is `make release` on the same
+clone and layout, the sign-off command with its release bars: it ended SIGNOFF FAIL with 27 checks passed, the lock and record checks included, and the same two failing (`runs/release_1_1.rst`). Both `make` targets exited with status 2, and the hand-off views timed alone matched the full run within 3 ps. The crossing report
+meets the 80 ps target on every pair of synchronous clocks (below). The block is **not signed off**: the gate-level run of `short` timed out and the mutant score is short of its bar, and the items below stay open, each with its figure and cause.
 
 Release 1.0 is commit c8a5f01 (runs 34 and 35, `runs/release.rst`).
 
@@ -38,23 +38,23 @@ trailing checks (`runs/command_path.rst`) and for design review rows R23 and R25
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| setup in func and shift, SS, TT and FF, extracted parasitics | met | @@SETUP@@ | run 41, 19aced0 |
-| hold in func and shift, SS, TT and FF | met | @@HOLD@@ | run 41, 19aced0 |
+| setup in func and shift, SS, TT and FF, extracted parasitics | met | met, worst +34.2 ps (func, SS) | run 41, 19aced0 |
+| hold in func and shift, SS, TT and FF | met | met, worst +5.6 ps (shift, FF) | run 41, 19aced0 |
 | insertion delay at SS | 350 ps `clk_core`, 420 ps divided clocks | 328.6 ps `clk_core`, 370.5 ps `clk_half`, 369.2 ps `clk_quarter` (largest, `make clock-report`) | run 41, 19aced0 |
 | skew within each domain | 80 ps | 16.9, 18.6 and 15.4 ps | run 41, 19aced0 |
 | latency difference at each crossing among the synchronous clocks | 80 ps | at most 57.7 ps (`clk_quarter` to `clk_quarter_out`, crossing report) | run 41, 19aced0 |
 | crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; sign-off passes sdc, constrained, exceptions and crossings | run 41, 19aced0 |
-| static IR drop at SS | 3% | @@IR@@ | run 41, 19aced0 |
+| static IR drop at SS | 3% | 1.41% VDD, 2.06% VSS | run 41, 19aced0 |
 | body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 41, 19aced0 |
 | body latency, 64-byte padding, no backpressure | 24 core cycles | 21 (`workload`) and 24 (`short`), each the worst over the four phases of `clk_quarter` (25 on `short` with the RTL of release 1.0) | bench, run 41, 19aced0 |
 | body latency, 8-byte padding | unmet by design for 3 or more tails in a line | 49 | bench `padding8`, run 41, 19aced0 |
-| line and branch coverage | 90% | @@COVERAGE@@ | run 41, 19aced0 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | @@MUTANTS@@ | @@MUTRUN@@ |
+| line and branch coverage | 90% | 97.59% of lines, 96.23% of branches | run 41, 19aced0 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 24 of 30, 16 of 20 in control logic (open; 25 of 30 at release 1.0) | run 44 (`--only mutants` on the clone of run 41), 19aced0 |
 | SLVT share of cells | at most 35% | 5.96% of standard cells | run 41, 19aced0 |
 | outline and utilization | 54% at the freeze, die at most 40,262 um2 | core 177.498 x 221.940 um, die 40,261.4 um2; 55.1% at the floorplan, 62.0% placed | run 41, 19aced0 |
 | scan | 16 chains within 10% of each other | 16 chains of 1,532 to 1,533 flops, shifted through in simulation | run 41, 19aced0 |
 | size | about 50,000 cells in the requirements, planned at 97,780 by unit | 99,000 cells synthesized (`EXTRACTORS` = 4), 113,479 standard cells in the final DEF without fill, decap and tap cells | run 41, 19aced0 |
-| power at SS, workload | estimate | @@POWER@@ | run 41, 19aced0 |
+| power at SS, workload | estimate | 84.0 mW | run 41, 19aced0 |
 
 Every miss stands in `signoff/pending` with its figure and cause. The specification's planned
 size is corrected to the synthesized function, unit by unit (`doc/specification.rst`, section
@@ -82,7 +82,15 @@ not judged on the difference.
 
 ## Open items
 
-- Mutants: @@MUTOPEN@@ The sign-off command's `patience` setting does not reach its
+- Gate-level simulation (run 41): the run of `short` on the final netlist gave no verdict within
+  the sign-off command's 20 minutes, now that it streams its case at four phases, so gatesim fails
+  and its reset and `cuts` runs on the final netlist were not made. Whether the configuration's
+  `patience` raises that time-out was not tried, and `short` was not shortened.
+- Mutants: 24 of 30 against 26, 16 of 20 in control logic, at release 1.1 (`signoff/pending`).
+  The draw moved one mutant into the new hint logic (survivor 29, bit 44 of a buffer's offset
+  ignored in the walker's queue check), which a case with such an offset should catch; that test
+  is not written yet. The five survivors of release 1.0 remain, and none of them changes a port in
+  a defined cycle under inputs that the interface allows.The sign-off command's `patience` setting does not reach its
   mutant proofs, whose CPU limits stay at 20 s and 43 s (runs 36 and 37,
   `runs/mutant_proofs.rst`), so the row in `signoff/pending` gives the cause as the command's own.
   An own proof stands in for the framer's redundant term (`make mutant-proof`, which names its tools
@@ -91,8 +99,8 @@ not judged on the difference.
 - A rejected record batch of 128 one-line buffers takes 292 core cycles from its last body beat to
   its last W beat, and the stream stalls for 263 of them (`errors` run, `tb/README.rst`).
 - What the sign-off checks leave out by their own notes: the drc check runs the deck on 83 of the
-  die's 414 windows, and run 43 (`--seed 44`) added others, so @@DRCWIN@@ windows of the release
-  layout were checked, and the markers of the 16 rules that stock blocks also break are not judged
+  die's 414 windows, and run 43 (`--seed 44`) added others, so 145 of the 414 windows of the release
+  layout were checked, the rest not, and the markers of the 16 rules that stock blocks also break are not judged
   (`runs/release_1_1.rst`). The rtl check
   rests on random cycles for 13 of its 76,118 compare points, and `patience` does not change that
   (runs 38 and 39).
