@@ -11,16 +11,20 @@ the memory-fabric bridge, APB slave, interrupt and scan chains.
 Each instance decodes a 4 KB APB window (``apb_paddr`` has 12 bits), so the
 chip's APB decoder gives the two instances separate bases.
 
-Release 1.0 is commit c8a5f01 (``runs/release.rst``).
+Release 1.1 is commit 19aced0 (runs 41 and 42, ``runs/release.rst``).
+Against release 1.0 (commit c8a5f01) its RTL rejects a message cut by
+``s_axis_tlast`` with STREAM_LOST (Design review, R25) and holds the
+short-message latency to 24 core cycles at every phase of ``clk_quarter``
+(R23), so the layout and its views are new.
 Figures below name the run they come from (``runs/README.rst``).
-Run 32 is ``make signoff`` on a clean clone of commit bac3c8a, with the
-command path of the specification's section Body latency and the hold
-repair of the routed block in both modes (``runs/routed_command_path.rst``).
-Run 33 rebuilds the same layout and its views from commit 0e32e9a, which
-changes no design, constraint or flow file after bac3c8a, and runs the
-project's own view checks with the sign-off command's slack check
-(``runs/handoff_views.rst``).
-Its crossing report equals that of run 32 in every figure.
+Run 41 is the layout of a clean clone of commit 19aced0, built from its
+committed files, and ``make signoff`` on it.
+``make signoff`` writes the hand-off views, runs the project's own checks
+and the sign-off command's full run, and then times the views alone against
+that run.
+Run 42 is ``make release`` on the same clone, the sign-off command with its
+release bars on the same layout.
+Neither run signs the block off (section Not yet signed off).
 
 Hand-off views
 ==============
@@ -76,7 +80,7 @@ below).
 where a figure differs from the sign-off figure of the same layout by more
 than 3 ps.
 
-.. list-table:: Worst slack from the hand-off views alone against sign-off, run 33 (ps)
+.. list-table:: Worst slack from the hand-off views alone against sign-off, run 41 (ps)
    :header-rows: 1
 
    * - Mode
@@ -88,36 +92,41 @@ than 3 ps.
    * - func
      - setup
      - SS
-     - 21.26
-     - 21.26
+     - 34.17
+     - 34.17
      - 0.00
    * - func
      - hold
      - FF
-     - 8.16
-     - 8.16
+     - 7.70
+     - 7.70
      - 0.00
    * - shift
      - setup
      - SS
-     - 649.11
-     - 649.11
+     - 559.96
+     - 559.96
      - 0.00
    * - shift
      - hold
      - FF
-     - 1.94
-     - 4.13
-     - -2.19
+     - 3.91
+     - 5.58
+     - -1.67
 
 The shift hold difference comes from the reference pins, which sign-off
-chooses afresh at each corner, because the worst hold path in both is the
-output ``clk_quarter_out``, sampled against ``scan_clk`` with its budget
-counted from a reference pin.
+chooses afresh at each corner.
+In the views the worst hold path is the output ``clk_quarter_out``, sampled
+against ``scan_clk`` with its budget counted from the hand-off SDC's
+reference pin.
+Sign-off times the same output at 5.89 ps from the pin that it chooses at
+FF, and its worst shift hold is the register path from
+``u_scatter.u_realigner.out_data[305]`` to ``u_dictionary.line_data[305]``.
 The views are the more pessimistic of the two.
-The sign-off figures are those of the sign-off command's slack check on the
-same layout (``signoff run signoff/ipcd.toml -j 4 --only slack``), which
-``make signoff`` replaces with its own full run.
+In run 41 the sign-off figures are those of the sign-off command's full run
+on the same layout (``build/flow/signoff/full/report.json``).
+Outside ``make signoff`` the sign-off command's slack check alone gives
+them (section Rebuilding the views).
 
 In shift mode ``scan_en`` holds the test enable (SE) of every unit clock gate
 at 1.
@@ -152,7 +161,7 @@ engine on the north and the bridge on the east.
 A mirrored instance swaps the west and east pin edges, and its bump sites
 must then be checked again against the chip's bump map.
 
-.. list-table:: Signal pins of the abstract, run 33
+.. list-table:: Signal pins of the abstract, run 41
    :header-rows: 1
    :widths: 12 12 14 62
 
@@ -225,27 +234,27 @@ The chip balances its registers that talk to the block against the
 insertion delay of ``clk_core`` inside the block.
 The table gives the early and late delay from the ``clk_core`` pin to the
 block's registers at an input transition of 20 ps, with the 5% derates of
-the constraints, as the Liberty models of run 33 carry it.
+the constraints, as the Liberty models of run 41 carry it.
 
-.. list-table:: ``clk_core`` insertion delay to the block's registers, run 33 (ps)
+.. list-table:: ``clk_core`` insertion delay to the block's registers, run 41 (ps)
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - SS
-     - 271.6
-     - 347.1
+     - 278.0
+     - 351.2
    * - TT
-     - 208.1
-     - 260.9
+     - 215.4
+     - 263.3
    * - FF
-     - 170.2
-     - 213.6
+     - 180.8
+     - 217.5
 
-At SS the clock report of run 33 gives a mean latency of 318.3 ps over the
-``clk_core`` registers (309.1 to 331.2 ps), 363.7 ps over the ``clk_half``
-registers and 357.1 ps over the ``clk_quarter`` registers.
+At SS the clock report of run 41 gives a mean latency of 319.1 ps over the
+``clk_core`` registers (311.8 to 328.6 ps), 360.6 ps over the ``clk_half``
+registers and 353.9 ps over the ``clk_quarter`` registers.
 The port budgets of ``s_axis_`` and ``qe_`` ports count from that mean.
 A top balanced to the latency of an earlier stage than the routed block
 misses hold at the block's edge, so the chip must use these views.
@@ -259,7 +268,7 @@ capture register is held within 80 ps.
 ``make crossing-report`` writes the table below from the hand-off views,
 and fails where a difference exceeds 80 ps or a slack is negative.
 
-.. list-table:: Crossings of the synchronous clocks, run 33 (ps)
+.. list-table:: Crossings of the synchronous clocks, run 41 (ps)
    :header-rows: 1
 
    * - Launch
@@ -271,51 +280,51 @@ and fails where a difference exceeds 80 ps or a slack is negative.
    * - ``clk_core``
      - ``clk_half``
      - 1,763
-     - 154.4
-     - 14.3
-     - 54.9
+     - 128.1
+     - 14.6
+     - 54.4
    * - ``clk_core``
      - ``clk_quarter``
      - 429
-     - 269.7
-     - 18.3
-     - 42.8
+     - 369.7
+     - 17.9
+     - 42.5
    * - ``clk_half``
      - ``clk_core``
-     - 1,895
-     - 93.3
-     - 37.0
-     - -54.4
+     - 1,896
+     - 80.4
+     - 33.9
+     - -51.2
    * - ``clk_half``
      - ``clk_quarter``
      - 8
-     - 1,235.6
-     - 37.0
-     - -12.7
+     - 1,172.5
+     - 30.3
+     - -2.8
    * - ``clk_quarter``
      - ``clk_core``
-     - 1,554
-     - 59.3
-     - 39.5
-     - -45.2
+     - 1,556
+     - 60.6
+     - 34.2
+     - -40.9
    * - ``clk_quarter``
      - ``clk_half``
      - 1
-     - 1,119.4
-     - 56.6
-     - 12.6
+     - 1,064.4
+     - 50.4
+     - 0.9
    * - ``clk_quarter``
      - ``clk_quarter_out``
      - 629
-     - 1,365.7
-     - 27.8
-     - 49.3
+     - 1,384.0
+     - 18.8
+     - 57.7
    * - ``clk_quarter_out``
      - ``clk_quarter``
      - 160
-     - 1,261.0
-     - 40.8
-     - -49.8
+     - 1,330.0
+     - 48.5
+     - -57.7
 
 The ``clk_quarter_out`` rows are the write master's port paths, with the
 forwarded clock counted from its pin.
@@ -328,8 +337,8 @@ Forwarded clock and bridge reset
 
 ``clk_quarter_out`` is ``clk_core`` passed by a clock gate at every fourth
 rising edge, and it leaves the block from a leaf of the ``clk_quarter``
-tree at the east edge, about 50 ps after the ``clk_quarter`` registers at
-SS (run 33).
+tree at the east edge, about 58 ps after the ``clk_quarter`` registers at
+SS (run 41).
 It is high for half a core period, 444 ps of its 3,556 ps period, so the
 bridge must use its rising edge only.
 The bridge's write port of each instance runs on that instance's
@@ -488,7 +497,7 @@ In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 ``test_mode`` must never change while the clocks run.
 Scan is full scan with 16 chains, from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, shifting at 100 MHz on ``scan_clk``.
-Each chain holds 1,527 or 1,528 flops (24,443 in all, run 33), and 3
+Each chain holds 1,532 or 1,533 flops (24,516 in all, run 41), and 3
 lockup latches join the clock trees on chains 0, 12 and 13 (Specification,
 section Test modes and scan).
 In shift mode ``m_axi_aresetn`` stays high and the ``m_axi_`` outputs toggle
@@ -512,7 +521,7 @@ to ``signoff/ipcd_power.toml``.
 A chip bump map that moves a bump off these sites, or a mirrored instance,
 needs a new drop analysis.
 
-.. list-table:: Static drop at SS from the feed points, run 32
+.. list-table:: Static drop at SS from the feed points, run 41
    :header-rows: 1
 
    * - Rail
@@ -520,16 +529,16 @@ needs a new drop analysis.
      - Limit
      - Left for the chip within 3%
    * - VDD
-     - 1.38% (8.7 mV)
+     - 1.41% (8.9 mV)
      - 3%
-     - 1.62% (10.2 mV)
+     - 1.59% (10.0 mV)
    * - VSS
-     - 1.98% (12.5 mV)
+     - 2.06% (13.0 mV)
      - 3%
-     - 1.02% (6.4 mV)
+     - 0.94% (5.9 mV)
 
 The drop is counted from the feed points to each cell, at the workload power
-of 83.3 mW per instance (run 32).
+of 84.0 mW per instance (run 41).
 The drop in the chip's grid above the bumps, the bumps and the package adds
 to it.
 Where the chip holds the whole supply path to 3%, its own levels must
@@ -546,8 +555,9 @@ The following figures rest on those views and are estimates:
 
 * the slack of every path into or out of a macro, in the sign-off figures,
   the hand-off Liberty models and the crossing report
-* the macros' power, 17.7 mW per instance by the Specification's estimate,
-  and with it the workload power and the static drop
+* the macros' power, 17.7 mW per instance by the Specification's estimate
+  and 52.7 mW of the workload power of run 41, which takes it from the
+  macros' Liberty views, and with it the workload power and the static drop
 
 Rebuilding the views
 ====================
@@ -571,22 +581,41 @@ Not yet signed off
 
 The following are open at the time of writing.
 
-* The mutant score of the testbench, 25 of 30 against 26, which fails the
-  sign-off command's release bars (run 35, ``runs/release.rst``).
-* A record batch cut by ``s_axis_tlast`` inside its message records
-  STREAM_LOST and still yields a descriptor with error 0 (Design review,
-  R25), so the query engine cannot tell a cut batch by its descriptor
-  alone; STREAM_LOST in ERROR_STATUS, with the message index in
-  ERROR_CODE, names it.
-* Body latency, 24 core cycles at most, which the testbench measures at 21
-  for the workload, 24 for short messages (25 at a later start of the
-  stream) and 49 with buffers padded only to 8 bytes (Specification, section
-  Body latency).
-* A standard-cell count of about 111,000 placed, against the 50,000 for
-  which the instance was first sized, so the outline is about twice that
-  area.
+* The gate-level simulation of the final netlist, which fails the sign-off
+  command's ``gatesim`` check in runs 41 and 42.
+  The ``short`` run, which now streams its case at all four phases of
+  ``clk_quarter``, gave no verdict within the check's 20 minutes at any of
+  its four starts.
+  The check then left ``reset_apb``, ``reset_both``, ``reset_crossings``
+  and ``cuts`` unrun on that netlist, and ran ``reset_core`` only at the
+  starts that came before the timeout (three in run 41, one in run 42),
+  where it passed.
+  The netlist from synthesis passed all twelve runs.
+  At the 219 ns a second of the final netlist's ``workload`` run, the
+  286 us that ``short`` takes on the synthesis netlist would need about
+  22 minutes, so the limit is the likely cause, but no longer run was
+  made.
+* The mutant score of the testbench, 24 of 30 against 26, which fails the
+  sign-off command's release bars (run 42, 16 of 20 in control logic
+  against 14).
+  The five survivors of release 1.0 survive again, and a sixth is
+  ``u_walker.descriptor_first[44]`` stuck at 0 in the walker's queue check
+  (``rtl/ipcd_walker.sv``, line 611).
+* Body latency with buffers padded only to 8 bytes, 49 core cycles against
+  24 (run 41, Specification, section Body latency).
+* A standard-cell count of about 113,000 placed (113,479, run 41), against
+  the 50,000 for which the instance was first sized, so the outline is
+  about twice that area.
 * Figures that rest on the macros' typical-only views (section Estimates).
 * IR drop with the chip's real bump map, package and mirrored placements.
 * Chip-level timing of the four interfaces, of ``clk_quarter_out`` into the
   bridge, and flat timing across the block's boundary.
 * Scan at the chip level, with 16 chains for each instance.
+
+Two items of release 1.0 are closed in release 1.1.
+The testbench measures a body latency of 21 core cycles for the workload and
+24 for short messages at every phase of ``clk_quarter`` (run 41, Design
+review, R23).
+A message cut by ``s_axis_tlast`` is rejected with STREAM_LOST, and a cut
+record batch yields a descriptor with STREAM_LOST as its error code
+(Interface, section Stream format accepted, and Design review, R25).
