@@ -1370,23 +1370,25 @@ Each ``scan_in`` and ``scan_out`` port meets its chain through a
 ``BUFx4_ASAP7_75t_R`` port buffer beside its pin, as the functional ports
 do.
 
-.. list-table:: Scan chains of the routed layout (run 33)
+.. list-table:: Scan chains of the routed layout (run 41, commit 19aced0)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - scan flops
-     - 24,443
+     - 24,516
    * - chains
-     - 16 of 1,527 or 1,528 flops each
+     - 16 of 1,532 or 1,533 flops each
    * - flops by domain
-     - ``pclk`` 131, ``clk_core`` 19,382, ``clk_half`` 1,763,
+     - ``pclk`` 131, ``clk_core`` 19,455, ``clk_half`` 1,763,
        ``clk_quarter`` 3,167
    * - lockup latches
      - 3, on chains 0, 12 and 13
    * - flops off the chains
-     - 8 reset synchronizer stages
+     - 10 reset synchronizer stages, two in the reset synchronizer of each
+       of the four domains and two in the ``pclk`` synchronizer of the core
+       reset
 
 ``scan_en`` reaches every scan flop and the clock gates of the units, so it
 gets a buffer tree.
