@@ -11,7 +11,7 @@ the memory-fabric bridge, APB slave, interrupt and scan chains.
 Each instance decodes a 4 KB APB window (``apb_paddr`` has 12 bits), so the
 chip's APB decoder gives the two instances separate bases.
 
-Release 1.1 is commit 19aced0 (runs 41 and 42, ``runs/release.rst``).
+Release 1.1 is commit 19aced0 (runs 41 and 42, ``runs/release_1_1.rst``).
 Against release 1.0 (commit c8a5f01) its RTL rejects a message cut by
 ``s_axis_tlast`` with STREAM_LOST (Design review, R25) and holds the
 short-message latency to 24 core cycles at every phase of ``clk_quarter``
