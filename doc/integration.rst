@@ -546,6 +546,49 @@ therefore stay within the last column.
 A larger chip share needs a tighter block grid, agreed between the two
 levels.
 
+Macro power
+-----------
+
+The sign-off power check gives each macro instance the internal, switching
+and leakage power of its Liberty view and adds the Specification's estimate
+for its type (``power.macro_mw`` in ``signoff/ipcd.limits.toml``: 1.2 mW a
+staging macro, 2.5 mW a dictionary macro, 1.5 mW the metadata SRAM and
+0.8 mW a region macro).
+The static drop analysis takes the same sum for every macro instance.
+
+.. list-table:: Power of the 13 macros in the workload run at SS, run 41
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - internal power of the Liberty views
+     - 33.3 mW
+   * - leakage of the Liberty views
+     - 1.7 mW
+   * - switching power at the macro pins
+     - 0.02 mW
+   * - the Specification's estimates, added
+     - 17.7 mW
+   * - macros in all
+     - 52.7 mW of 84.0 mW
+
+The two figures describe the same power and differ in how they were made.
+The Liberty views of the kit's abstract SRAM models charge an internal
+energy on every clock edge, whether the macro is accessed or not, so their
+33.3 mW hardly depend on the workload (2.27 to 3.03 mW for every instance).
+The Specification's 17.7 mW is a figure for each macro type, set to size
+the power grid (Specification, section Power grid and IR drop).
+Neither comes from a characterised memory, so both are estimates.
+Added together, they count the macros' dynamic power twice.
+
+The chip should budget 84.0 mW for each instance at SS, the figure that the
+drop analysis used, because it bounds both readings.
+The logic alone takes 31.3 mW of it.
+With the estimates alone the block would take about 49 mW, and with the
+Liberty views alone about 66 mW.
+When the memories' own views replace the abstract models, power and drop
+must be analysed again.
+
 Estimates
 =========
 
@@ -555,9 +598,8 @@ The following figures rest on those views and are estimates:
 
 * the slack of every path into or out of a macro, in the sign-off figures,
   the hand-off Liberty models and the crossing report
-* the macros' power, 17.7 mW per instance by the Specification's estimate
-  and 52.7 mW of the workload power of run 41, which takes it from the
-  macros' Liberty views, and with it the workload power and the static drop
+* the macros' power, 52.7 mW of the 84.0 mW workload power of run 41
+  (section Macro power), and with it the static drop
 
 Rebuilding the views
 ====================
