@@ -671,7 +671,8 @@ def short_case():
     rng = random.Random(16)
     case = Case("short")
     fields = [Field("value", "int64", nullable=False)]
-    for region in range(model.REGIONS):
+    # the rejected batch below has the most buffers, so its 24 regions are all that the streams use
+    for region in range(24):
         case.region(region)
     stream = Stream(fields, 64)
     stream.schema()
