@@ -719,6 +719,22 @@ def short_case():
     return case
 
 
+def held_case():
+    # the held pass of the errors run: more record batches than may stay unfinished, in two regions
+    rng = random.Random(20)
+    case = Case("held")
+    fields = [Field("value", "int64", nullable=False)]
+    for region in range(2):
+        case.region(region)
+    stream = Stream(fields, 64)
+    stream.schema()
+    for _ in range(40):
+        stream.record_batch([[rng.randint(-2 ** 63, 2 ** 63 - 1) for _ in range(8)]])
+    stream.end()
+    case.streams.append(stream)
+    return case
+
+
 def reset_case():
     rng = random.Random(17)
     case = Case("reset")
@@ -741,7 +757,7 @@ def reset_case():
 
 
 CASES = (workload_case, padding8_case, dictionary_case, errors_case, wide_case, short_case,
-         reset_case, cuts_case)
+         reset_case, cuts_case, held_case)
 
 
 def build_cases():

@@ -2322,7 +2322,7 @@ module ipcd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed_value));
     void'($value$plusargs("cases=%s", case_folder));
-    bresp_case = "short";
+    bresp_case = "held";
     void'($value$plusargs("bresp_case=%s", bresp_case));
     slave_seed = 32'(seed_value) * 32'd2654435761 + 32'd1;
     sink_seed = 32'(seed_value) * 32'd40503 + 32'd7;
