@@ -1738,6 +1738,8 @@ module ipcd_tb;
   // so exactly 32 descriptors come out while the stream stands
   localparam int UNFINISHED_LIMIT = 32;
   localparam int HELD_QUIET_CYCLES = 3000;
+  // a 33rd descriptor would follow at the pace of the stream, well inside the margin
+  localparam int HELD_MARGIN_CYCLES = 300;
 
   task automatic run_held_pass();
     int quiet;
@@ -1746,7 +1748,8 @@ module ipcd_tb;
     sink_hold <= #(SKEW) 1'b1;
     quiet = 0;
     seen = descriptor_index;
-    while (quiet < HELD_QUIET_CYCLES && !pass_complete()) begin
+    while (quiet < (descriptor_index >= UNFINISHED_LIMIT ? HELD_MARGIN_CYCLES : HELD_QUIET_CYCLES) &&
+           !pass_complete()) begin
       @(posedge clk_core);
       quiet = (descriptor_index == seen) ? quiet + 1 : 0;
       seen = descriptor_index;
