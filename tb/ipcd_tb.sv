@@ -649,6 +649,7 @@ module ipcd_tb;
   // cut streams
   localparam int MAX_CUTS = 16;
   localparam int CUT_QUIET_CYCLES = 1000;
+  localparam int CUT_MARGIN_CYCLES = 300;
 
   bit          cut_checks = 1'b0;
   int          cut_count = 0;
@@ -1865,7 +1866,8 @@ module ipcd_tb;
       report($sformatf("case %s cuts no message", case_name));
   endtask
 
-  task automatic wait_quiet(input int beat);
+  // the full quiet period applies until the write beats expected by then have arrived
+  task automatic wait_quiet(input int beat, input int writes);
     int quiet;
     longint seen;
     longint now;
@@ -1873,7 +1875,7 @@ module ipcd_tb;
       @(posedge clk_core);
     quiet = 0;
     seen = -1;
-    while (quiet < CUT_QUIET_CYCLES) begin
+    while (quiet < (write_index >= writes ? CUT_MARGIN_CYCLES : CUT_QUIET_CYCLES)) begin
       @(posedge clk_core);
       now = longint'(beat_tail) + longint'(burst_tail) + longint'(sink_taken) + longint'(sink_finished);
       quiet = (now == seen && slave_outstanding == 0 && sink_unfinished == 0) ? quiet + 1 : 0;
@@ -1985,10 +1987,10 @@ module ipcd_tb;
     find_cuts();
     begin_pass(1'b0);
     for (int cut = 0; cut < cut_count; cut++) begin
-      wait_quiet(cut_start[cut]);
+      wait_quiet(cut_start[cut], writes_before(cut_message[cut]));
       open_cut(cut);
       stream_limit <= #(SKEW) cut_resume[cut];
-      wait_quiet(cut_resume[cut]);
+      wait_quiet(cut_resume[cut], writes_before(cut_prefix[cut] ? cut_message[cut] : cut_message[cut] + 1));
       close_cut(cut);
       stream_limit <= #(SKEW) (cut + 1 < cut_count) ? cut_start[cut + 1] : stream_count;
     end
