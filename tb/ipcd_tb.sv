@@ -649,6 +649,7 @@ module ipcd_tb;
   // cut streams
   localparam int MAX_CUTS = 16;
   localparam int CUT_QUIET_CYCLES = 1000;
+  localparam int CUT_MARGIN_CYCLES = 300;
 
   bit          cut_checks = 1'b0;
   int          cut_count = 0;
@@ -1738,6 +1739,8 @@ module ipcd_tb;
   // so exactly 32 descriptors come out while the stream stands
   localparam int UNFINISHED_LIMIT = 32;
   localparam int HELD_QUIET_CYCLES = 3000;
+  // a 33rd descriptor would follow at the pace of the stream, well inside the margin
+  localparam int HELD_MARGIN_CYCLES = 300;
 
   task automatic run_held_pass();
     int quiet;
@@ -1746,7 +1749,8 @@ module ipcd_tb;
     sink_hold <= #(SKEW) 1'b1;
     quiet = 0;
     seen = descriptor_index;
-    while (quiet < HELD_QUIET_CYCLES && !pass_complete()) begin
+    while (quiet < (descriptor_index >= UNFINISHED_LIMIT ? HELD_MARGIN_CYCLES : HELD_QUIET_CYCLES) &&
+           !pass_complete()) begin
       @(posedge clk_core);
       quiet = (descriptor_index == seen) ? quiet + 1 : 0;
       seen = descriptor_index;
@@ -1862,7 +1866,8 @@ module ipcd_tb;
       report($sformatf("case %s cuts no message", case_name));
   endtask
 
-  task automatic wait_quiet(input int beat);
+  // the full quiet period applies until the write beats expected by then have arrived
+  task automatic wait_quiet(input int beat, input int writes);
     int quiet;
     longint seen;
     longint now;
@@ -1870,7 +1875,7 @@ module ipcd_tb;
       @(posedge clk_core);
     quiet = 0;
     seen = -1;
-    while (quiet < CUT_QUIET_CYCLES) begin
+    while (quiet < (write_index >= writes ? CUT_MARGIN_CYCLES : CUT_QUIET_CYCLES)) begin
       @(posedge clk_core);
       now = longint'(beat_tail) + longint'(burst_tail) + longint'(sink_taken) + longint'(sink_finished);
       quiet = (now == seen && slave_outstanding == 0 && sink_unfinished == 0) ? quiet + 1 : 0;
@@ -1982,10 +1987,10 @@ module ipcd_tb;
     find_cuts();
     begin_pass(1'b0);
     for (int cut = 0; cut < cut_count; cut++) begin
-      wait_quiet(cut_start[cut]);
+      wait_quiet(cut_start[cut], writes_before(cut_message[cut]));
       open_cut(cut);
       stream_limit <= #(SKEW) cut_resume[cut];
-      wait_quiet(cut_resume[cut]);
+      wait_quiet(cut_resume[cut], writes_before(cut_prefix[cut] ? cut_message[cut] : cut_message[cut] + 1));
       close_cut(cut);
       stream_limit <= #(SKEW) (cut + 1 < cut_count) ? cut_start[cut + 1] : stream_count;
     end
@@ -2322,7 +2327,7 @@ module ipcd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed_value));
     void'($value$plusargs("cases=%s", case_folder));
-    bresp_case = "short";
+    bresp_case = "held";
     void'($value$plusargs("bresp_case=%s", bresp_case));
     slave_seed = 32'(seed_value) * 32'd2654435761 + 32'd1;
     sink_seed = 32'(seed_value) * 32'd40503 + 32'd7;
