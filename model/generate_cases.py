@@ -268,6 +268,11 @@ def drop_nodes(nodes):
     del nodes[:]
 
 
+def far_offset(descriptors, body_length):
+    # the first buffer, which the walker reads as the first descriptor of its row
+    descriptors[0][0] |= 1 << 44
+
+
 def pad_buffers(descriptors, body_length):
     # empty buffers at the end of the body, one more than the limit allows
     while len(descriptors) <= model.BUFFER_LIMIT:
@@ -491,8 +496,31 @@ def errors_case():
 
     stream = empty_nodes_beyond_ring_stream(fields, columns)
     case.streams.append(stream)
+    offset += len(stream.messages)
+
+    # a buffer offset with bit 44 set and no other bit above 31, which only
+    # the offset's high word rejects. it draws from its own generator and
+    # sends no dictionary, so id 0 keeps the state that the stream ahead left
+    far_rng = random.Random(29)
+    stream = Stream(fields)
+    stream.schema()
+    index = stream.record_batch(far_columns(far_rng), well_formed=False, edit_buffers=far_offset)
+    expected[offset + index] = ("record_batch", model.OUT_OF_BOUNDS)
+    stream.record_batch(far_columns(far_rng))
+    stream.end()
+    case.streams.append(stream)
     case.expected_log = expected
     return case
+
+
+def far_columns(rng, rows=6):
+    # empty notes, because region 6 is full by now
+    return [
+        [None] + [rng.randint(0, 999) for _ in range(rows - 1)],
+        [rng.randint(-2 ** 40, 2 ** 40) for _ in range(rows)],
+        ["" for _ in range(rows)],
+        [None] + [rng.randrange(4) for _ in range(rows - 1)],
+    ]
 
 
 def empty_nodes_beyond_ring_stream(fields, columns):
