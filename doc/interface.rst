@@ -86,6 +86,18 @@ Clocks, resets and test
        asynchronously with ``rst_n`` and released on a ``clk_quarter_out``
        rising edge together with the block's ``clk_quarter`` domain
 
+With ``test_mode`` high and ``scan_en`` low, every flop takes its
+functional next state on ``scan_clk``, and the reset synchronizers hold
+both resets released, so ``rst_n`` and ``presetn`` reset nothing.
+``rst_n`` low still stops every handoff from the ``clk_core`` domain into
+``clk_half`` and ``clk_quarter`` from the third ``scan_clk`` rising edge
+after it falls, because the stop of the divided clocks samples ``rst_n`` on
+the internal ``clk_core``.
+A stream offered in that state is taken only until the ``clk_core`` side of
+the block is full, and ``s_axis_tready`` then stays low while ``rst_n`` is
+low.
+No write burst, write beat or descriptor starts.
+
 Stream input (west, ``clk_core``)
 ---------------------------------
 

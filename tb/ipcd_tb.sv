@@ -45,6 +45,11 @@ module ipcd_tb;
   real    core_fall_ns = -1.0;
   longint core_rises = 0;
 
+  // clock stops for the test_mode step, each in the low phase of its clock
+  bit core_clock_run = 1'b1;
+  bit apb_clock_run = 1'b1;
+  bit scan_clock_run = 1'b1;
+
   initial begin
     real low_ns;
     real period;
@@ -56,12 +61,16 @@ module ipcd_tb;
     clk_core = 1'b0;
     forever begin
       #(low_ns);
-      core_rises = core_rises + 1;
-      core_rise_ns = $realtime;
-      clk_core = 1'b1;
+      if (core_clock_run) begin
+        core_rises = core_rises + 1;
+        core_rise_ns = $realtime;
+        clk_core = 1'b1;
+      end
       #(core_high_ns);
-      core_fall_ns = $realtime;
-      clk_core = 1'b0;
+      if (clk_core) begin
+        core_fall_ns = $realtime;
+        clk_core = 1'b0;
+      end
     end
   end
 
@@ -75,7 +84,7 @@ module ipcd_tb;
     pclk = 1'b0;
     #(3.217);
     forever begin
-      #5.0 pclk = 1'b1;
+      #5.0 pclk = apb_clock_run;
       #5.0 pclk = 1'b0;
     end
   end
@@ -91,7 +100,7 @@ module ipcd_tb;
     scan_clk = 1'b0;
     #(5.0);
     forever begin
-      scan_clk = 1'b1;
+      scan_clk = scan_clock_run;
       #(SCAN_HIGH_NS) scan_clk = 1'b0;
       #(10.0 - SCAN_HIGH_NS);
     end
@@ -202,6 +211,9 @@ module ipcd_tb;
 
   // nothing is judged before the first reset has been asserted
   bit reset_seen = 1'b0;
+
+  // low while test_mode is set, which leaves the rules of the functional clocks without a reference
+  bit functional_checks = 1'b1;
 
   // write slave and query engine
   // with stray_inputs, every rst_n is followed by a write response and qe_batch_done pulses that nothing is owed
@@ -951,7 +963,7 @@ module ipcd_tb;
 
   always @(negedge rst_n) begin
     #(0.05);
-    if (x_armed && !rst_n && m_axi_aresetn !== 1'b0)
+    if (x_armed && functional_checks && !rst_n && m_axi_aresetn !== 1'b0)
       report("m_axi_aresetn not asserted with rst_n");
   end
 
@@ -982,26 +994,28 @@ module ipcd_tb;
 
   // the divider starts from an arbitrary state, so its spacing is judged from the first release on
   always @(posedge clk_quarter_out) begin
-    if (!same_time($realtime, core_rise_ns) || clk_core !== 1'b1)
-      report("clk_quarter_out rose apart from a clk_core rising edge");
-    if (!rst_n && reset_fall_core >= 0 && core_rises - reset_fall_core > QUARTER_STOP_CYCLES)
-      report($sformatf("clk_quarter_out rose %0d core edges after rst_n fell", core_rises - reset_fall_core));
-    if (rst_n && !quarter_restarted) begin
-      if (core_rises - reset_rise_core > QUARTER_RESTART_CYCLES)
-        report($sformatf("clk_quarter_out restarted %0d core edges after rst_n rose", core_rises - reset_rise_core));
-      quarter_restarted = 1'b1;
-    end else if (reset_rise_core >= 0 && quarter_rise_core >= 0 && core_rises - quarter_rise_core != 4) begin
-      report($sformatf("clk_quarter_out rose %0d core edges after its last rising edge",
-                       core_rises - quarter_rise_core));
+    if (functional_checks) begin
+      if (!same_time($realtime, core_rise_ns) || clk_core !== 1'b1)
+        report("clk_quarter_out rose apart from a clk_core rising edge");
+      if (!rst_n && reset_fall_core >= 0 && core_rises - reset_fall_core > QUARTER_STOP_CYCLES)
+        report($sformatf("clk_quarter_out rose %0d core edges after rst_n fell", core_rises - reset_fall_core));
+      if (rst_n && !quarter_restarted) begin
+        if (core_rises - reset_rise_core > QUARTER_RESTART_CYCLES)
+          report($sformatf("clk_quarter_out restarted %0d core edges after rst_n rose", core_rises - reset_rise_core));
+        quarter_restarted = 1'b1;
+      end else if (reset_rise_core >= 0 && quarter_rise_core >= 0 && core_rises - quarter_rise_core != 4) begin
+        report($sformatf("clk_quarter_out rose %0d core edges after its last rising edge",
+                         core_rises - quarter_rise_core));
+      end
+      quarter_rise_core = core_rises;
+      quarter_rise_ns = $realtime;
     end
-    quarter_rise_core = core_rises;
-    quarter_rise_ns = $realtime;
   end
 
   // gated from clk_core, so high for exactly its high phase
   always @(negedge clk_quarter_out) begin
-    if (quarter_rise_ns >= 0.0 && (!same_time($realtime, core_fall_ns) ||
-                                   !same_time($realtime - quarter_rise_ns, core_high_ns)))
+    if (functional_checks && quarter_rise_ns >= 0.0 && (!same_time($realtime, core_fall_ns) ||
+                                                         !same_time($realtime - quarter_rise_ns, core_high_ns)))
       report($sformatf("clk_quarter_out high for %0.3f ns, expected %0.3f ns", $realtime - quarter_rise_ns,
                        core_high_ns));
   end
@@ -1022,7 +1036,7 @@ module ipcd_tb;
   end
 
   always @(posedge m_axi_aresetn) begin
-    if (!same_time($realtime, core_rise_ns) || clk_quarter_out !== 1'b1)
+    if (functional_checks && (!same_time($realtime, core_rise_ns) || clk_quarter_out !== 1'b1))
       report("m_axi_aresetn released apart from a clk_quarter_out rising edge");
   end
 
@@ -2122,6 +2136,86 @@ module ipcd_tb;
     wait_pass(1'b0);
     settle();
     final_checks();
+    test_mode_hold();
+  endtask
+
+  // test_mode with scan_en low runs every domain on scan_clk with the resets held released. rst_n low there stops
+  // the handoffs from clk_core into clk_half and clk_quarter, so the stream fills the clk_core side and stops.
+  // clk_core and pclk are stopped for the step, and test_mode changes only while every clock is stopped
+  localparam int TEST_MODE_CYCLES = 100;
+  localparam int TEST_MODE_BEATS = 36;
+  localparam int TEST_MODE_SETTLE = 60;
+
+  task automatic stop_clocks();
+    core_clock_run = 1'b0;
+    apb_clock_run = 1'b0;
+    scan_clock_run = 1'b0;
+    #(20.0);
+  endtask
+
+  task automatic test_mode_hold();
+    int taken;
+    int ready_late;
+    int outputs_seen;
+
+    // idle behind a normal reset
+    stream_run <= #(SKEW) 1'b0;
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b0;
+    presetn <= #(SKEW) 1'b0;
+    #(10.0 * (APB_RESET_CYCLES + 1));
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b1;
+    presetn <= #(SKEW) 1'b1;
+    repeat (4 * FIRST_BEAT_CYCLES) @(posedge clk_core);
+
+    stop_clocks();
+    functional_checks = 1'b0;
+    test_mode = 1'b1;
+    #(1.0);
+    rst_n = 1'b0;
+    scan_clock_run = 1'b1;
+    taken = 0;
+    ready_late = 0;
+    outputs_seen = 0;
+    for (int cycle = 0; cycle < TEST_MODE_CYCLES; cycle++) begin
+      @(posedge scan_clk);
+      if (s_axis_tvalid && s_axis_tready === 1'b1)
+        taken = taken + 1;
+      if (cycle >= TEST_MODE_SETTLE && s_axis_tready !== 1'b0)
+        ready_late = ready_late + 1;
+      if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || qe_batch_valid !== 1'b0 || qe_dict_rsp_valid !== 1'b0)
+        outputs_seen = outputs_seen + 1;
+      s_axis_tvalid <= #(SKEW) taken < stream_count;
+      s_axis_tdata <= #(SKEW) stream_file[taken + 1][127:0];
+      s_axis_tkeep <= #(SKEW) stream_file[taken + 1][143:128];
+      s_axis_tlast <= #(SKEW) stream_file[taken + 1][144];
+    end
+    $display("test_mode with rst_n low: %0d beats taken in %0d scan_clk cycles", taken, TEST_MODE_CYCLES);
+    if (taken != TEST_MODE_BEATS)
+      report($sformatf("test_mode with rst_n low took %0d beats, expected %0d", taken, TEST_MODE_BEATS));
+    if (ready_late != 0)
+      report($sformatf("s_axis_tready high in %0d scan_clk cycles after cycle %0d with rst_n low in test_mode",
+                       ready_late, TEST_MODE_SETTLE));
+    if (outputs_seen != 0)
+      report($sformatf("AW, W, descriptor or dictionary response valid in %0d scan_clk cycles with rst_n low in test_mode",
+                       outputs_seen));
+
+    // back to a normal reset
+    stop_clocks();
+    s_axis_tvalid = 1'b0;
+    presetn = 1'b0;
+    test_mode = 1'b0;
+    #(1.0);
+    functional_checks = 1'b1;
+    core_clock_run = 1'b1;
+    apb_clock_run = 1'b1;
+    scan_clock_run = 1'b1;
+    #(10.0 * (APB_RESET_CYCLES + 1));
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b1;
+    presetn <= #(SKEW) 1'b1;
+    first_apb_access(1'b0);
   endtask
 
   task automatic run_reset_both();
