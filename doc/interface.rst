@@ -532,8 +532,9 @@ Every announced cut message counts once in MESSAGES and once in REJECTED,
 and a cut record batch's descriptor counts in RECORD_BATCHES.
 A record batch cut ahead of its header type is read from the zero bytes as
 another message and yields no descriptor.
-DICTIONARY_BATCHES does not count a cut dictionary batch, and whether
-SCHEMAS counts a cut Schema is not defined.
+DICTIONARY_BATCHES does not count a cut dictionary batch.
+A cut Schema that is not lost counts in SCHEMAS, because the walk has read
+its header type, and it also counts in REJECTED.
 The next beat after ``s_axis_tlast`` starts a new stream, and the good
 streams before and after a cut are decoded as any other stream.
 

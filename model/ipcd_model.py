@@ -638,6 +638,9 @@ class Ipcd:
         elif walk.message_type == DICTIONARY_BATCH:
             self.dictionary_batch(walk, body, index, STREAM_LOST)
         else:
+            # a cut Schema counts, because its walk reads the header type
+            if walk.message_type == SCHEMA:
+                self.counters["schemas"] += 1
             self.finish_message(STREAM_LOST, index)
 
     def finish_message(self, error, index):

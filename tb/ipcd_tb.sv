@@ -1933,6 +1933,7 @@ module ipcd_tb;
     int descriptors;
     int expected;
     int moved;
+    int schemas;
     message = cut_message[cut];
     writes = write_index - cut_writes_before;
     descriptors = descriptor_index - cut_descriptors_before;
@@ -1949,6 +1950,14 @@ module ipcd_tb;
 
     apb_read(12'h008, status, error);
     apb_read(12'h00C, code, error);
+    apb_read(12'h014, data, error);
+    // the stop holds the record batch behind the cut, so the good stream's Schema is in
+    schemas = 0;
+    for (int n = 0; n < message_count && n < MAX_MESSAGES; n++)
+      if (message_type[n] == 1 && message_start[n] < 16 * longint'(cut_resume[cut]))
+        schemas = schemas + 1;
+    if (error !== 1'b0 || data !== 32'(schemas))
+      report($sformatf("SCHEMAS %0d after the cut of message %0d, expected %0d", data, message, schemas));
     if (status !== 32'h0000_0002)
       report($sformatf("ERROR_STATUS %h after the cut of message %0d, expected 00000002", status, message));
     if (code !== {24'(message), 8'h01})
@@ -2008,28 +2017,15 @@ module ipcd_tb;
     $display("cut streams: %0d cuts, %0d write beats and %0d descriptors of cut messages", cut_count, cut_writes,
              cut_descriptors);
 
-    // ERROR_STATUS was cleared behind every cut, so ERROR_CODE holds no defined code at the end. a cut Schema may
-    // count in SCHEMAS or not
-    schema_cuts = 0;
-    for (int cut = 0; cut < cut_count; cut++)
-      if (!cut_prefix[cut] && message_type[cut_message[cut]] == 1)
-        schema_cuts = schema_cuts + 1;
-    schemas = '0;
+    // ERROR_STATUS was cleared behind every cut, so ERROR_CODE holds no defined code at the end
     for (int i = 0; i < register_count; i++) begin
       case (register_file[i + 1][43:32])
         12'h008: register_expected[i] = '0;
         12'h00C: register_care[i] = '0;
-        12'h014: begin
-          schemas = register_expected[i];
-          register_care[i] = '0;
-        end
         default: ;
       endcase
     end
     final_checks();
-    apb_read(12'h014, data, error);
-    if (error !== 1'b0 || data < schemas || data > schemas + 32'(schema_cuts))
-      report($sformatf("register 014 is %h, expected %h to %h", data, schemas, schemas + 32'(schema_cuts)));
   endtask
 
   // runs

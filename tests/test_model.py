@@ -600,9 +600,10 @@ def test_cut_batch_whose_walk_fails_early_is_lost():
     assert block.apb_read(model.ADDRESS_ERROR_STATUS) == 1 << model.STREAM_LOST | 1 << model.WALK_RANGE
 
 
-def test_cut_schema_counts_as_rejected():
+def test_cut_schema_counts_in_schemas_and_rejected():
+    # the walk reads the header type ahead of the cut, as the block does
     block = cut_run(len(two_column_stream().parts[0]) - 8)
-    assert block.apb_read(model.ADDRESS_SCHEMAS) == 1
+    assert block.apb_read(model.ADDRESS_SCHEMAS) == 1 + 1
     assert block.apb_read(model.ADDRESS_REJECTED) == 1
     assert block.apb_read(model.ADDRESS_ERROR_CODE) == model.STREAM_LOST
 
