@@ -221,6 +221,9 @@ module ipcd_tb;
   logic [1:0]  slave_mode;
   logic [31:0] slave_seed;
   int          slave_error_beat;
+  int          slave_pause_first = -1;
+  int          slave_pause_last = -1;
+  int          slave_pause_cycles = 0;
   int          slave_beats;
   int          slave_bursts;
   int          slave_outstanding;
@@ -233,6 +236,9 @@ module ipcd_tb;
     .mode           (slave_mode),
     .seed           (slave_seed),
     .error_beat     (slave_error_beat),
+    .pause_first    (slave_pause_first),
+    .pause_last     (slave_pause_last),
+    .pause_cycles   (slave_pause_cycles),
     .stray_response (stray_inputs),
     .awvalid        (m_axi_awvalid),
     .awready        (m_axi_awready),
@@ -1996,19 +2002,36 @@ module ipcd_tb;
       report($sformatf("apb_irq still high after ERROR_STATUS was cleared behind the cut of message %0d", message));
   endtask
 
-  task automatic run_cut_pass();
-    int schema_cuts;
-    logic [31:0] schemas;
-    logic [31:0] data;
-    logic error;
+  // the last two W beats of a cut record batch wait for wready, so its close meets W backpressure
+  localparam int CUT_PAUSE_CYCLES = 16;
 
+  task automatic pause_cut_writes(input int cut);
+    int first;
+    int last;
+    if (cut_prefix[cut])
+      return;
+    first = writes_before(cut_message[cut]);
+    last = writes_before(cut_message[cut] + 1) - 1;
+    if (last < first)
+      return;
+    slave_pause_first <= #(SKEW) (last > first) ? last - 1 : first;
+    slave_pause_last <= #(SKEW) last;
+    slave_pause_cycles <= #(SKEW) CUT_PAUSE_CYCLES;
+    $display("cut message %0d: wready held for %0d cycles ahead of W beats %0d to %0d", cut_message[cut],
+             CUT_PAUSE_CYCLES, (last > first) ? last - 1 : first, last);
+  endtask
+
+  task automatic run_cut_pass();
     find_cuts();
     begin_pass(1'b0);
     for (int cut = 0; cut < cut_count; cut++) begin
       wait_quiet(cut_start[cut]);
       open_cut(cut);
+      pause_cut_writes(cut);
       stream_limit <= #(SKEW) cut_resume[cut];
       wait_quiet(cut_resume[cut]);
+      slave_pause_first <= #(SKEW) -1;
+      slave_pause_last <= #(SKEW) -1;
       close_cut(cut);
       stream_limit <= #(SKEW) (cut + 1 < cut_count) ? cut_start[cut + 1] : stream_count;
     end

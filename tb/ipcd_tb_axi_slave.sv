@@ -7,6 +7,9 @@ module ipcd_tb_axi_slave (
   input  logic [1:0]   mode,
   input  logic [31:0]  seed,
   input  int           error_beat,
+  input  int           pause_first,
+  input  int           pause_last,
+  input  int           pause_cycles,
   input  logic         stray_response,
   input  logic         awvalid,
   output logic         awready,
@@ -56,6 +59,7 @@ module ipcd_tb_axi_slave (
   logic        first_edge;
   logic        stray_open;
   int          aw_stall;
+  int          w_stall;
   int          cycle;
   logic [31:0] random_state;
 
@@ -133,6 +137,7 @@ module ipcd_tb_axi_slave (
       w_pending <= 1'b0;
       first_edge <= 1'b1;
       aw_stall <= 0;
+      w_stall <= 0;
       beats_accepted <= 0;
       bursts_accepted <= 0;
       random_state <= seed | 32'h1;
@@ -275,8 +280,17 @@ module ipcd_tb_axi_slave (
           wready <= #(SKEW) 1'b0;
         end
         default: begin
+          // wready low for pause_cycles ahead of each W beat numbered pause_first to pause_last
           awready <= #(SKEW) 1'b1;
-          wready <= #(SKEW) 1'b1;
+          if (w_stall > 0) begin
+            wready <= #(SKEW) 1'b0;
+            w_stall <= w_stall - 1;
+          end else if (w_fire && beats_accepted + 1 >= pause_first && beats_accepted + 1 <= pause_last) begin
+            wready <= #(SKEW) 1'b0;
+            w_stall <= pause_cycles - 1;
+          end else begin
+            wready <= #(SKEW) 1'b1;
+          end
         end
       endcase
       random_state <= state;
