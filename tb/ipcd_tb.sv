@@ -1281,6 +1281,76 @@ module ipcd_tb;
     end
   endtask
 
+  // region entries written again with their own values during traffic. the stream stops ahead of each record
+  // batch until the write beats of the messages ahead of it are out, so that the command builder is free for the
+  // batch. a write starts just behind a pclk edge, and the batch's metadata then streams without gaps from a swept
+  // number of core cycles later, so that the write's turn at the region port sweeps over the cycle in which the
+  // walker gives the command builder the batch's first region. random reads fill the gaps
+  localparam int REWRITE_DELAY = 22;
+  localparam int REWRITE_SWEEP = 8;
+  localparam int REWRITE_MARGIN = 160;
+
+  bit          region_rewrites = 1'b0;
+  int          rewrite_beat [0:MAX_MESSAGES-1];
+  int          rewrite_writes [0:MAX_MESSAGES-1];
+  int          rewrite_batches = 0;
+  int          rewrite_next = 0;
+  int          rewrite_count = 0;
+  logic [11:0] rewrite_entry [0:1023];
+  int          rewrite_entries = 0;
+
+  task automatic find_rewrites();
+    rewrite_batches = 0;
+    rewrite_next = 0;
+    rewrite_count = 0;
+    for (int m = 1; m < message_count && m < MAX_MESSAGES; m++)
+      if (message_type[m] == 3 && !message_cut[m]) begin
+        // a beat shared with the body ahead goes in, so that the writes ahead can finish
+        rewrite_beat[rewrite_batches] = int'((message_start[m] + 15) >>> 4);
+        rewrite_writes[rewrite_batches] = writes_before(m);
+        rewrite_batches = rewrite_batches + 1;
+      end
+    rewrite_entries = 0;
+    for (int i = 0; i < config_count; i++)
+      if (config_file[i + 1][43:32] >= 12'h800 &&
+          (config_file[i + 1][35:32] == 4'h0 || config_file[i + 1][35:32] == 4'h8)) begin
+        rewrite_entry[rewrite_entries] = config_file[i + 1][43:32];
+        rewrite_entries = rewrite_entries + 1;
+      end
+  endtask
+
+  task automatic rewrite_region();
+    logic [11:0] address;
+    int delay;
+    int gap;
+    while (rewrite_next < rewrite_batches && rewrite_beat[rewrite_next] < stream_index)
+      rewrite_next = rewrite_next + 1;
+    if (rewrite_next >= rewrite_batches || rewrite_entries == 0 ||
+        rewrite_beat[rewrite_next] - stream_index > REWRITE_MARGIN) begin
+      random_apb_read();
+      return;
+    end
+    stream_limit <= #(SKEW) rewrite_beat[rewrite_next];
+    while (stream_index < rewrite_beat[rewrite_next] || write_index < rewrite_writes[rewrite_next])
+      @(posedge clk_core);
+    @(posedge pclk);
+    @(posedge clk_core);
+    delay = REWRITE_DELAY + (3 * rewrite_count) % REWRITE_SWEEP;
+    address = rewrite_entry[rewrite_count % rewrite_entries];
+    gap = stream_gap;
+    fork
+      apb_write(address, config_shadow[address[11:2]]);
+      begin
+        repeat (delay) @(posedge clk_core);
+        stream_gap <= #(SKEW) 0;
+        stream_limit <= #(SKEW) stream_count;
+      end
+    join
+    stream_gap <= #(SKEW) gap;
+    rewrite_next = rewrite_next + 1;
+    rewrite_count = rewrite_count + 1;
+  endtask
+
   // progress watchdog
   int  idle_cycles = 0;
   longint progress_last = 0;
@@ -1356,7 +1426,9 @@ module ipcd_tb;
 
   task automatic wait_pass(input bit random_apb);
     while (!pass_complete()) begin
-      if (random_apb)
+      if (region_rewrites)
+        rewrite_region();
+      else if (random_apb)
         random_apb_read();
       else
         @(posedge clk_core);
@@ -2508,8 +2580,15 @@ module ipcd_tb;
           run_cut_pass();
         else if (test_name == "workload" || test_name == "short")
           run_phase_passes(beats_per_cycle, latency);
-        else
-          run_clean_pass(test_name == "random_ready");
+        else if (test_name == "random_ready") begin
+          find_rewrites();
+          region_rewrites = 1'b1;
+          run_clean_pass(1'b1);
+          region_rewrites = 1'b0;
+          $display("region entries written again during traffic: %0d of %0d record batches", rewrite_count,
+                   rewrite_batches);
+        end else
+          run_clean_pass(1'b0);
         register_rules = 1'b0;
         config_read_back = 1'b0;
         dict_random = 1'b0;
