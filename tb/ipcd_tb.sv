@@ -45,6 +45,11 @@ module ipcd_tb;
   real    core_fall_ns = -1.0;
   longint core_rises = 0;
 
+  // clock stops for the test_mode step, each in the low phase of its clock
+  bit core_clock_run = 1'b1;
+  bit apb_clock_run = 1'b1;
+  bit scan_clock_run = 1'b1;
+
   initial begin
     real low_ns;
     real period;
@@ -56,12 +61,16 @@ module ipcd_tb;
     clk_core = 1'b0;
     forever begin
       #(low_ns);
-      core_rises = core_rises + 1;
-      core_rise_ns = $realtime;
-      clk_core = 1'b1;
+      if (core_clock_run) begin
+        core_rises = core_rises + 1;
+        core_rise_ns = $realtime;
+        clk_core = 1'b1;
+      end
       #(core_high_ns);
-      core_fall_ns = $realtime;
-      clk_core = 1'b0;
+      if (clk_core) begin
+        core_fall_ns = $realtime;
+        clk_core = 1'b0;
+      end
     end
   end
 
@@ -75,7 +84,7 @@ module ipcd_tb;
     pclk = 1'b0;
     #(3.217);
     forever begin
-      #5.0 pclk = 1'b1;
+      #5.0 pclk = apb_clock_run;
       #5.0 pclk = 1'b0;
     end
   end
@@ -91,7 +100,7 @@ module ipcd_tb;
     scan_clk = 1'b0;
     #(5.0);
     forever begin
-      scan_clk = 1'b1;
+      scan_clk = scan_clock_run;
       #(SCAN_HIGH_NS) scan_clk = 1'b0;
       #(10.0 - SCAN_HIGH_NS);
     end
@@ -203,12 +212,18 @@ module ipcd_tb;
   // nothing is judged before the first reset has been asserted
   bit reset_seen = 1'b0;
 
+  // low while test_mode is set, which leaves the rules of the functional clocks without a reference
+  bit functional_checks = 1'b1;
+
   // write slave and query engine
   // with stray_inputs, every rst_n is followed by a write response and qe_batch_done pulses that nothing is owed
   logic        stray_inputs = 1'b0;
   logic [1:0]  slave_mode;
   logic [31:0] slave_seed;
   int          slave_error_beat;
+  int          slave_pause_first = -1;
+  int          slave_pause_last = -1;
+  int          slave_pause_cycles = 0;
   int          slave_beats;
   int          slave_bursts;
   int          slave_outstanding;
@@ -221,6 +236,9 @@ module ipcd_tb;
     .mode           (slave_mode),
     .seed           (slave_seed),
     .error_beat     (slave_error_beat),
+    .pause_first    (slave_pause_first),
+    .pause_last     (slave_pause_last),
+    .pause_cycles   (slave_pause_cycles),
     .stray_response (stray_inputs),
     .awvalid        (m_axi_awvalid),
     .awready        (m_axi_awready),
@@ -952,7 +970,7 @@ module ipcd_tb;
 
   always @(negedge rst_n) begin
     #(0.05);
-    if (x_armed && !rst_n && m_axi_aresetn !== 1'b0)
+    if (x_armed && functional_checks && !rst_n && m_axi_aresetn !== 1'b0)
       report("m_axi_aresetn not asserted with rst_n");
   end
 
@@ -983,26 +1001,28 @@ module ipcd_tb;
 
   // the divider starts from an arbitrary state, so its spacing is judged from the first release on
   always @(posedge clk_quarter_out) begin
-    if (!same_time($realtime, core_rise_ns) || clk_core !== 1'b1)
-      report("clk_quarter_out rose apart from a clk_core rising edge");
-    if (!rst_n && reset_fall_core >= 0 && core_rises - reset_fall_core > QUARTER_STOP_CYCLES)
-      report($sformatf("clk_quarter_out rose %0d core edges after rst_n fell", core_rises - reset_fall_core));
-    if (rst_n && !quarter_restarted) begin
-      if (core_rises - reset_rise_core > QUARTER_RESTART_CYCLES)
-        report($sformatf("clk_quarter_out restarted %0d core edges after rst_n rose", core_rises - reset_rise_core));
-      quarter_restarted = 1'b1;
-    end else if (reset_rise_core >= 0 && quarter_rise_core >= 0 && core_rises - quarter_rise_core != 4) begin
-      report($sformatf("clk_quarter_out rose %0d core edges after its last rising edge",
-                       core_rises - quarter_rise_core));
+    if (functional_checks) begin
+      if (!same_time($realtime, core_rise_ns) || clk_core !== 1'b1)
+        report("clk_quarter_out rose apart from a clk_core rising edge");
+      if (!rst_n && reset_fall_core >= 0 && core_rises - reset_fall_core > QUARTER_STOP_CYCLES)
+        report($sformatf("clk_quarter_out rose %0d core edges after rst_n fell", core_rises - reset_fall_core));
+      if (rst_n && !quarter_restarted) begin
+        if (core_rises - reset_rise_core > QUARTER_RESTART_CYCLES)
+          report($sformatf("clk_quarter_out restarted %0d core edges after rst_n rose", core_rises - reset_rise_core));
+        quarter_restarted = 1'b1;
+      end else if (reset_rise_core >= 0 && quarter_rise_core >= 0 && core_rises - quarter_rise_core != 4) begin
+        report($sformatf("clk_quarter_out rose %0d core edges after its last rising edge",
+                         core_rises - quarter_rise_core));
+      end
+      quarter_rise_core = core_rises;
+      quarter_rise_ns = $realtime;
     end
-    quarter_rise_core = core_rises;
-    quarter_rise_ns = $realtime;
   end
 
   // gated from clk_core, so high for exactly its high phase
   always @(negedge clk_quarter_out) begin
-    if (quarter_rise_ns >= 0.0 && (!same_time($realtime, core_fall_ns) ||
-                                   !same_time($realtime - quarter_rise_ns, core_high_ns)))
+    if (functional_checks && quarter_rise_ns >= 0.0 && (!same_time($realtime, core_fall_ns) ||
+                                                         !same_time($realtime - quarter_rise_ns, core_high_ns)))
       report($sformatf("clk_quarter_out high for %0.3f ns, expected %0.3f ns", $realtime - quarter_rise_ns,
                        core_high_ns));
   end
@@ -1023,7 +1043,7 @@ module ipcd_tb;
   end
 
   always @(posedge m_axi_aresetn) begin
-    if (!same_time($realtime, core_rise_ns) || clk_quarter_out !== 1'b1)
+    if (functional_checks && (!same_time($realtime, core_rise_ns) || clk_quarter_out !== 1'b1))
       report("m_axi_aresetn released apart from a clk_quarter_out rising edge");
   end
 
@@ -1262,6 +1282,76 @@ module ipcd_tb;
     end
   endtask
 
+  // region entries written again with their own values during traffic. the stream stops ahead of each record
+  // batch until the write beats of the messages ahead of it are out, so that the command builder is free for the
+  // batch. a write starts just behind a pclk edge, and the batch's metadata then streams without gaps from a swept
+  // number of core cycles later, so that the write's turn at the region port sweeps over the cycle in which the
+  // walker gives the command builder the batch's first region. random reads fill the gaps
+  localparam int REWRITE_DELAY = 22;
+  localparam int REWRITE_SWEEP = 8;
+  localparam int REWRITE_MARGIN = 160;
+
+  bit          region_rewrites = 1'b0;
+  int          rewrite_beat [0:MAX_MESSAGES-1];
+  int          rewrite_writes [0:MAX_MESSAGES-1];
+  int          rewrite_batches = 0;
+  int          rewrite_next = 0;
+  int          rewrite_count = 0;
+  logic [11:0] rewrite_entry [0:1023];
+  int          rewrite_entries = 0;
+
+  task automatic find_rewrites();
+    rewrite_batches = 0;
+    rewrite_next = 0;
+    rewrite_count = 0;
+    for (int m = 1; m < message_count && m < MAX_MESSAGES; m++)
+      if (message_type[m] == 3 && !message_cut[m]) begin
+        // a beat shared with the body ahead goes in, so that the writes ahead can finish
+        rewrite_beat[rewrite_batches] = int'((message_start[m] + 15) >>> 4);
+        rewrite_writes[rewrite_batches] = writes_before(m);
+        rewrite_batches = rewrite_batches + 1;
+      end
+    rewrite_entries = 0;
+    for (int i = 0; i < config_count; i++)
+      if (config_file[i + 1][43:32] >= 12'h800 &&
+          (config_file[i + 1][35:32] == 4'h0 || config_file[i + 1][35:32] == 4'h8)) begin
+        rewrite_entry[rewrite_entries] = config_file[i + 1][43:32];
+        rewrite_entries = rewrite_entries + 1;
+      end
+  endtask
+
+  task automatic rewrite_region();
+    logic [11:0] address;
+    int delay;
+    int gap;
+    while (rewrite_next < rewrite_batches && rewrite_beat[rewrite_next] < stream_index)
+      rewrite_next = rewrite_next + 1;
+    if (rewrite_next >= rewrite_batches || rewrite_entries == 0 ||
+        rewrite_beat[rewrite_next] - stream_index > REWRITE_MARGIN) begin
+      random_apb_read();
+      return;
+    end
+    stream_limit <= #(SKEW) rewrite_beat[rewrite_next];
+    while (stream_index < rewrite_beat[rewrite_next] || write_index < rewrite_writes[rewrite_next])
+      @(posedge clk_core);
+    @(posedge pclk);
+    @(posedge clk_core);
+    delay = REWRITE_DELAY + (3 * rewrite_count) % REWRITE_SWEEP;
+    address = rewrite_entry[rewrite_count % rewrite_entries];
+    gap = stream_gap;
+    fork
+      apb_write(address, config_shadow[address[11:2]]);
+      begin
+        repeat (delay) @(posedge clk_core);
+        stream_gap <= #(SKEW) 0;
+        stream_limit <= #(SKEW) stream_count;
+      end
+    join
+    stream_gap <= #(SKEW) gap;
+    rewrite_next = rewrite_next + 1;
+    rewrite_count = rewrite_count + 1;
+  endtask
+
   // progress watchdog
   int  idle_cycles = 0;
   longint progress_last = 0;
@@ -1337,7 +1427,9 @@ module ipcd_tb;
 
   task automatic wait_pass(input bit random_apb);
     while (!pass_complete()) begin
-      if (random_apb)
+      if (region_rewrites)
+        rewrite_region();
+      else if (random_apb)
         random_apb_read();
       else
         @(posedge clk_core);
@@ -1924,6 +2016,7 @@ module ipcd_tb;
     int descriptors;
     int expected;
     int moved;
+    int schemas;
     message = cut_message[cut];
     writes = write_index - cut_writes_before;
     descriptors = descriptor_index - cut_descriptors_before;
@@ -1940,6 +2033,14 @@ module ipcd_tb;
 
     apb_read(12'h008, status, error);
     apb_read(12'h00C, code, error);
+    apb_read(12'h014, data, error);
+    // the stop holds the record batch behind the cut, so the good stream's Schema is in
+    schemas = 0;
+    for (int n = 0; n < message_count && n < MAX_MESSAGES; n++)
+      if (message_type[n] == 1 && message_start[n] < 16 * longint'(cut_resume[cut]))
+        schemas = schemas + 1;
+    if (error !== 1'b0 || data !== 32'(schemas))
+      report($sformatf("SCHEMAS %0d after the cut of message %0d, expected %0d", data, message, schemas));
     if (status !== 32'h0000_0002)
       report($sformatf("ERROR_STATUS %h after the cut of message %0d, expected 00000002", status, message));
     if (code !== {24'(message), 8'h01})
@@ -1978,19 +2079,36 @@ module ipcd_tb;
       report($sformatf("apb_irq still high after ERROR_STATUS was cleared behind the cut of message %0d", message));
   endtask
 
-  task automatic run_cut_pass();
-    int schema_cuts;
-    logic [31:0] schemas;
-    logic [31:0] data;
-    logic error;
+  // the last two W beats of a cut record batch wait for wready, so its close meets W backpressure
+  localparam int CUT_PAUSE_CYCLES = 16;
 
+  task automatic pause_cut_writes(input int cut);
+    int first;
+    int last;
+    if (cut_prefix[cut])
+      return;
+    first = writes_before(cut_message[cut]);
+    last = writes_before(cut_message[cut] + 1) - 1;
+    if (last < first)
+      return;
+    slave_pause_first <= #(SKEW) (last > first) ? last - 1 : first;
+    slave_pause_last <= #(SKEW) last;
+    slave_pause_cycles <= #(SKEW) CUT_PAUSE_CYCLES;
+    $display("cut message %0d: wready held for %0d cycles ahead of W beats %0d to %0d", cut_message[cut],
+             CUT_PAUSE_CYCLES, (last > first) ? last - 1 : first, last);
+  endtask
+
+  task automatic run_cut_pass();
     find_cuts();
     begin_pass(1'b0);
     for (int cut = 0; cut < cut_count; cut++) begin
       wait_quiet(cut_start[cut], writes_before(cut_message[cut]));
       open_cut(cut);
+      pause_cut_writes(cut);
       stream_limit <= #(SKEW) cut_resume[cut];
       wait_quiet(cut_resume[cut], writes_before(cut_prefix[cut] ? cut_message[cut] : cut_message[cut] + 1));
+      slave_pause_first <= #(SKEW) -1;
+      slave_pause_last <= #(SKEW) -1;
       close_cut(cut);
       stream_limit <= #(SKEW) (cut + 1 < cut_count) ? cut_start[cut + 1] : stream_count;
     end
@@ -1999,28 +2117,15 @@ module ipcd_tb;
     $display("cut streams: %0d cuts, %0d write beats and %0d descriptors of cut messages", cut_count, cut_writes,
              cut_descriptors);
 
-    // ERROR_STATUS was cleared behind every cut, so ERROR_CODE holds no defined code at the end. a cut Schema may
-    // count in SCHEMAS or not
-    schema_cuts = 0;
-    for (int cut = 0; cut < cut_count; cut++)
-      if (!cut_prefix[cut] && message_type[cut_message[cut]] == 1)
-        schema_cuts = schema_cuts + 1;
-    schemas = '0;
+    // ERROR_STATUS was cleared behind every cut, so ERROR_CODE holds no defined code at the end
     for (int i = 0; i < register_count; i++) begin
       case (register_file[i + 1][43:32])
         12'h008: register_expected[i] = '0;
         12'h00C: register_care[i] = '0;
-        12'h014: begin
-          schemas = register_expected[i];
-          register_care[i] = '0;
-        end
         default: ;
       endcase
     end
     final_checks();
-    apb_read(12'h014, data, error);
-    if (error !== 1'b0 || data < schemas || data > schemas + 32'(schema_cuts))
-      report($sformatf("register 014 is %h, expected %h to %h", data, schemas, schemas + 32'(schema_cuts)));
   endtask
 
   // runs
@@ -2127,6 +2232,86 @@ module ipcd_tb;
     wait_pass(1'b0);
     settle();
     final_checks();
+    test_mode_hold();
+  endtask
+
+  // test_mode with scan_en low runs every domain on scan_clk with the resets held released. rst_n low there stops
+  // the handoffs from clk_core into clk_half and clk_quarter, so the stream fills the clk_core side and stops.
+  // clk_core and pclk are stopped for the step, and test_mode changes only while every clock is stopped
+  localparam int TEST_MODE_CYCLES = 100;
+  localparam int TEST_MODE_BEATS = 36;
+  localparam int TEST_MODE_SETTLE = 60;
+
+  task automatic stop_clocks();
+    core_clock_run = 1'b0;
+    apb_clock_run = 1'b0;
+    scan_clock_run = 1'b0;
+    #(20.0);
+  endtask
+
+  task automatic test_mode_hold();
+    int taken;
+    int ready_late;
+    int outputs_seen;
+
+    // idle behind a normal reset
+    stream_run <= #(SKEW) 1'b0;
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b0;
+    presetn <= #(SKEW) 1'b0;
+    #(10.0 * (APB_RESET_CYCLES + 1));
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b1;
+    presetn <= #(SKEW) 1'b1;
+    repeat (4 * FIRST_BEAT_CYCLES) @(posedge clk_core);
+
+    stop_clocks();
+    functional_checks = 1'b0;
+    test_mode = 1'b1;
+    #(1.0);
+    rst_n = 1'b0;
+    scan_clock_run = 1'b1;
+    taken = 0;
+    ready_late = 0;
+    outputs_seen = 0;
+    for (int cycle = 0; cycle < TEST_MODE_CYCLES; cycle++) begin
+      @(posedge scan_clk);
+      if (s_axis_tvalid && s_axis_tready === 1'b1)
+        taken = taken + 1;
+      if (cycle >= TEST_MODE_SETTLE && s_axis_tready !== 1'b0)
+        ready_late = ready_late + 1;
+      if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || qe_batch_valid !== 1'b0 || qe_dict_rsp_valid !== 1'b0)
+        outputs_seen = outputs_seen + 1;
+      s_axis_tvalid <= #(SKEW) taken < stream_count;
+      s_axis_tdata <= #(SKEW) stream_file[taken + 1][127:0];
+      s_axis_tkeep <= #(SKEW) stream_file[taken + 1][143:128];
+      s_axis_tlast <= #(SKEW) stream_file[taken + 1][144];
+    end
+    $display("test_mode with rst_n low: %0d beats taken in %0d scan_clk cycles", taken, TEST_MODE_CYCLES);
+    if (taken != TEST_MODE_BEATS)
+      report($sformatf("test_mode with rst_n low took %0d beats, expected %0d", taken, TEST_MODE_BEATS));
+    if (ready_late != 0)
+      report($sformatf("s_axis_tready high in %0d scan_clk cycles after cycle %0d with rst_n low in test_mode",
+                       ready_late, TEST_MODE_SETTLE));
+    if (outputs_seen != 0)
+      report($sformatf("AW, W, descriptor or dictionary response valid in %0d scan_clk cycles with rst_n low in test_mode",
+                       outputs_seen));
+
+    // back to a normal reset
+    stop_clocks();
+    s_axis_tvalid = 1'b0;
+    presetn = 1'b0;
+    test_mode = 1'b0;
+    #(1.0);
+    functional_checks = 1'b1;
+    core_clock_run = 1'b1;
+    apb_clock_run = 1'b1;
+    scan_clock_run = 1'b1;
+    #(10.0 * (APB_RESET_CYCLES + 1));
+    @(posedge clk_core);
+    rst_n <= #(SKEW) 1'b1;
+    presetn <= #(SKEW) 1'b1;
+    first_apb_access(1'b0);
   endtask
 
   task automatic run_reset_both();
@@ -2400,8 +2585,15 @@ module ipcd_tb;
           run_cut_pass();
         else if (test_name == "workload" || test_name == "short")
           run_phase_passes(beats_per_cycle, latency);
-        else
-          run_clean_pass(test_name == "random_ready");
+        else if (test_name == "random_ready") begin
+          find_rewrites();
+          region_rewrites = 1'b1;
+          run_clean_pass(1'b1);
+          region_rewrites = 1'b0;
+          $display("region entries written again during traffic: %0d of %0d record batches", rewrite_count,
+                   rewrite_batches);
+        end else
+          run_clean_pass(1'b0);
         register_rules = 1'b0;
         config_read_back = 1'b0;
         dict_random = 1'b0;
