@@ -94,8 +94,9 @@ both resets released, so ``rst_n`` and ``presetn`` reset nothing.
 after it falls, because the stop of the divided clocks samples ``rst_n`` on
 the internal ``clk_core``.
 A stream offered in that state is taken only until the ``clk_core`` side of
-the block is full, and ``s_axis_tready`` then stays low while ``rst_n`` is
-low.
+the block is full, which is 36 beats for a block that was idle when
+``test_mode`` was set, and ``s_axis_tready`` then stays low while ``rst_n``
+is low.
 No write burst, write beat or descriptor starts.
 
 Stream input (west, ``clk_core``)
