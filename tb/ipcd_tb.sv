@@ -2586,6 +2586,14 @@ module ipcd_tb;
         else if (test_name == "workload" || test_name == "short")
           run_phase_passes(beats_per_cycle, latency);
         else if (test_name == "random_ready") begin
+          run_clean_pass(1'b1);
+
+          // second pass with the region entries written again ahead of each record batch
+          register_rules = 1'b0;
+          config_read_back = 1'b0;
+          stream_run <= #(SKEW) 1'b0;
+          @(posedge clk_core);
+          both_reset_pulse();
           find_rewrites();
           region_rewrites = 1'b1;
           run_clean_pass(1'b1);
