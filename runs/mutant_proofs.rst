@@ -154,3 +154,20 @@ is still stopped by its CPU limit.
 The change that the draw describes was taken to touch ``end_partial``
 alone, with ``end_position`` keeping the term, and the variant in which
 the term is stuck at 0 for both signals was not proved.
+
+Release 1.2
+===========
+
+In run 46 (``make signoff`` on a clean clone of commit 543bb81) the mutant
+check caught 26 of 30 and 16 of 20 in control logic, which meets both bars,
+so the mutant row left ``signoff/pending``.
+Mutant 29 now fails ``errors``, whose case ends with a buffer offset that
+has bit 44 set, and mutant 16 fails ``reset_apb``, whose test mode step
+takes the stream with ``rst_n`` low (testbench notes, section Surviving
+mutants).
+Mutant 30 hangs ``random_ready`` as at release 1.1.
+The survivors of the draw over all modules are 7, 14, 19 and 25, with the
+causes given above, and own proof of mutant 7 stands as before.
+The four survivors in control logic are 93, 99, 103 and 107.
+The mutant bench's CPU limits are again taken from the unmutated runs, and
+``patience`` stays unset.
