@@ -167,7 +167,7 @@ takes the stream with ``rst_n`` low (testbench notes, section Surviving
 mutants).
 Mutant 30 hangs ``random_ready`` as at release 1.1.
 The survivors of the draw over all modules are 7, 14, 19 and 25, with the
-causes given above, and own proof of mutant 7 stands as before.
+causes given above, and the own proof of mutant 7 stands as before.
 The four survivors in control logic are 93, 99, 103 and 107.
 The mutant bench's CPU limits are again taken from the unmutated runs, and
 ``patience`` stays unset.
