@@ -533,3 +533,26 @@ for the command path of the specification's section Body latency
      - not run
      - 19aced0
      - ``release_1_1.rst``
+   * - 45, the mutant check alone on the merged bench of release 1.2, before
+       the second pass of ``random_ready``
+     - sign-off, mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - a17ac5a
+     - ``release_1_2.rst``
+   * - 46, ``make signoff`` from a clean clone, release 1.2
+     - GDS, hand-off views, own checks, sign-off
+     - +34.2
+     - 0.0
+     - +5.6 (shift, FF)
+     - not kept
+     - 0
+     - 17,444
+     - 113,479
+     - 543bb81
+     - ``release_1_2.rst``
