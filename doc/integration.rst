@@ -11,20 +11,22 @@ the memory-fabric bridge, APB slave, interrupt and scan chains.
 Each instance decodes a 4 KB APB window (``apb_paddr`` has 12 bits), so the
 chip's APB decoder gives the two instances separate bases.
 
-Release 1.1 is commit 19aced0 (runs 41 and 42, ``runs/release_1_1.rst``).
-Against release 1.0 (commit c8a5f01) its RTL rejects a message cut by
-``s_axis_tlast`` with STREAM_LOST (Design review, R25) and holds the
-short-message latency to 24 core cycles at every phase of ``clk_quarter``
-(R23), so the layout and its views are new.
+Release 1.2 is commit 543bb81 (run 46, ``runs/release_1_2.rst``).
+It changes only the testbench against release 1.1 (commit 19aced0, runs 41
+and 42, ``runs/release_1_1.rst``), and its layout is the same, the final
+DEF equal byte for byte, so the hand-off views and every layout figure
+below, given for run 41, are also those of run 46.
 Figures below name the run they come from (``runs/README.rst``).
-Run 41 is the layout of a clean clone of commit 19aced0, built from its
+Run 46 is the layout of a clean clone of commit 543bb81, built from its
 committed files, and ``make signoff`` on it.
 ``make signoff`` writes the hand-off views, runs the project's own checks
 and the sign-off command's full run, and then times the views alone against
 that run.
-Run 42 is ``make release`` on the same clone, the sign-off command with its
-release bars on the same layout.
-Neither run signs the block off (section Not yet signed off).
+Run 46 ended SIGNOFF PASS, and the block is signed off.
+Release 1.1 differs from it in the RTL against release 1.0: it rejects a
+message cut by ``s_axis_tlast`` with STREAM_LOST (Design review, R25) and
+holds the short-message latency to 24 core cycles at every phase of
+``clk_quarter`` (R23).
 
 Hand-off views
 ==============
@@ -618,41 +620,33 @@ From a clone of the repository, with the tools of ``tools/README.rst``:
 ``build/flow/signoff/slack/report.json`` (``SIGNOFF_SLACK``), with a
 tolerance of 3 ps (``SLACK_TOLERANCE``).
 
-Not yet signed off
-==================
+Open items
+==========
 
-The following are open at the time of writing.
+The sign-off command leaves nothing open at release 1.2 (run 46).
+These items stay open for the chip.
 
-* The gate-level simulation of the final netlist, which fails the sign-off
-  command's ``gatesim`` check in runs 41 and 42.
-  The ``short`` run, which now streams its case at all four phases of
-  ``clk_quarter``, gave no verdict within the check's 20 minutes at any of
-  its four starts.
-  The check then left ``reset_apb``, ``reset_both``, ``reset_crossings``
-  and ``cuts`` unrun on that netlist, and ran ``reset_core`` only at the
-  starts that came before the timeout (three in run 41, one in run 42),
-  where it passed.
-  The netlist from synthesis passed all twelve runs.
-  At the 219 ns a second of the final netlist's ``workload`` run, the
-  286 us that ``short`` takes on the synthesis netlist would need about
-  22 minutes, so the limit is the likely cause, but no longer run was
-  made.
-* The mutant score of the testbench, 24 of 30 against 26, which fails the
-  sign-off command's release bars (run 42, 16 of 20 in control logic
-  against 14).
-  The five survivors of release 1.0 survive again, and a sixth is
-  ``u_walker.descriptor_first[44]`` stuck at 0 in the walker's queue check
-  (``rtl/ipcd_walker.sv``, line 611).
 * Body latency with buffers padded only to 8 bytes, 49 core cycles against
-  24 (run 41, Specification, section Body latency).
-* A standard-cell count of about 113,000 placed (113,479, run 41), against
+  24 (run 46, Specification, section Body latency).
+* A standard-cell count of about 113,000 placed (113,479, run 46), against
   the 50,000 for which the instance was first sized, so the outline is
   about twice that area.
-* Figures that rest on the macros' typical-only views (section Estimates).
+* Figures that rest on the macros' typical-only views and abstract models
+  (sections Estimates and Macro power).
+* The drc check ran its deck on 145 of the die's 414 windows of this layout
+  (runs 41, 43 and 46), and the other 269 were not checked.
 * IR drop with the chip's real bump map, package and mirrored placements.
 * Chip-level timing of the four interfaces, of ``clk_quarter_out`` into the
   bridge, and flat timing across the block's boundary.
 * Scan at the chip level, with 16 chains for each instance.
+
+Release 1.2 closes the two items of release 1.1 that failed its sign-off.
+The gate-level runs of both netlists pass from all four starts, the longest
+in 616 s against the check's 20 minutes, and the mutant score is 26 of 30
+and 16 of 20 in control logic (run 46).
+With ``test_mode`` high and ``scan_en`` low, ``rst_n`` low stops the stream
+after 36 beats of an idle block and starts no write (Interface, section
+Ports).
 
 Two items of release 1.0 are closed in release 1.1.
 The testbench measures a body latency of 21 core cycles for the workload and

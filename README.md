@@ -11,23 +11,28 @@ shift.
 
 ![Layout](runs/layout.png)
 
-The picture is the routed layout of release 1.1 (run 41, commit 19aced0), without its wires,
-drawn by `make picture`. The 13 macros are green and named, and the standard-cell area is shaded by
-placement density in 5 um squares, dark blue where it is sparse. The staging macros stand in two
-columns in the east strip, the dictionary macros on the north edge, the metadata SRAM on the west
-edge and the two region table macros in the centre. The die is 179.658 um by 224.100 um, the
-outline fixed at the RTL freeze.
+The picture is the routed layout of release 1.2 (run 46, commit 543bb81), the same DEF byte for
+byte as that of release 1.1, without its wires, drawn by `make picture`. The 13 macros are green
+and named, and the standard-cell area is shaded by placement density in 5 um squares, dark blue
+where it is sparse. The staging macros stand in two columns in the east strip, the dictionary
+macros on the north edge, the metadata SRAM on the west edge and the two region table macros in
+the centre. The die is 179.658 um by 224.100 um, the outline fixed at the RTL freeze.
 
 The job is done when sign-off passes and the crossing report meets the crossing skew target.
 
-Release 1.1 is commit 19aced0 (`runs/release_1_1.rst`). It takes the short-message latency to 24
-core cycles at every phase of `clk_quarter` (design review R23) and makes a message cut by
-`s_axis_tlast` end as a rejected one (R25). Run 41 is `make signoff` on a clean clone of it: the
-layout from the committed files, the hand-off views with the crossing report, the project's own
-checks and the sign-off command's full run. It ended SIGNOFF FAIL: 26 checks passed, including the lock, slack, drc, rtl, bench and coverage, the mutant score stayed open (listed in `signoff/pending`), and gatesim failed, because the gate-level run of `short` on the final netlist, four times longer since it streams its case at every phase, gave no verdict within the check's 20 minutes, so the runs behind it were not made. Run 42 is `make release` on the same
-clone and layout, the sign-off command with its release bars: it ended SIGNOFF FAIL with 27 checks passed, the lock and record checks included, and the same two failing (`runs/release_1_1.rst`). Both `make` targets exited with status 2, and the hand-off views timed alone matched the full run within 3 ps. The crossing report
-meets the 80 ps target on every pair of synchronous clocks (below). The block is **not signed off**: the gate-level run of `short` timed out and the mutant score is short of its bar, and the items below stay open, each with its figure and cause.
+Release 1.2 is commit 543bb81 (`runs/release_1_2.rst`). It changes no RTL and no layout script
+against release 1.1. Its testbench runs are short enough for the gate-level check (`short` from
+321,978 to 78,648 core cycles with every check kept), and new steps catch the two mutants that
+survived release 1.1. Run 46 is `make signoff` on a clean clone of it, alone on the machine, with
+the layout at 8 threads and the sign-off command at 12: the layout from the committed files, the
+hand-off views with the crossing report, the project's own checks, the sign-off command's full run
+and the views timed alone. It ended **SIGNOFF PASS** (28 checks passed, 6 not applicable), every
+own check passed, the hand-off views matched the full run within 3 ps, and `make` exited with
+status 0. The crossing report meets the 80 ps target on every pair of synchronous clocks (below).
+The block is **signed off** by run 46. RELEASE_VERDICT
 
+Release 1.1 is commit 19aced0 (runs 41 and 42, `runs/release_1_1.rst`): SIGNOFF FAIL on the
+gate-level time-out of `short` and a mutant score of 24 of 30.
 Release 1.0 is commit c8a5f01 (runs 34 and 35, `runs/release.rst`).
 
 The RTL was frozen at commit 236ccf8 (run 25). The freeze was lifted for the command path with
@@ -38,23 +43,24 @@ trailing checks (`runs/command_path.rst`) and for design review rows R23 and R25
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| setup in func and shift, SS, TT and FF, extracted parasitics | met | met, worst +34.2 ps (func, SS) | run 41, 19aced0 |
-| hold in func and shift, SS, TT and FF | met | met, worst +5.6 ps (shift, FF) | run 41, 19aced0 |
-| insertion delay at SS | 350 ps `clk_core`, 420 ps divided clocks | 328.6 ps `clk_core`, 370.5 ps `clk_half`, 369.2 ps `clk_quarter` (largest, `make clock-report`) | run 41, 19aced0 |
-| skew within each domain | 80 ps | 16.9, 18.6 and 15.4 ps | run 41, 19aced0 |
-| latency difference at each crossing among the synchronous clocks | 80 ps | at most 57.7 ps (`clk_quarter` to `clk_quarter_out`, crossing report) | run 41, 19aced0 |
-| crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; sign-off passes sdc, constrained, exceptions and crossings | run 41, 19aced0 |
-| static IR drop at SS | 3% | 1.41% VDD, 2.06% VSS | run 41, 19aced0 |
-| body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 41, 19aced0 |
-| body latency, 64-byte padding, no backpressure | 24 core cycles | 21 (`workload`) and 24 (`short`), each the worst over the four phases of `clk_quarter` (25 on `short` with the RTL of release 1.0) | bench, run 41, 19aced0 |
-| body latency, 8-byte padding | unmet by design for 3 or more tails in a line | 49 | bench `padding8`, run 41, 19aced0 |
-| line and branch coverage | 90% | 97.59% of lines, 96.23% of branches | run 41, 19aced0 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 24 of 30, 16 of 20 in control logic (open; 25 of 30 at release 1.0) | run 44 (`--only mutants` on the clone of run 41), 19aced0 |
-| SLVT share of cells | at most 35% | 5.96% of standard cells | run 41, 19aced0 |
-| outline and utilization | 54% at the freeze, die at most 40,262 um2 | core 177.498 x 221.940 um, die 40,261.4 um2; 55.1% at the floorplan, 62.0% placed | run 41, 19aced0 |
-| scan | 16 chains within 10% of each other | 16 chains of 1,532 to 1,533 flops, shifted through in simulation | run 41, 19aced0 |
-| size | about 50,000 cells in the requirements, planned at 97,780 by unit | 99,000 cells synthesized (`EXTRACTORS` = 4), 113,479 standard cells in the final DEF without fill, decap and tap cells | run 41, 19aced0 |
-| power at SS, workload | estimate | 84.0 mW | run 41, 19aced0 |
+| setup in func and shift, SS, TT and FF, extracted parasitics | met | met, worst +34.2 ps (func, SS) | run 46, 543bb81 |
+| hold in func and shift, SS, TT and FF | met | met, worst +5.6 ps (shift, FF) | run 46, 543bb81 |
+| insertion delay at SS | 350 ps `clk_core`, 420 ps divided clocks | 328.6 ps `clk_core`, 370.5 ps `clk_half`, 369.2 ps `clk_quarter` (largest, `make clock-report`) | run 46, 543bb81 |
+| skew within each domain | 80 ps | 16.9, 18.6 and 15.4 ps | run 46, 543bb81 |
+| latency difference at each crossing among the synchronous clocks | 80 ps | at most 57.7 ps (`clk_quarter` to `clk_quarter_out`, crossing report) | run 46, 543bb81 |
+| crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; sign-off passes sdc, constrained, exceptions and crossings | run 46, 543bb81 |
+| static IR drop at SS | 3% | 1.41% VDD, 2.06% VSS | run 46, 543bb81 |
+| body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 46, 543bb81 |
+| body latency, 64-byte padding, no backpressure | 24 core cycles | 21 (`workload`) and 24 (`short`), each the worst over the four phases of `clk_quarter` (25 on `short` with the RTL of release 1.0) | bench, run 46, 543bb81 |
+| body latency, 8-byte padding | unmet by design for 3 or more tails in a line | 49 | bench `padding8`, run 46, 543bb81 |
+| line and branch coverage | 90% | 97.77% of lines, 96.40% of branches | run 46, 543bb81 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 in control logic (24 of 30 at release 1.1) | run 46, 543bb81 |
+| SLVT share of cells | at most 35% | 5.96% of standard cells | run 46, 543bb81 |
+| outline and utilization | 54% at the freeze, die at most 40,262 um2 | core 177.498 x 221.940 um, die 40,261.4 um2; 55.1% at the floorplan, 62.0% placed | run 46, 543bb81 |
+| scan | 16 chains within 10% of each other | 16 chains of 1,532 to 1,533 flops, shifted through in simulation | run 46, 543bb81 |
+| size | about 50,000 cells in the requirements, planned at 97,780 by unit | 99,000 cells synthesized (`EXTRACTORS` = 4), 113,479 standard cells in the final DEF without fill, decap and tap cells | run 46, 543bb81 |
+| power at SS, workload | estimate | 84.0 mW, 52.7 mW of it in the macros (`doc/integration.rst`, section Macro power) | run 46, 543bb81 |
+| gate-level runs, synthesized and routed netlist | every run within the check's 20 minutes; aim 7 minutes on the routed netlist | 12 of 12 from four starts each; longest 616 s (`errors`), and `wide` 609 s, both above 7 minutes (`tb/README.rst`, section Run lengths) | run 46, 543bb81 |
 
 Every miss stands in `signoff/pending` with its figure and cause. The specification's planned
 size is corrected to the synthesized function, unit by unit (`doc/specification.rst`, section
@@ -63,8 +69,8 @@ Data flow). `EXTRACTORS` stays at 4: no setting from 2 to 6 comes near 50,000 ce
 
 ## Crossing report
 
-The hand-off report of run 41 (`make crossing-report`, `build/flow/views/ipcd_crossings.txt`),
-from the final layout of release 1.1 with extracted parasitics: setup slack at SS, hold slack at FF
+The hand-off report of run 46 (`make crossing-report`, `build/flow/views/ipcd_crossings.txt`),
+from the final layout of release 1.2 with extracted parasitics: setup slack at SS, hold slack at FF
 and the largest latency difference (capture minus launch, at SS) over the register pairs of each
 directed pair of synchronous clocks. Paths into clock gate enables are listed in the report but
 not judged on the difference.
@@ -82,45 +88,29 @@ not judged on the difference.
 
 ## Open items
 
-- Gate-level simulation (run 41): the run of `short` on the final netlist gave no verdict within
-  the sign-off command's 20 minutes, now that it streams its case at four phases, so gatesim fails
-  and its reset and `cuts` runs on the final netlist were not made. Whether the configuration's
-  `patience` raises that time-out was not tried, and `short` was not shortened.
-- Mutants: 24 of 30 against 26, 16 of 20 in control logic, at release 1.1 (`signoff/pending`).
-  The draw moved one mutant into the new hint logic (survivor 29, bit 44 of a buffer's offset
-  ignored in the walker's queue check), which a case with such an offset should catch; that test
-  is not written yet. The five survivors of release 1.0 remain, and none of them changes a port in
-  a defined cycle under inputs that the interface allows.The sign-off command's `patience` setting does not reach its
-  mutant proofs, whose CPU limits stay at 20 s and 43 s (runs 36 and 37,
-  `runs/mutant_proofs.rst`), so the row in `signoff/pending` gives the cause as the command's own.
-  An own proof stands in for the framer's redundant term (`make mutant-proof`, which names its tools
-  in `tools/README.rst`).
-- Body latency with 8-byte padding: 49 core cycles, unmet by design.
+Nothing of the sign-off command is open at release 1.2. These items stay, each with its figure
+and cause:
+
+- Body latency with 8-byte padding: 49 core cycles, unmet by design (`signoff/pending`, a row
+  of the project's own).
+- Gate-level time: `errors` (443 to 616 s) and `wide` (485 to 609 s) take more than the aim of
+  7 minutes on the routed netlist in run 46, with up to 12 simulations side by side, because
+  each writes, reads back and checks all 128 regions. The twelve runs of release 1.2 were not
+  timed one at a time on the routed netlist.
+- Mutant survivors: 7, 14, 19 and 25 over all modules, and 93, 99, 103 and 107 in control logic,
+  within the bars. An own proof stands in for the framer's redundant term of mutant 7
+  (`make mutant-proof`, `runs/mutant_proofs.rst`), and the command's own proof of it and its
+  set-aside analysis of 14 stop at their CPU limits, which `patience` does not reach.
 - A rejected record batch of 128 one-line buffers takes 292 core cycles from its last body beat to
   its last W beat, and the stream stalls for 263 of them (`errors` run, `tb/README.rst`).
 - What the sign-off checks leave out by their own notes: the drc check runs the deck on 83 of the
-  die's 414 windows, and run 43 (`--seed 44`) added others, so 145 of the 414 windows of the release
-  layout were checked, the rest not, and the markers of the 16 rules that stock blocks also break are not judged
-  (`runs/release_1_1.rst`). The rtl check
-  rests on random cycles for 13 of its 76,118 compare points, and `patience` does not change that
-  (runs 38 and 39).
-- A cut Schema's count in SCHEMAS is not defined, and the `cuts` run leaves it open.
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | the RTL, one module per file; `rtl/files.f` lists it in compile order |
-| `tb/` | the self-checking top-level testbench and the macros' behavioural models (`tb/models/`) |
-| `model/` | the reference model, the Arrow IPC stream encoder, the case generator and the Murphi models of the dictionary protocol |
-| `tests/` | the reference model's tests; `tests/cases/` holds the generated cases |
-| `constraints/` | the SDC by mode |
-| `flow/` | the flow's settings and the floorplan, pin, macro, power grid, scan, clock generator, clock tree and hand-off view scripts |
-| `scripts/` | the floorplan check, the clock report, the SLVT share, the feed points of the bumps, the cells by unit, the layout picture and the content stamps |
-| `signoff/` | the sign-off configuration and the specification's limits |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | the specification, interface, design review, protocol models and integration notes |
-| `tools/` | everything that names a particular tool, with versions and which tool runs each step |
+  die's 414 windows, the same 83 in runs 41 and 46 on this layout, and run 43 (`--seed 44`) added
+  others, so 145 of the 414 windows of the release layout were checked and 269 were not. No
+  further seed was run or drawn at release 1.2. The markers of the 16 rules that stock blocks also
+  break are not judged (`runs/release_1_1.rst`). The rtl check rests on random cycles for 13 of
+  its 76,118 compare points (runs 38 and 39).
+- The macros' power comes from abstract SRAM models, and sign-off adds the Specification's
+  estimates to their Liberty views (`doc/integration.rst`, section Macro power).
 
 ## Building and testing
 
