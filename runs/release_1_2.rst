@@ -164,12 +164,12 @@ minutes at 12 threads) and the timing of the views alone.
    * - coverage, lines and branches
      - 97.59%, 96.23%
      - 97.77%, 96.40%
-   * - mutant check time
-     - 8,175 s
-     - 3,936 s
-   * - gate-level check time
-     - 8,094 s
-     - 3,988 s
+   * - mutant check, seconds that the report gives
+     - 8,175 (beside run 42)
+     - 3,936
+   * - gate-level check, seconds that the report gives
+     - 8,094 (beside run 42)
+     - 3,988
    * - setup, hold (ps)
      - +34.2 (func, SS), +5.6 (shift, FF)
      - the same
@@ -186,6 +186,9 @@ views against 5.58 ps), and the crossing report meets 80 ps on every pair,
 the largest difference 57.7 ps (``clk_quarter`` to ``clk_quarter_out``).
 ``runs/signoff.csv`` is unchanged, since every figure is within 2% of
 run 41's.
+The mutant check alone took 1,246 s at 4 threads on the release 1.1 bench
+(run 44) and 789 s at 8 threads on the merged release 1.2 bench before the
+second pass of ``random_ready`` (run 45).
 
 Not run
 =======
