@@ -22,7 +22,8 @@ committed files, and ``make signoff`` on it.
 ``make signoff`` writes the hand-off views, runs the project's own checks
 and the sign-off command's full run, and then times the views alone against
 that run.
-Run 46 ended SIGNOFF PASS, and the block is signed off.
+Run 46 ended SIGNOFF PASS, and run 47, ``make release`` on the same clone
+with the release bars, ended SIGNOFF PASS too, so the block is signed off.
 Release 1.1 differs from it in the RTL against release 1.0: it rejects a
 message cut by ``s_axis_tlast`` with STREAM_LOST (Design review, R25) and
 holds the short-message latency to 24 core cycles at every phase of

@@ -556,3 +556,14 @@ for the command path of the specification's section Body latency
      - 113,479
      - 543bb81
      - ``release_1_2.rst``
+   * - 47, ``make release`` on the layout of run 46
+     - sign-off with the release bars
+     - +34.2
+     - 0.0
+     - +5.6 (shift, FF)
+     - not kept
+     - 0
+     - 17,444
+     - 113,479
+     - 543bb81
+     - ``release_1_2.rst``

@@ -190,7 +190,24 @@ The mutant check alone took 1,246 s at 4 threads on the release 1.1 bench
 (run 44) and 789 s at 8 threads on the merged release 1.2 bench before the
 second pass of ``random_ready`` (run 45).
 
+Run 47: make release
+====================
+
+``make release SIGNOFF_THREADS=14`` ran on the same clone after run 46,
+alone on the machine, for 63 minutes.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2837 s
+   PASS  mutants      2 of 2 items passed, 2885 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS ipcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 =======
 
-NOTRUN
+- The twelve runs were not timed one at a time on the routed netlist of
+  release 1.2, because runs 46 and 47 had to run alone and took the time.
+  The testbench notes give the times of run 46, under its load.
+- No further drc seed was drawn or run on this layout, so 145 of its 414
+  windows are checked (runs 41, 43 and 46) and 269 are not.

@@ -29,7 +29,9 @@ hand-off views with the crossing report, the project's own checks, the sign-off 
 and the views timed alone. It ended **SIGNOFF PASS** (28 checks passed, 6 not applicable), every
 own check passed, the hand-off views matched the full run within 3 ps, and `make` exited with
 status 0. The crossing report meets the 80 ps target on every pair of synchronous clocks (below).
-The block is **signed off** by run 46. RELEASE_VERDICT
+The block is **signed off** by run 46. Run 47 is `make release` on the same clone afterwards, the
+sign-off command with its release bars, where nothing may be open: it ended **SIGNOFF PASS** with
+29 checks passed (the record check among them) and exited with status 0.
 
 Release 1.1 is commit 19aced0 (runs 41 and 42, `runs/release_1_1.rst`): SIGNOFF FAIL on the
 gate-level time-out of `short` and a mutant score of 24 of 30.
