@@ -295,6 +295,7 @@ module ipcd_tb;
   int    seed_value = 1;
   int    core_reset_min = CORE_RESET_CYCLES;
   bit    register_rules = 1'b0;
+  bit    region_rules = 1'b1;
   bit    config_read_back = 1'b0;
   int    start_phase = -1;
 
@@ -1495,9 +1496,9 @@ module ipcd_tb;
 
     // rewriting base and size keeps each offset, and an offset write replaces it
     for (int i = 0; i < config_count; i++)
-      if (config_file[i + 1][43:32] >= 12'h800 && config_file[i + 1][35:32] != 4'hC)
+      if (region_rules && config_file[i + 1][43:32] >= 12'h800 && config_file[i + 1][35:32] != 4'hC)
         apb_write(config_file[i + 1][43:32], config_file[i + 1][31:0]);
-    for (int i = 0; i < register_count; i++) begin
+    for (int i = 0; i < register_count && region_rules; i++) begin
       logic [11:0] address;
       address = register_file[i + 1][43:32];
       if (address >= 12'h800 && address[3:0] == 4'hC) begin
@@ -2578,9 +2579,12 @@ module ipcd_tb;
         run_reset_crossings();
       end
       default: begin
-        // short starts without the read-back, so its first pass keeps the start it has always had
+        // short starts without the read-back, so its first pass keeps the start it has always had.
+        // errors and wide both configure all 128 regions: errors alone reads them back and wide alone
+        // runs the region rules on them, which keeps each of the two runs within its time on the routed netlist
         register_rules = 1'b1;
-        config_read_back = test_name != "short";
+        region_rules = test_name != "errors";
+        config_read_back = test_name != "short" && test_name != "wide";
         if (test_name == "cuts")
           run_cut_pass();
         else if (test_name == "workload" || test_name == "short")
