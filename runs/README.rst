@@ -567,3 +567,38 @@ for the command path of the specification's section Body latency
      - 113,479
      - 543bb81
      - ``release_1_2.rst``
+   * - 48, the twelve testbench runs alone on the routed netlist of release
+       1.2
+     - gate-level simulation only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 543bb81
+     - ``gate_level_alone.rst``
+   * - 49, ``make signoff`` from a clean clone, the testbench with the
+       register checks split between ``errors`` and ``wide``
+     - GDS, hand-off views, own checks, sign-off
+     - +34.2
+     - 0.0
+     - +5.6 (shift, FF)
+     - not kept
+     - 0
+     - 17,444
+     - 113,479
+     - 8bb2f55
+     - ``gate_level_alone.rst``
+   * - 50, the twelve testbench runs alone on the routed netlist of run 49
+     - gate-level simulation only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 8bb2f55
+     - ``gate_level_alone.rst``

@@ -33,6 +33,15 @@ The block is **signed off** by run 46. Run 47 is `make release` on the same clon
 sign-off command with its release bars, where nothing may be open: it ended **SIGNOFF PASS** with
 29 checks passed (the record check among them) and exited with status 0.
 
+Commit 8bb2f55 changes only the testbench after release 1.2: `errors` and `wide` both configure
+all 128 regions, and `errors` now reads the configuration back while `wide` runs the region rules
+on it, instead of both doing both. Run 48 had timed the twelve runs of release 1.2 alone on the
+routed netlist, where `errors` (669 s) and `wide` (561 s) missed the aim of 7 minutes. Run 49 is
+`make signoff` on a clean clone of commit 8bb2f55, alone on the machine: the same DEF and routed
+netlist byte for byte, **SIGNOFF PASS** (28 checks passed, 6 not applicable), every own check
+passed, and `make` exited with status 0. Run 50 timed the twelve runs alone on its routed
+netlist (`runs/gate_level_alone.rst`). `make release` was not run on this commit.
+
 Release 1.1 is commit 19aced0 (runs 41 and 42, `runs/release_1_1.rst`): SIGNOFF FAIL on the
 gate-level time-out of `short` and a mutant score of 24 of 30.
 Release 1.0 is commit c8a5f01 (runs 34 and 35, `runs/release.rst`).
@@ -62,7 +71,7 @@ trailing checks (`runs/command_path.rst`) and for design review rows R23 and R25
 | scan | 16 chains within 10% of each other | 16 chains of 1,532 to 1,533 flops, shifted through in simulation | run 46, 543bb81 |
 | size | about 50,000 cells in the requirements, planned at 97,780 by unit | 99,000 cells synthesized (`EXTRACTORS` = 4), 113,479 standard cells in the final DEF without fill, decap and tap cells | run 46, 543bb81 |
 | power at SS, workload | estimate | 84.0 mW, 52.7 mW of it in the macros (`doc/integration.rst`, section Macro power) | run 46, 543bb81 |
-| gate-level runs, synthesized and routed netlist | every run within the check's 20 minutes; aim 7 minutes on the routed netlist | 12 of 12 from four starts each; longest 616 s (`errors`), and `wide` 609 s, both above 7 minutes (`tb/README.rst`, section Run lengths) | run 46, 543bb81 |
+| gate-level runs, synthesized and routed netlist | every run within the check's 20 minutes; aim 7 minutes alone on the routed netlist | 12 of 12 from four starts each; alone on the routed netlist at most 279 s (`errors`, run 50), and in run 49 at most 313 s (`wide`); at release 1.2, `errors` 669 s and `wide` 561 s alone (run 48) (`tb/README.rst`, section Run lengths) | runs 48 to 50, 543bb81 and 8bb2f55 |
 
 Every miss stands in `signoff/pending` with its figure and cause. The specification's planned
 size is corrected to the synthesized function, unit by unit (`doc/specification.rst`, section
@@ -90,15 +99,15 @@ not judged on the difference.
 
 ## Open items
 
-Nothing of the sign-off command is open at release 1.2. These items stay, each with its figure
-and cause:
+Nothing of the sign-off command is open at release 1.2 or at commit 8bb2f55. These items stay,
+each with its figure and cause:
 
 - Body latency with 8-byte padding: 49 core cycles, unmet by design (`signoff/pending`, a row
   of the project's own).
-- Gate-level time: `errors` (443 to 616 s) and `wide` (485 to 609 s) take more than the aim of
-  7 minutes on the routed netlist in run 46, with up to 12 simulations side by side, because
-  each writes, reads back and checks all 128 regions. The twelve runs of release 1.2 were not
-  timed one at a time on the routed netlist.
+- Gate-level time: every run now finishes alone on the routed netlist within the aim of 7
+  minutes (at most 279 s, run 50), but the machine's speed varies by up to a half between
+  sessions, and at the speed of run 48 `errors` and `wide` would take about 7 minutes each
+  (`runs/gate_level_alone.rst`).
 - Mutant survivors: 7, 14, 19 and 25 over all modules, and 93, 99, 103 and 107 in control logic,
   within the bars. An own proof stands in for the framer's redundant term of mutant 7
   (`make mutant-proof`, `runs/mutant_proofs.rst`), and the command's own proof of it and its
