@@ -90,7 +90,7 @@ Every run passed.
      - 13 to 26
 
 Alone was not faster than under load.
-Seven of the twelve runs took longer alone than the same start in run 46,
+Eight of the twelve runs took longer alone than the same start in run 46,
 where up to twelve simulations ran side by side: ``errors`` simulated 247
 ns a second alone and 373 ns a second in run 46, and ``workload`` 282
 against 191.
@@ -104,9 +104,9 @@ register back (516 reads), run the region rules on all 128 regions (768
 accesses) and read the registers at the end.
 An access takes 8 ``pclk`` cycles, about 90 core cycles, so these accesses
 are nearly all of the two runs.
-The two configurations differ only in the size of region 6 and the
-dictionary shares, so the read-back and the rules repeated each other on
-nearly the same values.
+The two configurations differ only in the size of region 6, the
+dictionary shares and the IRQ_ENABLE write of ``errors``, so the read-back
+and the rules repeated each other on nearly the same values.
 
 The fix
 =======
