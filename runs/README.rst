@@ -602,3 +602,51 @@ for the command path of the specification's section Body latency
      - not run
      - 8bb2f55
      - ``gate_level_alone.rst``
+   * - 51, the drc check alone on the layout of release 1.2 with
+       ``--seed 85``
+     - sign-off, drc only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (sign-off deck)
+     - not run
+     - not run
+     - 543bb81
+     - ``drc_windows_1_2.rst``
+   * - 52, the drc check alone on the layout of release 1.2 with
+       ``--seed 90``
+     - sign-off, drc only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (sign-off deck)
+     - not run
+     - not run
+     - 543bb81
+     - ``drc_windows_1_2.rst``
+   * - 53, the drc check alone on the layout of release 1.2 with
+       ``--seed 83``
+     - sign-off, drc only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (sign-off deck)
+     - not run
+     - not run
+     - 543bb81
+     - ``drc_windows_1_2.rst``
+   * - 54, the drc check alone on the layout of release 1.2 with
+       ``--seed 88``
+     - sign-off, drc only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (sign-off deck)
+     - not run
+     - not run
+     - 543bb81
+     - ``drc_windows_1_2.rst``

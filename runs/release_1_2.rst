@@ -94,9 +94,8 @@ section Run lengths).
   checks SCHEMAS exactly: a cut Schema counts once its walk reads the
   header type (Interface document, section Stream format accepted).
 
-The testbench notes (section Run lengths) give the core cycles, simulated
-time and RTL seconds of each run before and after, and the routed netlist's
-seconds in run 46.
+The routed netlist's seconds of each run in run 46, and alone afterwards,
+are in ``gate_level_alone.rst`` (run 48).
 ``short`` went from 321,978 to 78,648 core cycles, ``errors`` from 247,613
 to 185,859 and ``cuts`` from 68,761 to 57,208, while ``random_ready`` grew
 from 29,076 to 51,168 with its second pass.
@@ -207,7 +206,8 @@ Not run
 =======
 
 - The twelve runs were not timed one at a time on the routed netlist of
-  release 1.2, because runs 46 and 47 had to run alone and took the time.
-  The testbench notes give the times of run 46, under its load.
-- No further drc seed was drawn or run on this layout, so 145 of its 414
-  windows are checked (runs 41, 43 and 46) and 269 are not.
+  release 1.2 within runs 46 and 47, which had to run alone.
+  Run 48 timed them afterwards (``gate_level_alone.rst``).
+- No further drc seed was drawn or run within this release.
+  Seeds 81 to 100 were drawn on its layout afterwards, and runs 51 to 54
+  ran the deck on four of them (``drc_windows_1_2.rst``).

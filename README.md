@@ -115,11 +115,12 @@ each with its figure and cause:
 - A rejected record batch of 128 one-line buffers takes 292 core cycles from its last body beat to
   its last W beat, and the stream stalls for 263 of them (`errors` run, `tb/README.rst`).
 - What the sign-off checks leave out by their own notes: the drc check runs the deck on 83 of the
-  die's 414 windows, the same 83 in runs 41 and 46 on this layout, and run 43 (`--seed 44`) added
-  others, so 145 of the 414 windows of the release layout were checked and 269 were not. No
-  further seed was run or drawn at release 1.2. The markers of the 16 rules that stock blocks also
-  break are not judged (`runs/release_1_1.rst`). The rtl check rests on random cycles for 13 of
-  its 76,118 compare points (runs 38 and 39).
+  die's 414 windows. Runs 41 and 46 (the default draw), 43 (`--seed 44`) and 51 to 54 (seeds 85,
+  90, 83 and 88, chosen from 20 seeds drawn on the release layout for the most unchecked windows)
+  checked 290 of the 414 windows of the release layout, and 124 were not checked
+  (`runs/drc_windows_1_2.rst`). The markers in the rules that stock blocks also break (12 to 16
+  rules a run) are not judged. The rtl check rests on random cycles for 13 of its 76,118 compare
+  points (runs 38 and 39).
 - The macros' power comes from abstract SRAM models, and sign-off adds the Specification's
   estimates to their Liberty views (`doc/integration.rst`, section Macro power).
 
