@@ -105,8 +105,8 @@ each with its figure and cause:
 - Body latency with 8-byte padding: 49 core cycles, unmet by design (`signoff/pending`, a row
   of the project's own).
 - Gate-level time: every run now finishes alone on the routed netlist within the aim of 7
-  minutes (at most 279 s, run 50), but the machine's speed varies by up to a half between
-  sessions, and at the speed of run 48 `errors` and `wide` would take about 7 minutes each
+  minutes (at most 279 s, run 50), but the machine's speed varies by up to a half from run
+  to run, and at the speed of run 48 `errors` and `wide` would take about 7 minutes each
   (`runs/gate_level_alone.rst`).
 - Mutant survivors: 7, 14, 19 and 25 over all modules, and 93, 99, 103 and 107 in control logic,
   within the bars. An own proof stands in for the framer's redundant term of mutant 7
