@@ -66,7 +66,10 @@ RANDOM_STARTS ?= 1 2 3 4 5
 RANDOM_TESTS ?= reset_core reset_apb reset_both reset_crossings
 RANDOM_OUT ?= build/simcheck/random_start
 
-poppy_rtl = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+# SIM_SOURCE is a folder that holds rtl/, tb/ and tests/, such as the patched copy of an eco
+SIM_SOURCE ?= .
+
+poppy_rtl = cd $(SIM_SOURCE) && poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
   -f rtl/files.f $(wildcard tb/models/*.sv) $(sim_rvt_cells) -f tb/files.f --top ipcd_tb
 
 reset-random-sim:
@@ -75,7 +78,7 @@ reset-random-sim:
 	for start in $(RANDOM_STARTS); do \
 	  for test in $(RANDOM_TESTS); do \
 	    log=$(RANDOM_OUT)/$$test.$$start.log; \
-	    if $(poppy_rtl) --seed $$start --two-state=random:$$start --two-state-module ipcd +test=$$test > $$log 2>&1 \
+	    if ($(poppy_rtl) --seed $$start --two-state=random:$$start --two-state-module ipcd +test=$$test) > $$log 2>&1 \
 	      && grep -q '^BENCH PASS' $$log; then \
 	      echo "PASS $$test start $$start"; \
 	    else \
