@@ -1,4 +1,6 @@
 include tools/tools.mk
+include tools/eco1.mk
+include flow/eco1.mk
 
 FILE_LIST := rtl/files.f
 RTL := $(shell cat $(FILE_LIST))
@@ -15,7 +17,8 @@ NETLIST := $(FLOW)/synth/ipcd.v
 PLACED_DEF := $(RESULTS)/3_4_place_resized.def
 PLACED_NETLIST := $(RESULTS)/3_4_place_resized.v
 SIGNOFF_FILES := signoff/ipcd.toml signoff/ipcd.limits.toml design.json constraints/ipcd_shift.sdc constraints/ipcd_func_test.sdc $(SDC_FUNC)
-BENCH_FILES := $(FILE_LIST) $(RTL) $(wildcard tb/*.sv tb/files.f tb/models/*.sv tests/cases/* signoff/pending) $(SIGNOFF_FILES)
+BENCH_FILES := $(FILE_LIST) $(RTL) $(wildcard tb/*.sv tb/files.f tb/models/*.sv tests/cases/* signoff/pending) $(SIGNOFF_FILES) \
+  signoff/ipcd_eco1.toml signoff/ipcd_eco1.limits.toml eco/eco1.patch
 
 .PHONY: synth unit-cells floorplan place layout early check-floorplan model model-test bench equivalence picture signoff release ci FORCE
 
@@ -40,7 +43,7 @@ $(STAMPS)/bench: FORCE
 	scripts/stamp.sh $@ $(BENCH_FILES)
 
 $(STAMPS)/model-test: FORCE
-	scripts/stamp.sh $@ $(wildcard model/*.py tests/*.py tests/cases/*)
+	scripts/stamp.sh $@ $(wildcard model/*.py tests/*.py tests/cases/*) eco/eco1.patch
 
 # synthesis
 synth: $(NETLIST)
@@ -79,12 +82,11 @@ $(PLACED_DEF): $(RESULTS)/2_floorplan.odb
 # clock trees, routing and filler cells
 ROUTED_ODB := $(RESULTS)/5_route.odb
 HOLD_ODB := $(RESULTS)/6_1_fill.odb
-FINAL_DEF := $(RESULTS)/6_final.def
-FINAL_GDS := $(RESULTS)/6_final.gds
+BASE_GDS := $(RESULTS)/6_final.gds
 
 LAYOUT_SCRIPTS := flow/layout.mk flow/post_cts.tcl flow/final_report.tcl
 
-layout: $(FINAL_GDS)
+layout: $(BASE_GDS)
 
 $(STAMPS)/layout: $(PLACED_DEF) FORCE
 	scripts/stamp.sh $@ $(PLACED_DEF) $(LAYOUT_SCRIPTS)
@@ -109,9 +111,99 @@ $(HOLD_ODB): $(ROUTED_ODB) $(STAMPS)/hold
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 
 # final report and GDS
-$(FINAL_GDS): $(HOLD_ODB)
+$(BASE_GDS): $(HOLD_ODB)
 	rm -f $(RESULTS)/6_final.* $(RESULTS)/6_1_merged.gds
 	$(layout) finish
+
+# eco 1: the patched copy of the RTL and its tests, its synthesis, and the change made on the routed database of
+# release 1.2, which the files above rebuild as they stand
+ECO := build/eco1
+ECO_PATCH := eco/eco1.patch
+ECO_SOURCE := $(ECO)/source
+ECO_DESIGN := $(ECO)/design.json
+ECO_SYNTH := $(ECO)/synth/ipcd.v
+ECO_RESULTS := $(FLOW)/results/asap7/ipcd/eco1
+ECO_LOGS := $(FLOW)/logs/asap7/ipcd/eco1
+ECO_SOURCE_FILES := $(FILE_LIST) $(RTL) design.json $(shell find tb model tests -type f -not -path '*/__pycache__/*' | sort)
+
+.PHONY: eco1-source eco1-synth eco1 eco1-except spares-negative
+
+$(STAMPS)/eco1-source: FORCE
+	scripts/stamp.sh $@ $(ECO_PATCH) $(ECO_SOURCE_FILES)
+
+# the copy's paths in the design file lead into the copy
+eco1-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(STAMPS)/eco1-source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r --parents $(ECO_SOURCE_FILES) $(ECO_SOURCE)
+	patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
+	sed -E 's#"(rtl|tb|tests|model)/#"$(ECO_SOURCE)/\1/#' $(ECO_SOURCE)/design.json > $@
+
+# the release's synthesis is run again to write the choices that the patched synthesis follows, and must give the
+# same netlist
+$(STAMPS)/eco1-synth: FORCE
+	scripts/stamp.sh $@ tools/synth_eco1.tcl tools/synth.tcl tools/tools.mk $(SDC_FUNC)
+
+eco1-synth: $(ECO_SYNTH)
+
+$(ECO)/synth_base/choices.txt: $(NETLIST) $(STAMPS)/eco1-synth
+	rm -rf $(ECO)/synth_base
+	mkdir -p $(ECO)/synth_base
+	SYNTH_CHOICES=$(CURDIR)/$@ $(synthesize_eco) $(CURDIR)/$(ECO)/synth_base $(FILE_LIST) $(SDC_FUNC) \
+	  > $(ECO)/synth_base/synth.log 2>&1 || (tail -20 $(ECO)/synth_base/synth.log; exit 1)
+	cmp $(ECO)/synth_base/ipcd.v $(NETLIST)
+
+$(ECO_SYNTH): $(ECO_DESIGN) $(ECO)/synth_base/choices.txt
+	rm -rf $(ECO)/synth
+	mkdir -p $(ECO)/synth
+	cd $(ECO_SOURCE) && SYNTH_LIKE=$(CURDIR)/$(ECO)/synth_base/choices.txt $(synthesize_eco) $(CURDIR)/$(ECO)/synth \
+	  $(FILE_LIST) $(addprefix $(CURDIR)/,$(SDC_FUNC)) > $(CURDIR)/$(ECO)/synth/synth.log 2>&1 \
+	  || (tail -20 $(CURDIR)/$(ECO)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-063|^cells|^area" $(ECO)/synth/synth.log
+
+# the change, the spare cells, incremental routing and the timing repair, on the hold-repaired database. the
+# flow's final report and GDS merge then run on its result by their own targets, which build nothing before them
+ECO_SCRIPTS := flow/eco1.tcl flow/eco1_spares.tcl flow/eco1.mk scripts/eco_cones.py
+ECO_ODB := $(ECO_RESULTS)/6_1_fill.odb
+
+$(STAMPS)/eco1: FORCE
+	scripts/stamp.sh $@ $(ECO_SCRIPTS) $(SDC_FUNC_MODE) $(SDC_SHIFT_MODE) tools/tools.mk
+
+$(ECO_ODB): $(HOLD_ODB) $(BASE_GDS) $(ECO_SYNTH) $(STAMPS)/eco1
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(FLOW)/reports/asap7/ipcd/eco1 $(FLOW)/objects/asap7/ipcd/eco1
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	ECO_BASE_ODB=$(CURDIR)/$(HOLD_ODB) ECO_SYNTH_BASE=$(CURDIR)/$(NETLIST) ECO_SYNTH_PATCHED=$(CURDIR)/$(ECO_SYNTH) \
+	  ECO_FUNC_SDC="$(SDC_FUNC_MODE)" ECO_SHIFT_SDC="$(SDC_SHIFT_MODE)" \
+	  $(eco_layout) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1 > /dev/null \
+	  || (grep -E '^(eco1|scene|func_|shift_|Error)' $(ECO_LOGS)/eco1.log; exit 1)
+	grep -E '^(eco1|scene|func_|shift_)' $(ECO_LOGS)/eco1.log
+
+eco1: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_ODB)
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	$(eco_layout) do-6_report do-6_final.sdc do-gds
+
+# the cells that the eco removes, as the frozen table of signoff/ipcd_eco1.toml lists them
+eco1-except: $(ECO_ODB)
+	grep '^remove ' $(FLOW)/objects/asap7/ipcd/eco1/eco1_plan.txt | cut -d' ' -f2 | sort
+
+# the spare cell script must stop on a spare input left open
+spares-negative: $(HOLD_ODB)
+	mkdir -p $(ECO)/spares_negative
+	ECO_SPARES_IN=$(CURDIR)/$(HOLD_ODB) ECO_SPARES_OUT=$(CURDIR)/$(ECO)/spares_negative/spares.odb \
+	  ECO_SPARES_OPEN_PIN=spare_042_nand3/B $(eco_layout) run RUN_SCRIPT=$(CURDIR)/flow/eco1_spares.tcl \
+	  RUN_LOG_NAME_STEM=spares_negative > $(ECO)/spares_negative/run.log 2>&1 || true
+	grep -E '^(eco1_spares|Error)' $(ECO)/spares_negative/run.log
+	grep -q 'spare_042_nand3/B is not connected' $(ECO)/spares_negative/run.log
+	test ! -f $(ECO)/spares_negative/spares.odb
+
+# the layout handed over is that of the eco
+FINAL_DEF := $(ECO_RESULTS)/6_final.def
+FINAL_GDS := $(ECO_RESULTS)/6_final.gds
 
 # constraints and taps of the placed layout, by the sign-off command
 early: $(FLOW)/early.passed
@@ -136,13 +228,15 @@ $(FLOW)/equivalence.passed: $(PLACED_DEF) $(STAMPS)/synth $(STAMPS)/equivalence
 	$(equivalence) $(PLACED_NETLIST) $(FLOW)/synth/stages $(FILE_LIST) $(FLOW)/equivalence
 	touch $@
 
-# testbench, its coverage and its mutants on the RTL, by the sign-off command. items listed in signoff/pending
-# leave it open
+# the lock of the release, and the testbench with its coverage and mutants on the patched copy of the RTL, by the
+# sign-off command. the release's RTL and testbench are locked, so their own results cannot move. items listed in
+# signoff/pending leave it open
 bench: $(FLOW)/bench.passed
 
-$(FLOW)/bench.passed: $(STAMPS)/bench
+$(FLOW)/bench.passed: $(STAMPS)/bench $(ECO_DESIGN)
 	rm -f $@
-	signoff run signoff/ipcd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff/bench
+	signoff run signoff/ipcd.toml -j $(THREADS) --only lock --out $(FLOW)/signoff/lock
+	signoff run signoff/ipcd_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff/bench
 	touch $@
 
 model:
@@ -151,9 +245,9 @@ model:
 # reference model tests
 model-test: $(FLOW)/model-test.passed
 
-$(FLOW)/model-test.passed: $(STAMPS)/model-test
+$(FLOW)/model-test.passed: $(STAMPS)/model-test $(ECO_DESIGN)
 	rm -f $@
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/tests/test_model.py
 	touch $@
 
 # the picture is drawn from the routed DEF as it stands and never starts a layout run
@@ -164,8 +258,8 @@ $(FLOW)/layout.png: scripts/picture.tcl $(FINAL_DEF)
 
 # own checks of the routed layout
 CHECKS := $(FLOW)/checks
-FINAL_NETLIST := $(RESULTS)/6_final.v
-FINAL_SPEF := $(RESULTS)/6_final.spef
+FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
+FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
 
 .PHONY: clock-report cell-share views
 
@@ -241,19 +335,19 @@ $(VIEWS)/views.sdc: $(VIEWS)/ipcd_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS)/ipcd_ss.lib: $(VIEWS)/ipcd.spef $(VIEWS)/views.sdc flow/views.tcl
-	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(VIEWS)/ipcd.spef VIEW_CORNER=ss \
+	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(VIEWS)/ipcd.spef VIEW_CORNER=ss \
 	  VIEW_LIBERTY="$(call corner_libs,SS)" VIEW_LIBERTY_OUT=$@ VIEW_LEF_OUT=$(VIEWS)/ipcd.lef \
 	  $(timer) flow/views.tcl > $(VIEWS)/ss.log 2>&1 || (tail -20 $(VIEWS)/ss.log; exit 1)
 
 $(VIEWS)/ipcd.lef: $(VIEWS)/ipcd_ss.lib
 
 $(VIEWS)/ipcd_%.lib: $(VIEWS)/ipcd.spef $(VIEWS)/views.sdc flow/views.tcl
-	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(VIEWS)/ipcd.spef VIEW_CORNER=$* \
+	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(VIEWS)/ipcd.spef VIEW_CORNER=$* \
 	  VIEW_LIBERTY="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" VIEW_LIBERTY_OUT=$@ \
 	  $(timer) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
 
 # the views timed alone, setup at SS and hold at FF in each mode, against the sign-off figures of the same layout
-# (signoff run signoff/ipcd.toml --only slack --out $(FLOW)/signoff/slack)
+# (signoff run signoff/ipcd_eco1.toml --only slack --out $(FLOW)/signoff/slack)
 SIGNOFF_SLACK ?= $(FLOW)/signoff/slack/report.json
 SLACK_TOLERANCE ?= 3
 VIEW_CHECKS := $(CHECKS)/views
@@ -312,15 +406,16 @@ $(VIEW_CHECKS)/lef.passed: $(VIEWS)/ipcd.lef $(VIEWS)/ipcd.v scripts/check_lef.p
 # the whole sign-off of the routed block: the layout from the committed files, the hand-off views, the
 # project's own checks, and the sign-off command's full run. every step runs, and the target fails if any does
 SIGNOFF_THREADS ?= 4
-own_checks := check-floorplan clock-report cell-share lef-check scan-sim reset-x-sim reset-random-sim
+own_checks := check-floorplan clock-report cell-share lef-check scan-sim reset-x-sim reset-random-sim spares-negative
 
-signoff: layout
+signoff: eco1
 	status=0; \
 	$(MAKE) --no-print-directory views || { echo "make signoff: views failed"; status=1; }; \
 	for check in $(own_checks); do \
-	  $(MAKE) --no-print-directory $$check SIM_NETLIST=$(FINAL_NETLIST) || { echo "make signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check SIM_NETLIST=$(FINAL_NETLIST) SIM_SOURCE=$(ECO_SOURCE) \
+	    || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/ipcd.toml -j $(SIGNOFF_THREADS) --record --out $(FLOW)/signoff/full || status=1; \
+	signoff run signoff/ipcd_eco1.toml -j $(SIGNOFF_THREADS) --record --out $(FLOW)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory views-timing SIGNOFF_SLACK=$(FLOW)/signoff/full/report.json \
 	  || { echo "make signoff: views-timing failed"; status=1; }; \
 	exit $$status
@@ -329,4 +424,4 @@ ci: bench model-test place equivalence early check-floorplan
 
 # the release bars of the sign-off command on the same layout, where nothing may stay open
 release:
-	signoff run signoff/ipcd.toml -j $(SIGNOFF_THREADS) --release --out $(FLOW)/signoff/release
+	signoff run signoff/ipcd_eco1.toml -j $(SIGNOFF_THREADS) --release --out $(FLOW)/signoff/release

@@ -948,6 +948,11 @@ APB registers
      - RO
      - 0
      - announced messages that end with a nonzero error code
+   * - 0x024
+     - REVISION
+     - RO
+     - 0x00000100
+     - bits 7:0 metal revision, bits 15:8 base-layer revision
    * - 0x100 + 8 k
      - DICT_VALUES
      - RW
@@ -1005,6 +1010,16 @@ When a message's own error and a lost stream arrive in the same cycle,
 ERROR_CODE captures the message's error.
 Otherwise the two codes of a lost message are captured in the order in
 which they arrive, and that order is free.
+
+REVISION identifies the layout that the block was built from, and its value
+never changes.
+Release 1.3 reads 0x00000100, base-layer revision 1 and metal revision 0.
+A change of the base layers counts up the base-layer revision and sets the
+metal revision to 0.
+A change of the metal and via layers alone counts up the metal revision,
+which the layout can change without new base layers because every one of
+its bits is taken from a tie cell of either polarity (Specification, section
+Revision and spare cells).
 
 The region entries are held in the region table macros, whose contents are
 undefined after power-up and after every ``rst_n``.
