@@ -16,6 +16,9 @@ against the requirements and the specification, and each was checked
 against the RTL of commit a7c0de1 in the simulator before any change.
 Row R25 comes from the ``cuts`` run, once it checked only what the
 documents define, and is closed by the RTL of commit ed6fa14.
+Rows E1 to E3 come from a reading of the plan of ECO 1, the REVISION
+register and the spare cells of release 1.3 (Specification, section
+Revision and spare cells), before its scripts were written.
 The runs named in the last column are those of the testbench unless the row
 says otherwise, and ``versions.m`` and ``pipeline.m`` are the two Murphi
 models of the protocol models document.
@@ -310,6 +313,40 @@ models of the protocol models document.
      - ``cuts`` (cuts inside a prefix, inside record batch metadata and
        bodies, and inside a delta's and a replacement's body, each checked
        exactly against the reference model)
+   * - E1
+     - Nothing checks or repairs timing after the ECO's routing. The router
+       also moves neighbouring wires, a rerouted block kept its slack only
+       within about 7 ps, and hold at release 1.2 is +5.6 ps (shift, FF),
+       with register file paths among the shift-mode hold misses that
+       created the hold stage.
+     - serious
+     - The ECO stage ends with a repair after its routing: setup of the new
+       logic with every cell of the release held at its size, then the hold
+       repair of the release's hold stage at the same 8 ps margin, and a
+       slack table of all four scenes for the release, the routed change
+       and the repaired block. The stage fails on any negative slack, and
+       the repair's buffers count in the cells added.
+     - the stage's slack table (``runs/release_1_3.rst``) and sign-off's
+       slack check
+   * - E2
+     - CI would run past its 20-minute aim and still leave the patched RTL
+       without mutants, coverage or model tests, because the release's RTL
+       and testbench are locked and their results cannot move.
+     - serious
+     - CI runs the lock, design, bench, coverage and mutant checks on
+       ``signoff/ipcd_eco1.toml`` and the patched model's tests in place of
+       those of ``signoff/ipcd.toml``, and keeps the release's lock check,
+       the flow through placement, the equivalence proof, the early checks
+       and the floorplan check.
+     - the clean-clone CI time in ``runs/release_1_3.rst``
+   * - E3
+     - Spare flip-flops cannot stand. The frozen check's clock tree keep
+       counts an added flop, and a flop with a tied clock is on no scan
+       chain, which breaks full scan and the floorplan check's scan rule.
+     - minor
+     - The spare clusters hold no flip-flop (Specification, section Spare
+       cells).
+     - sign-off's frozen check (clock tree kept) and the floorplan check
 
 Open rows
 =========

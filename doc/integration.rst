@@ -476,6 +476,21 @@ outside the block.
 The assertion of ``rst_n`` must reach all synchronizers within one
 ``clk_core`` period, and that of ``presetn`` within one ``pclk`` period.
 
+Revision
+========
+
+Software reads REVISION (0x024) to learn which layout an instance was built
+from.
+Bits 15:8 hold the base-layer revision, bits 7:0 the metal revision, and
+bits 31:16 read 0.
+Release 1.3 reads 0x00000100.
+A new base-layer revision sets the metal revision back to 0, so software
+that depends on a fix compares the base-layer revision first and the metal
+revision only when the base-layer revisions are equal.
+Releases 1.0 to 1.2 have no REVISION, and a read of 0x024 there ends with
+``apb_pslverr`` and data 0, which software can take as base-layer revision
+0.
+
 Test modes and scan
 ===================
 

@@ -813,6 +813,9 @@ command builder.
 synchronized into ``pclk``.
 The APB wait states are given in the Interface document (section
 Handshakes).
+REVISION (Interface document, section APB registers) reads the metal
+revision from ``u_metal_revision`` and the base-layer revision as a
+constant (section Revision and spare cells).
 
 Dictionary versions and release
 ===============================
@@ -2176,6 +2179,115 @@ At commit 00c7850, before the clock generator was placed at the centroid of
 the flops, the report gave maximum insertion delays of 320.6, 355.1 and
 364.3 ps, skews of 19.6, 13.1 and 18.6 ps and a largest crossing difference
 of 57.0 ps (``clk_quarter`` to ``clk_core``).
+
+Revision and spare cells
+========================
+
+Release 1.3 is the first change of the block after hand-off.
+It is made as an ECO on the routed database of release 1.2, whose cells all
+stay where they are, and it adds the REVISION register and spare cells for
+later changes of the metal layers alone.
+
+Revision register
+-----------------
+
+REVISION holds the base-layer revision in bits 15:8 and the metal revision
+in bits 7:0.
+The base-layer revision is a constant of the register file's read logic,
+since a change of the base layers builds that logic again.
+Each bit of the metal revision comes from ``ipcd_metal_revision``, a
+wrapper that instantiates a TIELO and a TIEHI cell for every bit
+(``u_metal_revision.low[i].u_cell`` and ``u_metal_revision.high[i].u_cell``)
+and connects the bit to one of them.
+The tie cells are kept by name through synthesis, and the ECO places each
+pair beside the gate of the read logic that its bit drives.
+A metal-only change sets a bit by moving that gate's input from one tie
+cell to the other on the metal and via layers, and the RTL then changes the
+wrapper's ``VALUE`` to match.
+Release 1.3 reads 0x00000100.
+
+Spare cells
+-----------
+
+A metal-only fix of this block would rewire its control logic: the command
+builder, the walker's control, the sequencer and slot table, and the
+register file.
+The 512-bit data paths of the staging buffer, the realigner and the
+dictionary store are wide, regular and fed from SRAM macros, so a fault
+there would change many bits at once and could not be mended with a few
+gates.
+The spare cells therefore stand in small clusters over the whole core,
+with more of them near the control logic.
+
+Each cluster holds one cell of each type below and three TIELO cells.
+Every input of the cluster is tied to one of its own tie cells, at most 10
+inputs to a tie cell, and every output is left open.
+The kit has no multiplexer cell, so the AO22 with the second inverter for
+its select stands in for a two-input multiplexer.
+The cluster holds no flip-flop, because a spare flip-flop with a tied clock
+would be on no scan chain and would break full scan, and every added flop
+would change the clock tree that the ECO must keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - INVx1
+     - 2
+     - inversion, the multiplexer's select
+   * - BUFx2
+     - 1
+     - buffering, delay
+   * - NAND2x1, NAND3x1, NOR2x1, NOR3x1
+     - 1 each
+     - gating and decode terms
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - two-level terms
+   * - AO22x1
+     - 1
+     - two-input multiplexer with one inverter
+   * - TIELOx1
+     - 3
+     - ties of the cluster's inputs
+
+The clusters are placed by ``flow/eco1_spares.tcl`` from where the control
+logic stands, which it finds by the names of the units' registers.
+The control cells are split along the longer side into groups of about 96
+cells, with a cluster at each group's centroid.
+Any control cell that is then more than 10 um from a cluster gets a cluster
+of its own, the farthest first.
+A 20 um grid covers the rest of the core, where no control cluster lies
+within half a pitch and no macro keep-out is.
+Clusters stay out of the macro halos and the rows at the core's edge, and
+are legalized on free sites with every other cell locked.
+Every spare cell and tie net is named ``spare_*`` and has ``dont_touch``,
+so later repair leaves them alone.
+
+A metal-only change takes the cells of the nearest cluster.
+It cuts the tie net at the inputs that it uses, wires those inputs and the
+chosen output to the logic on the metal layers, and leaves the other
+inputs tied.
+
+.. list-table:: Spare cells of release 1.3
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - clusters
+     - 156
+   * - spare gates
+     - 1,716 (1.51% of 113,564 logic cells)
+   * - tie cells
+     - 468
+   * - largest distance of a control cell to the nearest cluster
+     - 9.86 um (mean 4.45 um)
+   * - largest distance of a data path cell to the nearest cluster
+     - 19.32 um (mean 8.08 um)
 
 Implementation targets
 ======================

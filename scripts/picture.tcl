@@ -37,6 +37,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare cells and revision ties of an eco, where the layout has them
+set spares {}
+set revision {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    lappend spares $name
+  } elseif {[string match *u_metal_revision* $name]} {
+    lappend revision $inst
+  }
+}
+
 # macros over the placement density of the standard cells, without wires, fill or power. drawn one by one, the
 # standard cells would make the picture over a megabyte
 gui::show {
@@ -54,6 +66,17 @@ gui::show {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
     gui::add_label $x $y [macro_label [$inst getName]] center white 14
+  }
+
+  foreach name $spares {
+    gui::highlight_inst $name 1
+  }
+  foreach inst $revision {
+    gui::highlight_inst [$inst getName] 2
+  }
+  if {[llength $revision]} {
+    set box [[lindex $revision 0] getBBox]
+    gui::add_label [expr {[$box xMax] / double($micron) + 8}] [expr {[$box yMin] / double($micron)}] revision center yellow 14
   }
 
   gui::fit
