@@ -11,23 +11,42 @@ the memory-fabric bridge, APB slave, interrupt and scan chains.
 Each instance decodes a 4 KB APB window (``apb_paddr`` has 12 bits), so the
 chip's APB decoder gives the two instances separate bases.
 
-Release 1.2 is commit 543bb81 (run 46, ``runs/release_1_2.rst``).
-It changes only the testbench against release 1.1 (commit 19aced0, runs 41
-and 42, ``runs/release_1_1.rst``), and its layout is the same, the final
-DEF equal byte for byte, so the hand-off views and every layout figure
-below, given for run 41, are also those of run 46.
+Release 1.3 (run 56) is ECO 1 on the routed database of release 1.2.
+It adds the REVISION register at APB address 0x024 (section Revision) and
+156 clusters of spare cells for later changes of the metal layers alone,
+with 1,716 spare gates and 468 tie cells (Specification, section Revision
+and spare cells).
+The new read logic takes 557 cells in place of 472 gates that it sweeps,
+and the setup repair of the new logic added 208 buffers, while the hold
+repair found no violation.
+No cell of release 1.2 moves or changes its size, and the outline, the
+pins, the macro placement and the clock tree stay as they are.
+
 Figures below name the run they come from (``runs/README.rst``).
-Run 46 is the layout of a clean clone of commit 543bb81, built from its
-committed files, and ``make signoff`` on it.
-``make signoff`` writes the hand-off views, runs the project's own checks
-and the sign-off command's full run, and then times the views alone against
-that run.
-Run 46 ended SIGNOFF PASS, and run 47, ``make release`` on the same clone
-with the release bars, ended SIGNOFF PASS too, so the block is signed off.
-Release 1.1 differs from it in the RTL against release 1.0: it rejects a
-message cut by ``s_axis_tlast`` with STREAM_LOST (Design review, R25) and
-holds the short-message latency to 24 core cycles at every phase of
-``clk_quarter`` (R23).
+Run 56 is ``make signoff THREADS=8 SIGNOFF_THREADS=12`` on a clean clone of
+commit 39eb74d.
+It rebuilds the layout of release 1.2 from the committed files, makes
+ECO 1 on it, writes the hand-off views of the ECO's layout, runs the
+project's own checks and the sign-off command's full run with the ECO's
+configuration (``signoff/ipcd_eco1.toml``), and then times the views alone
+against that run.
+Its rebuild of release 1.2 gave the final DEF of that release byte for
+byte, and the frozen check found no change of placement, pins, pin order,
+outline or clock tree against it beyond the 472 swept gates.
+Run 56 ended SIGNOFF PASS, and ``make`` exited with status 0.
+The release bars of the sign-off command (``make release``) are not part
+of run 56.
+Where ECO 1 leaves a figure as it was, both run 56 and run 41 are named.
+
+Release 1.2 is commit 543bb81 (run 46, ``runs/release_1_2.rst``).
+It changed only the testbench against release 1.1 (commit 19aced0, runs 41
+and 42, ``runs/release_1_1.rst``), and kept its layout, the final DEF equal
+byte for byte.
+Run 46 and run 47, ``make release`` on the same clone, ended SIGNOFF PASS.
+Release 1.1 changed the RTL against release 1.0: it rejects a message cut
+by ``s_axis_tlast`` with STREAM_LOST (Design review, R25) and holds the
+short-message latency to 24 core cycles at every phase of ``clk_quarter``
+(R23).
 
 Hand-off views
 ==============
@@ -83,7 +102,7 @@ below).
 where a figure differs from the sign-off figure of the same layout by more
 than 3 ps.
 
-.. list-table:: Worst slack from the hand-off views alone against sign-off, run 41 (ps)
+.. list-table:: Worst slack from the hand-off views alone against sign-off, run 56 (ps)
    :header-rows: 1
 
    * - Mode
@@ -95,8 +114,8 @@ than 3 ps.
    * - func
      - setup
      - SS
-     - 34.17
-     - 34.17
+     - 31.36
+     - 31.36
      - 0.00
    * - func
      - hold
@@ -113,20 +132,30 @@ than 3 ps.
    * - shift
      - hold
      - FF
-     - 3.91
-     - 5.58
-     - -1.67
+     - 3.58
+     - 5.56
+     - -1.98
+
+The worst functional setup path runs inside the register file, from
+``u_registers.u_core.schemas[0]`` to ``u_registers.u_core.schemas[31]``,
+whose counter also feeds the read logic that ECO 1 rebuilt.
+It has 2.81 ps less than the worst path of run 41 (34.17 ps).
+Run 41 gave 7.70 ps of functional hold, 559.96 ps of shift setup and
+3.91 ps of shift hold in the views, and 5.58 ps of shift hold in sign-off.
 
 The shift hold difference comes from the reference pins, which sign-off
 chooses afresh at each corner.
 In the views the worst hold path is the output ``clk_quarter_out``, sampled
 against ``scan_clk`` with its budget counted from the hand-off SDC's
 reference pin.
-Sign-off times the same output at 5.89 ps from the pin that it chooses at
+Sign-off times the same output at 5.86 ps from the pin that it chooses at
 FF, and its worst shift hold is the register path from
 ``u_scatter.u_realigner.out_data[305]`` to ``u_dictionary.line_data[305]``.
 The views are the more pessimistic of the two.
-In run 41 the sign-off figures are those of the sign-off command's full run
+The reference pins of the hand-off SDCs of release 1.3 are not those of
+release 1.2, so the chip must take the SDCs, the netlist and the SPEF of
+one release together.
+In run 56 the sign-off figures are those of the sign-off command's full run
 on the same layout (``build/flow/signoff/full/report.json``).
 Outside ``make signoff`` the sign-off command's slack check alone gives
 them (section Rebuilding the views).
@@ -164,7 +193,11 @@ engine on the north and the bridge on the east.
 A mirrored instance swaps the west and east pin edges, and its bump sites
 must then be checked again against the chip's bump map.
 
-.. list-table:: Signal pins of the abstract, run 41
+ECO 1 adds no pin and moves no macro.
+The abstract check of run 56 gives the pins, supply straps and obstructions
+of run 41, so the table holds for both.
+
+.. list-table:: Signal pins of the abstract, runs 41 and 56
    :header-rows: 1
    :widths: 12 12 14 62
 
@@ -237,27 +270,31 @@ The chip balances its registers that talk to the block against the
 insertion delay of ``clk_core`` inside the block.
 The table gives the early and late delay from the ``clk_core`` pin to the
 block's registers at an input transition of 20 ps, with the 5% derates of
-the constraints, as the Liberty models of run 41 carry it.
+the constraints, as the Liberty models of run 56 carry it (rising edge).
 
-.. list-table:: ``clk_core`` insertion delay to the block's registers, run 41 (ps)
+.. list-table:: ``clk_core`` insertion delay to the block's registers, run 56 (ps)
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - SS
-     - 278.0
-     - 351.2
+     - 277.97
+     - 352.65
    * - TT
-     - 215.4
-     - 263.3
+     - 215.39
+     - 263.86
    * - FF
-     - 180.8
-     - 217.5
+     - 180.85
+     - 217.51
 
-At SS the clock report of run 41 gives a mean latency of 319.1 ps over the
-``clk_core`` registers (311.8 to 328.6 ps), 360.6 ps over the ``clk_half``
-registers and 353.9 ps over the ``clk_quarter`` registers.
+Against run 41 the late delay is about 1.5 ps longer at SS and 0.6 ps
+longer at TT, and the other figures are the same within 0.1 ps.
+
+At SS the clock report of run 56 gives a mean latency of 319.2 ps over the
+``clk_core`` registers (311.8 to 328.7 ps), 360.6 ps over the ``clk_half``
+registers and 353.9 ps over the ``clk_quarter`` registers, against 319.1 ps
+(311.8 to 328.6 ps), 360.6 ps and 353.9 ps in run 41.
 The port budgets of ``s_axis_`` and ``qe_`` ports count from that mean.
 A top balanced to the latency of an earlier stage than the routed block
 misses hold at the block's edge, so the chip must use these views.
@@ -271,7 +308,7 @@ capture register is held within 80 ps.
 ``make crossing-report`` writes the table below from the hand-off views,
 and fails where a difference exceeds 80 ps or a slack is negative.
 
-.. list-table:: Crossings of the synchronous clocks, run 41 (ps)
+.. list-table:: Crossings of the synchronous clocks, run 56 (ps)
    :header-rows: 1
 
    * - Launch
@@ -283,51 +320,54 @@ and fails where a difference exceeds 80 ps or a slack is negative.
    * - ``clk_core``
      - ``clk_half``
      - 1,763
-     - 128.1
-     - 14.6
-     - 54.4
+     - 128.07
+     - 14.62
+     - 54.44
    * - ``clk_core``
      - ``clk_quarter``
      - 429
-     - 369.7
-     - 17.9
-     - 42.5
+     - 369.66
+     - 17.85
+     - 42.44
    * - ``clk_half``
      - ``clk_core``
      - 1,896
-     - 80.4
-     - 33.9
-     - -51.2
+     - 80.11
+     - 33.89
+     - -51.17
    * - ``clk_half``
      - ``clk_quarter``
      - 8
-     - 1,172.5
-     - 30.3
-     - -2.8
+     - 1,172.34
+     - 30.25
+     - -2.95
    * - ``clk_quarter``
      - ``clk_core``
      - 1,556
-     - 60.6
-     - 34.2
-     - -40.9
+     - 60.40
+     - 34.13
+     - -40.87
    * - ``clk_quarter``
      - ``clk_half``
      - 1
-     - 1,064.4
-     - 50.4
-     - 0.9
+     - 1,064.35
+     - 50.35
+     - 0.89
    * - ``clk_quarter``
      - ``clk_quarter_out``
      - 629
-     - 1,384.0
-     - 18.8
-     - 57.7
+     - 1,383.99
+     - 18.79
+     - 57.73
    * - ``clk_quarter_out``
      - ``clk_quarter``
      - 160
-     - 1,330.0
-     - 48.5
-     - -57.7
+     - 1,329.99
+     - 48.53
+     - -57.73
+
+Against run 41 every endpoint count is the same, and every slack and
+difference lies within 0.3 ps of its figure there.
 
 The ``clk_quarter_out`` rows are the write master's port paths, with the
 forwarded clock counted from its pin.
@@ -341,7 +381,7 @@ Forwarded clock and bridge reset
 ``clk_quarter_out`` is ``clk_core`` passed by a clock gate at every fourth
 rising edge, and it leaves the block from a leaf of the ``clk_quarter``
 tree at the east edge, about 58 ps after the ``clk_quarter`` registers at
-SS (run 41).
+SS (runs 41 and 56).
 It is high for half a core period, 444 ps of its 3,556 ps period, so the
 bridge must use its rising edge only.
 The bridge's write port of each instance runs on that instance's
@@ -515,9 +555,12 @@ In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 ``test_mode`` must never change while the clocks run.
 Scan is full scan with 16 chains, from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, shifting at 100 MHz on ``scan_clk``.
-Each chain holds 1,532 or 1,533 flops (24,516 in all, run 41), and 3
-lockup latches join the clock trees on chains 0, 12 and 13 (Specification,
-section Test modes and scan).
+Each chain holds 1,532 or 1,533 flops (24,516 in all), and 3 lockup
+latches join the clock trees on chains 0, 12 and 13 (Specification, section
+Test modes and scan).
+ECO 1 adds no flop and leaves the chains of release 1.2 as they are.
+The scan simulation of run 56 shifted every chain of the routed netlist
+with its expected length and polarity, as in run 41.
 In shift mode ``m_axi_aresetn`` stays high and the ``m_axi_`` outputs toggle
 with the chains, so the chip must hold the bridge in its own reset, or
 isolate it, while ``test_mode`` is high.
@@ -539,7 +582,7 @@ to ``signoff/ipcd_power.toml``.
 A chip bump map that moves a bump off these sites, or a mirrored instance,
 needs a new drop analysis.
 
-.. list-table:: Static drop at SS from the feed points, run 41
+.. list-table:: Static drop at SS from the feed points, run 56
    :header-rows: 1
 
    * - Rail
@@ -551,12 +594,14 @@ needs a new drop analysis.
      - 3%
      - 1.59% (10.0 mV)
    * - VSS
-     - 2.06% (13.0 mV)
+     - 2.07% (13.0 mV)
      - 3%
-     - 0.94% (5.9 mV)
+     - 0.93% (5.9 mV)
 
 The drop is counted from the feed points to each cell, at the workload power
-of 84.0 mW per instance (run 41).
+of 84.0 mW per instance (run 56).
+Against run 41 the VSS drop grew from 2.06% to 2.07%, and the VDD drop
+stayed at 1.41%.
 The drop in the chip's grid above the bumps, the bumps and the package adds
 to it.
 Where the chip holds the whole supply path to 3%, its own levels must
@@ -574,7 +619,7 @@ staging macro, 2.5 mW a dictionary macro, 1.5 mW the metadata SRAM and
 0.8 mW a region macro).
 The static drop analysis takes the same sum for every macro instance.
 
-.. list-table:: Power of the 13 macros in the workload run at SS, run 41
+.. list-table:: Power of the 13 macros in the workload run at SS, runs 41 and 56
    :header-rows: 1
 
    * - Part
@@ -599,6 +644,9 @@ the power grid (Specification, section Power grid and IR drop).
 Neither comes from a characterised memory, so both are estimates.
 Added together, they count the macros' dynamic power twice.
 
+ECO 1 changes no macro, and run 56 gives the figures of run 41 within
+0.01 mW.
+
 The chip should budget 84.0 mW for each instance at SS, the figure that the
 drop analysis used, because it bounds both readings.
 The logic alone takes 31.3 mW of it.
@@ -616,7 +664,7 @@ The following figures rest on those views and are estimates:
 
 * the slack of every path into or out of a macro, in the sign-off figures,
   the hand-off Liberty models and the crossing report
-* the macros' power, 52.7 mW of the 84.0 mW workload power of run 41
+* the macros' power, 52.7 mW of the 84.0 mW workload power of run 56
   (section Macro power), and with it the static drop
 
 Rebuilding the views
@@ -626,11 +674,15 @@ From a clone of the repository, with the tools of ``tools/README.rst``:
 
 .. code-block:: sh
 
-   make layout THREADS=4
+   make eco1 THREADS=4
    make views THREADS=4
-   signoff run signoff/ipcd.toml -j 4 --only slack --out build/flow/signoff/slack
+   signoff run signoff/ipcd_eco1.toml -j 4 --only slack --out build/flow/signoff/slack
    make views-timing lef-check clock-report THREADS=4
 
+``make eco1`` rebuilds the layout of release 1.2 from its committed files
+and applies ECO 1 to it, and the views are written from the ECO's layout
+(``build/flow/results/asap7/ipcd/eco1``).
+The layout of release 1.2 stays in ``build/flow/results/asap7/ipcd/base``.
 ``make views`` also writes the crossing report.
 ``make views-timing`` reads the sign-off figures from
 ``build/flow/signoff/slack/report.json`` (``SIGNOFF_SLACK``), with a
@@ -639,22 +691,39 @@ tolerance of 3 ps (``SLACK_TOLERANCE``).
 Open items
 ==========
 
-The sign-off command leaves nothing open at release 1.2 (run 46).
+The sign-off command leaves nothing open at release 1.3 (run 56).
 These items stay open for the chip.
 
-* Body latency with buffers padded only to 8 bytes, 49 core cycles against
-  24 (run 46, Specification, section Body latency).
-* A standard-cell count of about 113,000 placed (113,479, run 46), against
-  the 50,000 for which the instance was first sized, so the outline is
-  about twice that area.
+* Body latency with buffers padded only to 8 bytes, 47 core cycles against
+  24 (run 56, Specification, section Body latency).
+  With the ECO 1 testbench the REVISION read after reset starts the stream
+  at another phase of ``clk_quarter`` than the bench of release 1.2, which
+  measured 49 (run 46).
+  The case is listed in ``signoff/pending``.
+* A standard-cell count of about 116,000 placed (115,956 with the spare and
+  tie cells, run 56, against 113,479 in run 46), against the 50,000 for
+  which the instance was first sized, so the outline is about twice that
+  area.
 * Figures that rest on the macros' typical-only views and abstract models
   (sections Estimates and Macro power).
-* The drc check ran its deck on 145 of the die's 414 windows of this layout
-  (runs 41, 43 and 46), and the other 269 were not checked.
+* The drc check of run 56 ran its deck on 83 of the die's 414 windows of
+  the ECO's layout, and the other 331 were not checked on it.
+  Runs 41, 43, 46 and 51 to 54 checked 290 windows of the layout of
+  release 1.2, but ECO 1 placed spare clusters over the whole core, with
+  filler cells taken out and put back around them, and routed the wires of
+  1,983 nets again, so those runs do not stand for this layout.
+* Mutants that the testbench does not catch: 4 of 30 (mutants 7, 14, 19
+  and 25) and 3 of 20 in control logic (mutants 93, 99 and 103), in the
+  mutant check of run 56, which set control mutant 107 aside by its rule
+  and drew another in its place.
 * IR drop with the chip's real bump map, package and mirrored placements.
 * Chip-level timing of the four interfaces, of ``clk_quarter_out`` into the
   bridge, and flat timing across the block's boundary.
 * Scan at the chip level, with 16 chains for each instance.
+
+In release 1.3 the gate-level runs of the synthesized and the routed
+netlist pass from all four starts, and the mutant score is 26 of 30 and 17
+of 20 in control logic (run 56).
 
 Release 1.2 closes the two items of release 1.1 that failed its sign-off.
 The gate-level runs of both netlists pass from all four starts, the longest
