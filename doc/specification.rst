@@ -1377,7 +1377,7 @@ Each ``scan_in`` and ``scan_out`` port meets its chain through a
 ``BUFx4_ASAP7_75t_R`` port buffer beside its pin, as the functional ports
 do.
 
-.. list-table:: Scan chains of the routed layout (run 41, commit 19aced0)
+.. list-table:: Scan chains of the routed layout, release 1.3 (run 56)
    :header-rows: 1
    :widths: 50 50
 
@@ -1396,6 +1396,11 @@ do.
      - 10 reset synchronizer stages, two in the reset synchronizer of each
        of the four domains and two in the ``pclk`` synchronizer of the core
        reset
+
+The chains are those of the layout of release 1.2, because ECO 1 adds no
+flop.
+The scan simulation of the routed netlist in run 56 measured every chain at
+its length in the table, and run 41 (commit 19aced0) gave the same figures.
 
 ``scan_en`` reaches every scan flop and the clock gates of the units, so it
 gets a buffer tree.
@@ -1933,6 +1938,11 @@ chip's floorplan, and the die area is held at 40,262 um2 at most.
 A later change that adds cells raises the utilization inside the same die.
 With the command path of section Body latency the synthesized cells take
 14,286.7 um2, and the utilization at the floorplan is 54.9%.
+The routed layout of release 1.2 holds 113,479 standard cells of
+17,444.2 um2 (runs 41 and 46).
+ECO 1 adds 2,477 cells, the spare and tie cells among them, which gives
+115,956 cells of 17,673.1 um2, and the sign-off command reports a
+utilization of 64.0% (release 1.3, run 56).
 
 Macro placement
 ---------------
@@ -2079,6 +2089,9 @@ With the grid above, the drop is 1.3% on VDD and 2.0% on VSS (run record
 ``runs/first_routed_layout.rst``).
 The VSS rail drops more because its bumps are fewer and its southern row
 lies 37.5 um from the core's south edge, beside the staging macros.
+In release 1.3 (run 56) the workload run gives 84.0 mW, and the drop is
+1.41% on VDD and 2.07% on VSS, against 1.41% and 2.06% in release 1.2
+(run 46).
 
 Clock structure
 ===============
@@ -2179,6 +2192,13 @@ At commit 00c7850, before the clock generator was placed at the centroid of
 the flops, the report gave maximum insertion delays of 320.6, 355.1 and
 364.3 ps, skews of 19.6, 13.1 and 18.6 ps and a largest crossing difference
 of 57.0 ps (``clk_quarter`` to ``clk_core``).
+
+ECO 1 leaves the clock trees of release 1.2 as they are.
+On the layout of release 1.3 (run 56) the report gives a mean latency of
+319.2, 360.6 and 353.9 ps, a maximum of 328.7, 371.9 and 371.0 ps and a
+skew of 16.9, 18.6 and 15.4 ps for ``clk_core``, ``clk_half`` and
+``clk_quarter``, and a largest crossing difference among the three of
+53.4 ps (``clk_core`` to ``clk_half``).
 
 Revision and spare cells
 ========================
