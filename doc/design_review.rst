@@ -326,8 +326,8 @@ models of the protocol models document.
        slack table of all four scenes for the release, the routed change
        and the repaired block. The stage fails on any negative slack, and
        the repair's buffers count in the cells added.
-     - the stage's slack table (``runs/release_1_3.rst``) and sign-off's
-       slack check
+     - the stage's slack table in runs 55 and 56 (``runs/release_1_3.rst``)
+       and sign-off's slack check in run 56
    * - E2
      - CI would run past its 20-minute aim and still leave the patched RTL
        without mutants, coverage or model tests, because the release's RTL
@@ -338,7 +338,7 @@ models of the protocol models document.
        those of ``signoff/ipcd.toml``, and keeps the release's lock check,
        the flow through placement, the equivalence proof, the early checks
        and the floorplan check.
-     - the clean-clone CI time in ``runs/release_1_3.rst``
+     - the clean-clone CI run and its time in ``runs/release_1_3.rst``
    * - E3
      - Spare flip-flops cannot stand. The frozen check's clock tree keep
        counts an added flop, and a flop with a tied clock is on no scan
@@ -346,7 +346,8 @@ models of the protocol models document.
      - minor
      - The spare clusters hold no flip-flop (Specification, section Spare
        cells).
-     - sign-off's frozen check (clock tree kept) and the floorplan check
+     - sign-off's frozen check (clock tree kept) and the floorplan check's
+       scan rules in run 56
 
 Open rows
 =========

@@ -2292,7 +2292,7 @@ It cuts the tie net at the inputs that it uses, wires those inputs and the
 chosen output to the logic on the metal layers, and leaves the other
 inputs tied.
 
-.. list-table:: Spare cells of release 1.3
+.. list-table:: Spare cells of release 1.3 (run 56)
    :header-rows: 1
    :widths: 60 40
 

@@ -650,3 +650,29 @@ for the command path of the specification's section Body latency
      - not run
      - 543bb81
      - ``drc_windows_1_2.rst``
+   * - 55, ECO 1 on the routed database of release 1.2 in the working tree
+       (``make eco1``), and the sign-off command's size, structure, equiv,
+       rtl, frozen and layout checks on it, before the testbench patch
+     - ECO, GDS, sign-off checks in part
+     - +31.4
+     - 0.0
+     - +5.6 (shift, FF)
+     - not kept
+     - 0
+     - 17,673
+     - 115,956
+     - f1ae389
+     - ``release_1_3.rst``
+   * - 56, ``make signoff`` from a clean clone of release 1.3: the layout
+       of release 1.2, ECO 1 on it, the hand-off views, own checks and the
+       sign-off command on ``signoff/ipcd_eco1.toml``
+     - GDS, hand-off views, own checks, sign-off
+     - +31.4
+     - 0.0
+     - +5.6 (shift, FF)
+     - not kept
+     - 0
+     - 17,673
+     - 115,956
+     - 39eb74d
+     - ``release_1_3.rst``

@@ -19,3 +19,23 @@ ipcd,setup_slack_ns,0.034169
 ipcd,synth_cells,98987
 ipcd,timed_endpoints,102504
 ipcd,wire_length_um,928066
+ipcd_eco1,bench_body_beats_per_cycle,1
+ipcd_eco1,bench_body_latency_8byte_cycles,47
+ipcd_eco1,bench_body_latency_cycles,21
+ipcd_eco1,bench_body_latency_short_cycles,24
+ipcd_eco1,bench_cycles,76488
+ipcd_eco1,bench_rejected_batch_drain_cycles,290
+ipcd_eco1,bench_rejected_batch_stall_cycles,261
+ipcd_eco1,cell_area_um2,17673.1
+ipcd_eco1,core_area_um2,39393.9
+ipcd_eco1,die_area_um2,40261.4
+ipcd_eco1,excepted_endpoints,192
+ipcd_eco1,exceptions,15
+ipcd_eco1,hold_slack_ns,0.005559
+ipcd_eco1,max_delays_ns,10.8889
+ipcd_eco1,period_ns,0.888889
+ipcd_eco1,power_mw,84.0024
+ipcd_eco1,setup_slack_ns,0.031363
+ipcd_eco1,synth_cells,99183
+ipcd_eco1,timed_endpoints,102504
+ipcd_eco1,wire_length_um,935284
