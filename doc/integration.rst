@@ -35,7 +35,8 @@ byte, and the frozen check found no change of placement, pins, pin order,
 outline or clock tree against it beyond the 472 swept gates.
 Run 56 ended SIGNOFF PASS, and ``make`` exited with status 0.
 The release bars of the sign-off command (``make release``) are not part
-of run 56.
+of run 56: run 57 ran them on the same clone afterwards and ended SIGNOFF
+PASS with 30 checks passed.
 Where ECO 1 leaves a figure as it was, both run 56 and run 41 are named.
 
 Release 1.2 is commit 543bb81 (run 46, ``runs/release_1_2.rst``).

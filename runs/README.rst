@@ -676,3 +676,26 @@ for the command path of the specification's section Body latency
      - 115,956
      - 39eb74d
      - ``release_1_3.rst``
+   * - 57, ``make release`` on the clone of run 56
+     - sign-off with the release bars
+     - +31.4
+     - 0.0
+     - +5.6 (shift, FF)
+     - not kept
+     - 0
+     - 17,673
+     - 115,956
+     - 39eb74d
+     - ``release_1_3.rst``
+   * - 58, the four longest testbench runs alone on the routed netlist of
+       run 56
+     - gate-level simulation only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 39eb74d
+     - ``release_1_3.rst``
