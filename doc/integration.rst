@@ -730,9 +730,6 @@ Release 1.2 closes the two items of release 1.1 that failed its sign-off.
 The gate-level runs of both netlists pass from all four starts, the longest
 in 616 s against the check's 20 minutes, and the mutant score is 26 of 30
 and 16 of 20 in control logic (run 46).
-With ``test_mode`` high and ``scan_en`` low, ``rst_n`` low stops the stream
-after 36 beats of an idle block and starts no write (Interface, section
-Ports).
 
 Two items of release 1.0 are closed in release 1.1.
 The testbench measures a body latency of 21 core cycles for the workload and

@@ -89,15 +89,9 @@ Clocks, resets and test
 With ``test_mode`` high and ``scan_en`` low, every flop takes its
 functional next state on ``scan_clk``, and the reset synchronizers hold
 both resets released, so ``rst_n`` and ``presetn`` reset nothing.
-``rst_n`` low still stops every handoff from the ``clk_core`` domain into
-``clk_half`` and ``clk_quarter`` from the third ``scan_clk`` rising edge
-after it falls, because the stop of the divided clocks samples ``rst_n`` on
-the internal ``clk_core``.
-A stream offered in that state is taken only until the ``clk_core`` side of
-the block is full, which is 36 beats for a block that was idle when
-``test_mode`` was set, and ``s_axis_tready`` then stays low while ``rst_n``
-is low.
-No write burst, write beat or descriptor starts.
+The synchronous domains then all take every ``scan_clk`` edge, so the
+transfers between them do not work and the functional ports follow no
+protocol, whatever ``rst_n`` does.
 
 Stream input (west, ``clk_core``)
 ---------------------------------
@@ -158,8 +152,8 @@ Query engine (north, ``clk_core``)
    * - ``qe_batch_done``
      - in
      - 1
-     - one-cycle pulse, the query engine has finished the oldest released,
-       unfinished batch
+     - one-cycle pulse, the query engine has finished the oldest
+       transferred, unfinished batch
    * - ``qe_dict_req_valid``
      - in
      - 1
@@ -261,7 +255,7 @@ Write master (east, ``clk_quarter_out``)
    * - ``m_axi_bready``
      - out
      - 1
-     - 1 outside reset
+     - 1 from one ``clk_quarter_out`` cycle after ``m_axi_aresetn`` rises
    * - ``m_axi_bresp``
      - in
      - 2
@@ -418,19 +412,21 @@ outputs come from registers, so they do not depend on valid in the same
 cycle.
 The block may hold any of its ready outputs low for any number of cycles.
 
-A descriptor is offered at most every second cycle, because
+No descriptor is loaded in the cycle after a load, because
 ``qe_batch_ready`` drives only the load enable of the descriptor register.
 
 ``qe_batch_done`` is pulsed for one cycle for each finished batch, in
 release order.
 A pulse finishes only a batch whose descriptor was transferred in an earlier
-cycle, and a pulse while no released batch is unfinished is ignored.
+cycle, and a pulse while no transferred batch is unfinished is ignored.
 At most 32 record batches are unfinished, counting those not yet released,
 so the stream stops if the query engine does not finish them.
 
 The dictionary response has no ready.
-Each accepted request gets one response, in request order, 3 cycles after
-the edge that accepts it, and the query engine must take each response.
+Each accepted request gets one response, in request order, and the query
+engine must take each response.
+The response is valid in the cycle that begins at the third edge after the
+edge that accepts the request.
 
 The write master queues a burst's address before it offers the burst's
 first W beat, but it does not wait for the address to be offered or taken on
@@ -440,25 +436,17 @@ go out, so the bridge may take W beats ahead of their address, as AXI4
 allows.
 W beats follow the order of the addresses.
 At most 32 bursts are outstanding.
-``m_axi_bready`` is held high outside reset, so the bridge does not wait to
-return a response.
+``m_axi_bready`` is 1 from one ``clk_quarter_out`` cycle after
+``m_axi_aresetn`` rises, so the bridge does not wait to return a response.
 A write response while no burst is outstanding, such as one offered in the
 first cycle after a reset, is ignored.
 
 An APB access takes the usual setup and access phases.
 ``apb_pready`` stays low until ``clk_core`` has performed the access, and
 ``apb_pslverr`` and ``apb_prdata`` are valid with it.
-
-.. list-table:: APB wait states, ``clk_core`` running
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Access
-     - Wait states (``pclk`` cycles)
-   * - register, mapped or not
-     - 5
-   * - region entry, read or write
-     - 6 to 7
+With ``clk_core`` running, every access has 5 wait states, to a register,
+mapped or not, and to a region entry, read or write, also when the region
+access waits for a buffer's write-back.
 
 Stream format accepted
 ======================
@@ -467,7 +455,8 @@ The input is the Arrow IPC streaming format of encapsulated messages, all
 fields little endian.
 A stream is the beats from its first beat up to and including the
 ``s_axis_tlast`` beat, and it starts at byte 0 of its first beat.
-Bytes after the last kept byte of the ``s_axis_tlast`` beat are ignored.
+Of the ``s_axis_tlast`` beat only whole 8-byte words are taken, and the
+bytes of a partly kept word are ignored with those after it.
 
 .. list-table:: Encapsulated message
    :header-rows: 1
@@ -500,9 +489,10 @@ error.
 
 A stream that ends inside a message is outside the accepted format, and the
 block never lets the cut message reach the query engine as accepted.
-When the stream ends inside the 8-byte prefix, no message is announced,
-STREAM_LOST is recorded under the index of the next message, and nothing is
-written, no descriptor is released and no dictionary changes.
+When the stream ends inside a message's 8-byte prefix or right after it, no
+message is announced, STREAM_LOST is recorded under the index of the next
+message, and nothing is written, no descriptor is released and no
+dictionary changes.
 When it ends inside the metadata or body, the cut message records
 STREAM_LOST once under its own index, and the block completes its metadata
 and body with zero bytes and walks the completed metadata.
@@ -583,7 +573,7 @@ elements lie on 8-byte boundaries.
    * - Message
      - 3
      - bodyLength, int64
-     - body length, below 2^32 or STREAM_LOST
+     - body length, read as unsigned, below 2^32 or STREAM_LOST
    * - Message
      - 4
      - custom_metadata
@@ -627,6 +617,10 @@ The nodes and buffers vectors may lie anywhere within the metadata length.
 A flatbuffer that breaks these rules is malformed and gives WALK_RANGE.
 So does a vtable entry that the walker needs outside the metadata, and an
 absent Message.header or DictionaryBatch.data.
+Both are found after the body length is known, so the message is rejected,
+not lost.
+A RecordBatch without its header still yields its descriptor, and a
+DictionaryBatch without its data is bound first.
 
 Checks on a batch
 -----------------
@@ -634,7 +628,8 @@ Checks on a batch
 A node passes when its length and null count are not negative and the null
 count is not above the length.
 A buffer passes when its offset is a multiple of 8, its offset and length
-are not negative, and offset plus length is not above the body length.
+are not negative, and offset plus length is not above the body length as
+written.
 Each buffer of nonzero length must also start at or after the end of the
 previous buffer of nonzero length.
 Zero-length buffers are checked for alignment and bounds only.
@@ -664,10 +659,11 @@ Dictionary batches produce no writes on the write channel.
 The block writes a record batch's buffers while the walker's checks are
 still running, so a record batch that the walker rejects can leave writes
 in memory.
-Each of its buffers is written as above if its length is nonzero and below
-2^32, its offset is a multiple of 8 and below 2^32, it ends within the body
-length, it starts at or after the end of the previous such buffer, and it
-fits its region.
+Each of its buffers that the walker streams is written as above if its
+length is nonzero and below 2^32, its offset is a multiple of 8 and below
+2^32, it ends within the body length, it starts at or after the end of the
+previous buffer that met the other conditions, whether or not it fitted its
+region, and it fits its region.
 Every other buffer of the batch is not written.
 Once the batch is rejected, the write offset of every region it advanced is
 set back to its value before the batch, so its writes lie in the lines
@@ -741,10 +737,16 @@ Record batch descriptor
 Descriptors are released in stream order.
 A field that the walker did not reach before rejecting the batch is 0.
 The walker reads the batch length, then the compression field, then the
-positions and counts of the nodes and buffers vectors in one step.
-A batch rejected with COMPRESSED therefore has a buffer count and a node
-count of 0, and so has a batch whose vector position or count lies beyond
-the metadata (WALK_RANGE).
+positions and counts of the vectors, and then streams one vector after the
+other.
+Each count is kept, as its low 8 bits, when its vector is set up to stream,
+and a count not kept before the batch is rejected is 0.
+A batch rejected with COMPRESSED, or with WALK_RANGE for a vector position
+beyond the metadata length, therefore has both counts 0, and one rejected
+with TOO_MANY at the first vector has the other count 0.
+A vector whose elements run past the metadata length rejects the batch with
+WALK_RANGE as its stream starts, after its count has been kept, so a
+buffers vector rejected this way writes nothing.
 
 Dictionary read port
 ====================
@@ -840,7 +842,7 @@ Error codes
      - partly written
    * - 10
      - DICT_ID
-     - dictionary id of 16 or more
+     - a dictionary id outside 0 to 15
      - rejected
    * - 11
      - DICT_OVERFLOW
@@ -920,7 +922,7 @@ APB registers
      - RO
      - 0
      - bits 3:0 the first error code since ERROR_STATUS was last all clear,
-       bits 31:8 the index of its message
+       bits 31:8 the index of its message, kept until the next capture
    * - 0x010
      - MESSAGES
      - RO
@@ -1092,7 +1094,7 @@ Order where requests meet
        registered and the binding is answered from registered counts, and
        the stream input can stall meanwhile.
    * - ``qe_batch_done`` in the cycle of a descriptor transfer
-     - The pulse finishes an earlier released batch, not the one
+     - The pulse finishes an earlier transferred batch, not the one
        transferred in that cycle.
    * - metadata of two messages in the metadata SRAM
      - The next message is accepted only when the walker is idle, and

@@ -499,14 +499,16 @@ length in one step, and passes the body length to the framer.
 A body length of 2^32 or more is lost (STREAM_LOST), and so is the body of a
 message whose walk fails before this step.
 The walker reads a batch table in a fixed order: the length, then the
-compression field, then the positions and counts of both vectors in one
-step.
+compression field, then the positions and counts of the vectors.
 A compression field rejects the batch with COMPRESSED before the counts are
-read, and a vector position or count beyond the metadata rejects it with
-WALK_RANGE before either count is kept.
-Both counts of such a batch are 0 in its descriptor, because a field that
-the walker did not reach is 0.
-A count that is read is kept as its low 8 bits.
+read, and a vector position beyond the metadata length rejects it with
+WALK_RANGE as the positions are read.
+Each count is kept, as its low 8 bits, when its vector is set up to stream,
+and a count not kept before the batch is rejected is 0.
+A vector whose elements run past the metadata length rejects the batch with
+WALK_RANGE as its stream starts, after its count has been kept, so none of
+its elements is passed on, while a vector that streamed ahead of it has
+been.
 
 Once the metadata is complete, the walker reads a row each core cycle.
 This gives two 16-byte vector elements per core cycle and four per
@@ -590,8 +592,8 @@ A dictionary batch binds when its id and isDelta field are read, before its
 buffers are checked.
 A delta takes the current slot of its id, and a replacement switches its id
 to the other slot.
-A dictionary id of 16 or more (DICT_ID) binds nothing, and a lost message
-binds nothing.
+A dictionary id outside 0 to 15 (DICT_ID) binds nothing, and a lost
+message binds nothing.
 The walk goes on while a binding waits, and the message ends only after its
 binding.
 
@@ -736,10 +738,13 @@ no byte rotation.
 
 A replacement clears the version state of its slot and writes entries from
 0 and values from row 0 of the slot.
-A delta appends to the current version of its id.
-Its values start at the next free row, and each of its entries is the pair
-o[i], o[i + 1] from the offsets buffer, rebased by 16 times the first row of
-the delta minus o[0], modulo 2^32.
+A delta appends to the current version of its id, with its values from the
+next free row.
+The values buffer of a batch is stored from its byte 0 at the batch's first
+row r, and entry i of the batch is the pair 16 r + o[i], 16 r + o[i + 1],
+modulo 2^32, where o is the batch's offsets buffer.
+Each entry therefore selects the bytes that the Arrow format gives the
+value, whether or not the offsets start at 0.
 The macros have no write mask, so the offsets row that a delta shares with
 the previous one is read after the BEGIN has been checked, and its low half
 is written back unchanged with the delta's first entry.
@@ -792,11 +797,14 @@ sequencer does not record again, because the framer has recorded it.
 Because events follow stream order, all dictionary batches ahead of a record
 batch are complete by then.
 ``qe_batch_ready`` drives only the load enable of the descriptor register,
-and the queue learns of a load one cycle later, so at most one descriptor is
-offered every 2 core cycles.
-Each ``qe_batch_done`` pulse finishes the oldest released, unfinished batch
-and removes its counts from the slot table.
-A pulse with no such batch is ignored.
+and the queue learns of a load one cycle later, so no descriptor is loaded
+in the cycle after a load.
+A batch counts for finishing from the cycle after its descriptor's
+transfer.
+Each ``qe_batch_done`` pulse finishes the oldest such batch that is
+unfinished and removes its counts from the slot table, so a pulse finishes
+only a batch whose descriptor was transferred in an earlier cycle.
+A pulse while no transferred batch is unfinished is ignored.
 The sequencer also drives the message counters and the error capture of the
 registers.
 
@@ -849,6 +857,7 @@ batch in the stream.
 The sequencer keeps these bits from the dictionary events.
 An event with error 0 sets the bit of its id, an event with DICT_ID leaves
 every bit unchanged, and an event with any other error clears the bit.
+A dictionary batch that fails before its binding changes no bit.
 A record batch takes the vector when its own event arrives, not at its
 release.
 
@@ -993,9 +1002,9 @@ Cut streams
 
 A stream that ends inside a message is outside the accepted format, and the
 cut message never reaches the query engine as accepted.
-A cut inside the 8-byte prefix announces no message, records STREAM_LOST
-under the index of the next message, and writes, releases and changes
-nothing.
+A cut inside the 8-byte prefix or right after it announces no message,
+records STREAM_LOST under the index of the next message, and writes,
+releases and changes nothing.
 A message cut inside its metadata or body records STREAM_LOST once under its
 own index and is completed with zero bytes.
 If its walk fails before the body length is known, it is lost like any other
@@ -1014,7 +1023,6 @@ the zero bytes and yields no descriptor.
 A cut DictionaryBatch whose slot was bound ends as one that the walker
 rejected after binding (section Dictionary versions and release), and
 DICTIONARY_BATCHES does not count it.
-Whether a cut Schema counts in SCHEMAS is not defined.
 
 The block learns that a message is cut only when the message leaves the
 framer, which can be after the batch's writes, its dictionary lines or its

@@ -116,7 +116,7 @@ reason = "every burst is of 64-byte beats (size 6), INCR, at most 64 beats long 
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "s_axis_tkeep[1]", "s_axis_tkeep[2]", "s_axis_tkeep[3]", "s_axis_tkeep[4]", "s_axis_tkeep[5]", "s_axis_tkeep[6]", "s_axis_tkeep[9]", "s_axis_tkeep[10]", "s_axis_tkeep[11]", "s_axis_tkeep[12]", "s_axis_tkeep[13]", "s_axis_tkeep[14]"]
-reason = "registers are 32-bit words, so the byte offset of an address is ignored; s_axis_tkeep is a run of ones from bit 0, so bits 0, 7, 8 and 15 tell how many 8-byte lanes a beat fills and whether its last lane is whole"
+reason = "registers are 32-bit words, so the byte offset of an address is ignored; s_axis_tkeep is a run of ones from bit 0, so bits 0, 7, 8 and 15 tell whether each 8-byte lane of a beat holds bytes and whether it is whole, and a lane that is not whole is ignored, because only whole 8-byte words of the s_axis_tlast beat are taken (Interface, section Stream format accepted)"
 
 [[allow]]
 what = "latch"
