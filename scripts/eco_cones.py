@@ -237,6 +237,10 @@ def main():
         cell_name = name if named else args.prefix + re.sub(r"\W", "", name)
         net_name = args.prefix + re.sub(r"\W", "_", net).strip("_")
         new_nets[net] = net_name
+        # a second output of a cell already planned, such as the sum beside a full adder's carry
+        if cell_name in new_cells:
+            new_cells[cell_name]["pins"][out_pin] = net_name
+            return net_name
         connections = {out_pin: net_name}
         for pin, source in pins.items():
             if directions[master].get(pin) == "INPUT":
