@@ -1,6 +1,8 @@
 include tools/tools.mk
 include tools/eco1.mk
+include tools/eco2.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
 FILE_LIST := rtl/files.f
 RTL := $(shell cat $(FILE_LIST))
@@ -18,7 +20,7 @@ PLACED_DEF := $(RESULTS)/3_4_place_resized.def
 PLACED_NETLIST := $(RESULTS)/3_4_place_resized.v
 SIGNOFF_FILES := signoff/ipcd.toml signoff/ipcd.limits.toml design.json constraints/ipcd_shift.sdc constraints/ipcd_func_test.sdc $(SDC_FUNC)
 BENCH_FILES := $(FILE_LIST) $(RTL) $(wildcard tb/*.sv tb/files.f tb/models/*.sv tests/cases/* signoff/pending) $(SIGNOFF_FILES) \
-  signoff/ipcd_eco1.toml signoff/ipcd_eco1.limits.toml eco/eco1.patch
+  signoff/ipcd_eco2.toml eco/eco1.patch eco/eco2.patch
 
 .PHONY: synth unit-cells floorplan place layout early check-floorplan model model-test bench equivalence picture signoff release ci FORCE
 
@@ -43,7 +45,7 @@ $(STAMPS)/bench: FORCE
 	scripts/stamp.sh $@ $(BENCH_FILES)
 
 $(STAMPS)/model-test: FORCE
-	scripts/stamp.sh $@ $(wildcard model/*.py tests/*.py tests/cases/*) eco/eco1.patch
+	scripts/stamp.sh $@ $(wildcard model/*.py tests/*.py tests/cases/*) eco/eco1.patch eco/eco2.patch
 
 # synthesis
 synth: $(NETLIST)
@@ -201,9 +203,80 @@ spares-negative: $(HOLD_ODB)
 	grep -q 'spare_042_nand3/B is not connected' $(ECO)/spares_negative/run.log
 	test ! -f $(ECO)/spares_negative/spares.odb
 
-# the layout handed over is that of the eco
-FINAL_DEF := $(ECO_RESULTS)/6_final.def
-FINAL_GDS := $(ECO_RESULTS)/6_final.gds
+# eco 2: the mends of the dictionary store and the sequencer as a second patch on the copy of eco 1, and their
+# change made on the routed database of release 1.3, which the files above rebuild as they stand
+ECO2 := build/eco2
+ECO2_PATCH := eco/eco2.patch
+ECO2_SOURCE := $(ECO2)/source
+ECO2_DESIGN := $(ECO2)/design.json
+ECO2_SYNTH := $(ECO2)/synth/ipcd.v
+ECO2_RESULTS := $(FLOW)/results/asap7/ipcd/eco2
+ECO2_LOGS := $(FLOW)/logs/asap7/ipcd/eco2
+ECO2_ODB := $(ECO2_RESULTS)/6_1_fill.odb
+
+.PHONY: eco2-source eco2-synth eco2 eco2-except
+
+$(STAMPS)/eco2-source: FORCE
+	scripts/stamp.sh $@ $(ECO2_PATCH)
+
+eco2-source: $(ECO2_DESIGN)
+
+$(ECO2_DESIGN): $(ECO_DESIGN) $(STAMPS)/eco2-source
+	rm -rf $(ECO2_SOURCE)
+	mkdir -p $(ECO2)
+	cp -r $(ECO_SOURCE) $(ECO2_SOURCE)
+	patch -d $(ECO2_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO2_PATCH)
+	sed -E 's#"(rtl|tb|tests|model)/#"$(ECO2_SOURCE)/\1/#' $(ECO2_SOURCE)/design.json > $@
+
+# synthesis steered by the release's choices, as for eco 1. the layout follows the netlist's content, so that a
+# change of the tests alone does not redo it
+eco2-synth: $(ECO2_SYNTH)
+
+$(ECO2_SYNTH): $(ECO2_DESIGN) $(ECO)/synth_base/choices.txt
+	rm -rf $(ECO2)/synth
+	mkdir -p $(ECO2)/synth
+	cd $(ECO2_SOURCE) && SYNTH_LIKE=$(CURDIR)/$(ECO)/synth_base/choices.txt $(synthesize_eco) $(CURDIR)/$(ECO2)/synth \
+	  $(FILE_LIST) $(addprefix $(CURDIR)/,$(SDC_FUNC)) > $(CURDIR)/$(ECO2)/synth/synth.log 2>&1 \
+	  || (tail -20 $(CURDIR)/$(ECO2)/synth/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-063|^cells|^area" $(ECO2)/synth/synth.log
+
+$(STAMPS)/eco2-netlist: $(ECO2_SYNTH) FORCE
+	scripts/stamp.sh $@ $(ECO2_SYNTH)
+
+# the change, incremental routing and the timing repair, on the routed database of eco 1. the final report and
+# GDS merge run on its result by their own targets, as for eco 1
+ECO2_SCRIPTS := flow/eco2.tcl flow/eco2.mk scripts/eco_cones.py
+
+$(STAMPS)/eco2: FORCE
+	scripts/stamp.sh $@ $(ECO2_SCRIPTS) $(SDC_FUNC_MODE) $(SDC_SHIFT_MODE) tools/tools.mk tools/eco2.mk
+
+$(ECO2_ODB): $(ECO_ODB) $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco2-netlist $(STAMPS)/eco2
+	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(FLOW)/reports/asap7/ipcd/eco2 $(FLOW)/objects/asap7/ipcd/eco2
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/scan_chains.tsv $(ECO2_RESULTS)/
+	ECO_BASE_ODB=$(CURDIR)/$(ECO_ODB) ECO_SYNTH_BASE=$(CURDIR)/$(NETLIST) ECO_SYNTH_PATCHED=$(CURDIR)/$(ECO2_SYNTH) \
+	  ECO_REGISTERS='$(ECO2_REGISTERS)' ECO_NAMED_CELLS='$(ECO2_NAMED_CELLS)' ECO_CLOCK_LIKE='$(ECO2_CLOCK_LIKE)' \
+	  ECO_FUNC_SDC="$(SDC_FUNC_MODE)" ECO_SHIFT_SDC="$(SDC_SHIFT_MODE)" \
+	  $(eco2_layout) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=eco2 > /dev/null \
+	  || (grep -E '^(eco2|scene|func_|shift_|Error)' $(ECO2_LOGS)/eco2.log; exit 1)
+	grep -E '^(eco2|scene|func_|shift_)' $(ECO2_LOGS)/eco2.log
+
+eco2: $(ECO2_RESULTS)/6_final.gds
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_ODB)
+	rm -f $(ECO2_RESULTS)/6_final.* $(ECO2_RESULTS)/6_1_merged.gds
+	$(eco2_layout) do-6_report do-6_final.sdc do-gds
+
+# the cells that eco 2 removes and the register that it adds, as the frozen table of signoff/ipcd_eco2.toml lists them
+eco2-except: $(ECO2_ODB)
+	grep -E '^remove ' $(FLOW)/objects/asap7/ipcd/eco2/eco2_plan.txt | cut -d' ' -f2 | sort
+	grep -E '^cell u_' $(FLOW)/objects/asap7/ipcd/eco2/eco2_plan.txt | cut -d' ' -f2 | sort
+
+# the layout handed over is that of eco 2
+FINAL_RESULTS := $(ECO2_RESULTS)
+FINAL_SOURCE := $(ECO2_SOURCE)
+FINAL_DEF := $(FINAL_RESULTS)/6_final.def
+FINAL_GDS := $(FINAL_RESULTS)/6_final.gds
 
 # constraints and taps of the placed layout, by the sign-off command
 early: $(FLOW)/early.passed
@@ -233,10 +306,10 @@ $(FLOW)/equivalence.passed: $(PLACED_DEF) $(STAMPS)/synth $(STAMPS)/equivalence
 # signoff/pending leave it open
 bench: $(FLOW)/bench.passed
 
-$(FLOW)/bench.passed: $(STAMPS)/bench $(ECO_DESIGN)
+$(FLOW)/bench.passed: $(STAMPS)/bench $(ECO2_DESIGN)
 	rm -f $@
 	signoff run signoff/ipcd.toml -j $(THREADS) --only lock --out $(FLOW)/signoff/lock
-	signoff run signoff/ipcd_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff/bench
+	signoff run signoff/ipcd_eco2.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW)/signoff/bench
 	touch $@
 
 model:
@@ -245,9 +318,9 @@ model:
 # reference model tests
 model-test: $(FLOW)/model-test.passed
 
-$(FLOW)/model-test.passed: $(STAMPS)/model-test $(ECO_DESIGN)
+$(FLOW)/model-test.passed: $(STAMPS)/model-test $(ECO2_DESIGN)
 	rm -f $@
-	python3 -m pytest -q -p no:cacheprovider $(ECO_SOURCE)/tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider $(ECO2_SOURCE)/tests/test_model.py
 	touch $@
 
 # the picture is drawn from the routed DEF as it stands and never starts a layout run
@@ -258,8 +331,8 @@ $(FLOW)/layout.png: scripts/picture.tcl $(FINAL_DEF)
 
 # own checks of the routed layout
 CHECKS := $(FLOW)/checks
-FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
-FINAL_SPEF := $(ECO_RESULTS)/6_final.spef
+FINAL_NETLIST := $(FINAL_RESULTS)/6_final.v
+FINAL_SPEF := $(FINAL_RESULTS)/6_final.spef
 
 .PHONY: clock-report cell-share views
 
@@ -335,19 +408,19 @@ $(VIEWS)/views.sdc: $(VIEWS)/ipcd_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS)/ipcd_ss.lib: $(VIEWS)/ipcd.spef $(VIEWS)/views.sdc flow/views.tcl
-	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(VIEWS)/ipcd.spef VIEW_CORNER=ss \
+	VIEW_ODB=$(FINAL_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(VIEWS)/ipcd.spef VIEW_CORNER=ss \
 	  VIEW_LIBERTY="$(call corner_libs,SS)" VIEW_LIBERTY_OUT=$@ VIEW_LEF_OUT=$(VIEWS)/ipcd.lef \
 	  $(timer) flow/views.tcl > $(VIEWS)/ss.log 2>&1 || (tail -20 $(VIEWS)/ss.log; exit 1)
 
 $(VIEWS)/ipcd.lef: $(VIEWS)/ipcd_ss.lib
 
 $(VIEWS)/ipcd_%.lib: $(VIEWS)/ipcd.spef $(VIEWS)/views.sdc flow/views.tcl
-	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(VIEWS)/ipcd.spef VIEW_CORNER=$* \
+	VIEW_ODB=$(FINAL_RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/views.sdc VIEW_SPEF=$(VIEWS)/ipcd.spef VIEW_CORNER=$* \
 	  VIEW_LIBERTY="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" VIEW_LIBERTY_OUT=$@ \
 	  $(timer) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || (tail -20 $(VIEWS)/$*.log; exit 1)
 
 # the views timed alone, setup at SS and hold at FF in each mode, against the sign-off figures of the same layout
-# (signoff run signoff/ipcd_eco1.toml --only slack --out $(FLOW)/signoff/slack)
+# (signoff run signoff/ipcd_eco2.toml --only slack --out $(FLOW)/signoff/slack)
 SIGNOFF_SLACK ?= $(FLOW)/signoff/slack/report.json
 SLACK_TOLERANCE ?= 3
 VIEW_CHECKS := $(CHECKS)/views
@@ -408,14 +481,14 @@ $(VIEW_CHECKS)/lef.passed: $(VIEWS)/ipcd.lef $(VIEWS)/ipcd.v scripts/check_lef.p
 SIGNOFF_THREADS ?= 4
 own_checks := check-floorplan clock-report cell-share lef-check scan-sim reset-x-sim reset-random-sim spares-negative
 
-signoff: eco1
+signoff: eco2
 	status=0; \
 	$(MAKE) --no-print-directory views || { echo "make signoff: views failed"; status=1; }; \
 	for check in $(own_checks); do \
-	  $(MAKE) --no-print-directory $$check SIM_NETLIST=$(FINAL_NETLIST) SIM_SOURCE=$(ECO_SOURCE) \
+	  $(MAKE) --no-print-directory $$check SIM_NETLIST=$(FINAL_NETLIST) SIM_SOURCE=$(FINAL_SOURCE) \
 	    || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/ipcd_eco1.toml -j $(SIGNOFF_THREADS) --record --out $(FLOW)/signoff/full || status=1; \
+	signoff run signoff/ipcd_eco2.toml -j $(SIGNOFF_THREADS) --record --out $(FLOW)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory views-timing SIGNOFF_SLACK=$(FLOW)/signoff/full/report.json \
 	  || { echo "make signoff: views-timing failed"; status=1; }; \
 	exit $$status
@@ -424,4 +497,4 @@ ci: bench model-test place equivalence early check-floorplan
 
 # the release bars of the sign-off command on the same layout, where nothing may stay open
 release:
-	signoff run signoff/ipcd_eco1.toml -j $(SIGNOFF_THREADS) --release --out $(FLOW)/signoff/release
+	signoff run signoff/ipcd_eco2.toml -j $(SIGNOFF_THREADS) --release --out $(FLOW)/signoff/release
