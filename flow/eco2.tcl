@@ -150,6 +150,10 @@ foreach line $lines {
   if {$step ne "cell"} {
     continue
   }
+  # a new register is the scan flop that the release's scan swap makes of it
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive flavor]} {
+    set master SDFHx${drive}_ASAP7_75t_$flavor
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name $name]]
   dict set created [$inst getName] $inst
 }
@@ -168,21 +172,61 @@ foreach line $lines {
   lappend touched [$net getName]
 }
 
-# a new register takes its clock from the leaf net of a register beside it in the same domain, not from the root
-# of the tree that the synthesized netlist names
+# a new register takes its clock and test enable from the nets of a register beside it in the same domain, not
+# from the root of the tree that the synthesized netlist names, and follows that register in its scan chain
 set clock_like [$block findInst $::env(ECO_CLOCK_LIKE)]
 if {$clock_like eq "NULL"} {
   error "eco2: register $::env(ECO_CLOCK_LIKE) not found"
 }
 set leaf_clock [[$clock_like findITerm CLK] getNet]
-dict for {name inst} $created {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL"} {
-    $clock_pin connect $leaf_clock
-    lappend touched [$leaf_clock getName]
-    puts "eco2: $name clocked from [$leaf_clock getName]"
+set test_enable [[$clock_like findITerm SE] getNet]
+
+set chain_table $::env(RESULTS_DIR)/scan_chains.tsv
+set stream [open $chain_table]
+set rows [split [string trimright [read $stream] \n] \n]
+close $stream
+set like_row -1
+for {set row 1} {$row < [llength $rows]} {incr row} {
+  if {[string map {\\ {}} [lindex [split [lindex $rows $row] \t] 2]] eq $::env(ECO_CLOCK_LIKE)} {
+    set like_row $row
   }
 }
+lassign [split [lindex $rows [expr {$like_row + 1}]] \t] chain position next_name kind
+if {$like_row < 0 || $kind ne "flop" || $chain ne [lindex [split [lindex $rows $like_row] \t] 0]} {
+  error "eco2: $::env(ECO_CLOCK_LIKE) is not followed by a flop of its chain"
+}
+set next_scan [[$block findInst [string map {\\ {}} $next_name]] findITerm SI]
+
+dict for {name inst} $created {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    continue
+  }
+  $clock_pin connect $leaf_clock
+  [$inst findITerm SE] connect $test_enable
+  set chain_net [$next_scan getNet]
+  [$inst findITerm SI] connect $chain_net
+  $next_scan disconnect
+  $next_scan connect [[$inst findITerm QN] getNet]
+  lappend touched [$leaf_clock getName] [$test_enable getName] [$chain_net getName] [[[$inst findITerm QN] getNet] getName]
+  puts "eco2: $name clocked from [$leaf_clock getName], in chain $chain ahead of [[$next_scan getInst] getName]"
+
+  # the chain table takes the register after its neighbour, and the rest of the chain moves down one place
+  set table [lrange $rows 0 $like_row]
+  set domain [lindex [split [lindex $rows $like_row] \t] 4]
+  lappend table [join [list $chain $position [string map {[ \\[ ] \\]} $name] flop $domain] \t]
+  foreach line [lrange $rows [expr {$like_row + 1}] end] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq $chain} {
+      lset fields 1 [expr {[lindex $fields 1] + 1}]
+    }
+    lappend table [join $fields \t]
+  }
+  set rows $table
+}
+set stream [open $chain_table w]
+puts $stream [join $rows \n]
+close $stream
 
 # registers onto their new next state
 foreach line $lines {

@@ -152,7 +152,7 @@ except = [
   "remap14673", "remap14674", "u_sequencer.transfer_registered$_DFF_P_",
 ]
 
-# eco 2's plan adds 77 gates of new logic and the register of transfers, and the repair after routing added 8 hold
+# eco 2's plan adds 77 gates of new logic and the register of transfers, and the repair after routing added 6 hold
 # buffers (runs/release_1_4.rst). the ceilings leave room for some 100 more repair cells
 [[goal]]
 figure = "cells_added"
