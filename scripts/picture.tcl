@@ -37,15 +37,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# spare cells and revision ties of an eco, where the layout has them
+# spare cells and revision ties of eco 1, and the new logic of eco 2, where the layout has them
 set spares {}
 set revision {}
+set second {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_* $name]} {
     lappend spares $name
   } elseif {[string match *u_metal_revision* $name]} {
     lappend revision $inst
+  } elseif {[string match eco2_* $name] || [string match *transfer_registered* $name]} {
+    lappend second $name
   }
 }
 
@@ -73,6 +76,17 @@ gui::show {
   }
   foreach inst $revision {
     gui::highlight_inst [$inst getName] 2
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach name $second {
+    gui::highlight_inst $name 3
+    set box [[$block findInst $name] getBBox]
+    set sum_x [expr {$sum_x + [$box xMin] / double($micron)}]
+    set sum_y [expr {$sum_y + [$box yMin] / double($micron)}]
+  }
+  if {[llength $second]} {
+    gui::add_label [expr {$sum_x / [llength $second] - 12}] [expr {$sum_y / [llength $second]}] "eco 2" center magenta 14
   }
   if {[llength $revision]} {
     set box [[lindex $revision 0] getBBox]
