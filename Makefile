@@ -219,6 +219,7 @@ ECO2_ODB := $(ECO2_RESULTS)/6_1_fill.odb
 $(STAMPS)/eco2-source: FORCE
 	scripts/stamp.sh $@ $(ECO2_PATCH)
 
+# the bench runs from the project's root, so each of its runs is also told where the copy's test cases are
 eco2-source: $(ECO2_DESIGN)
 
 $(ECO2_DESIGN): $(ECO_DESIGN) $(STAMPS)/eco2-source
@@ -226,7 +227,8 @@ $(ECO2_DESIGN): $(ECO_DESIGN) $(STAMPS)/eco2-source
 	mkdir -p $(ECO2)
 	cp -r $(ECO_SOURCE) $(ECO2_SOURCE)
 	patch -d $(ECO2_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(ECO2_PATCH)
-	sed -E 's#"(rtl|tb|tests|model)/#"$(ECO2_SOURCE)/\1/#' $(ECO2_SOURCE)/design.json > $@
+	sed -E -e 's#"(rtl|tb|tests|model)/#"$(ECO2_SOURCE)/\1/#' \
+	  -e 's#"\+test=([a-z0-9_]+)"#"+test=\1 +cases=$(ECO2_SOURCE)/tests/cases"#' $(ECO2_SOURCE)/design.json > $@
 
 # synthesis steered by the release's choices, as for eco 1. the layout follows the netlist's content, so that a
 # change of the tests alone does not redo it
