@@ -86,7 +86,8 @@ models of the protocol models document.
        The 24-cycle target is measured with 64-byte padding, the condition
        of the throughput requirement, and the 8-byte case stays listed as
        unmet with its figure and cause.
-     - ``padding8``, open (52 cycles)
+     - ``padding8``, open: unmet whenever the last body line holds a
+       buffer tail, worst 49 cycles with eight tails (run 61)
    * - R6
      - Dividers reset by ``rst_n`` stop the divided clocks for the whole
        reset, so their synchronous-reset flops see no edge.
@@ -368,7 +369,8 @@ before) at commit 92b2aa3, and both runs now fail any message above 24.
      - Measured
      - Cause
    * - R5
-     - body latency, ``padding8`` (core cycles)
+     - body latency, ``padding8``, 1 to 8 tails in the last line, four
+       phases (core cycles)
      - 24
      - 49
      - Each buffer tail in the last line needs its own W beat.
