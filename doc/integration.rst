@@ -11,33 +11,40 @@ the memory-fabric bridge, APB slave, interrupt and scan chains.
 Each instance decodes a 4 KB APB window (``apb_paddr`` has 12 bits), so the
 chip's APB decoder gives the two instances separate bases.
 
+Release 1.4 (run 61) is ECO 2 on the routed database of release 1.3.
+It mends three faults of the dictionary store and the sequencer
+(``runs/release_1_4.rst``): entries of a batch whose offsets do not start
+at 0 now select the bytes of their values (Specification, section
+Dictionary store), every values buffer of 8,177 bytes or more gives
+DICT_OVERFLOW, and a ``qe_batch_done`` pulse finishes only a batch whose
+descriptor was transferred in an earlier cycle (Interface document, section
+Handshakes).
+The new logic takes 77 gates and one scan flop in place of 146 gates that it
+sweeps, and the timing repair added 6 hold buffers.
+No cell of release 1.3 moves or changes its size, and the outline, the pins,
+the macro placement and the clock tree stay as they are, the new flop on a
+leaf of the ``clk_core`` tree aside.
+
 Release 1.3 (run 56) is ECO 1 on the routed database of release 1.2.
 It adds the REVISION register at APB address 0x024 (section Revision) and
 156 clusters of spare cells for later changes of the metal layers alone,
 with 1,716 spare gates and 468 tie cells (Specification, section Revision
 and spare cells).
-The new read logic takes 557 cells in place of 472 gates that it sweeps,
-and the setup repair of the new logic added 208 buffers, while the hold
-repair found no violation.
-No cell of release 1.2 moves or changes its size, and the outline, the
-pins, the macro placement and the clock tree stay as they are.
+ECO 2 did not use them: its new logic needs six full adders and a flip-flop,
+which the clusters do not hold.
 
 Figures below name the run they come from (``runs/README.rst``).
-Run 56 is ``make signoff THREADS=8 SIGNOFF_THREADS=12`` on a clean clone of
-commit 39eb74d.
-It rebuilds the layout of release 1.2 from the committed files, makes
-ECO 1 on it, writes the hand-off views of the ECO's layout, runs the
-project's own checks and the sign-off command's full run with the ECO's
-configuration (``signoff/ipcd_eco1.toml``), and then times the views alone
-against that run.
-Its rebuild of release 1.2 gave the final DEF of that release byte for
-byte, and the frozen check found no change of placement, pins, pin order,
-outline or clock tree against it beyond the 472 swept gates.
-Run 56 ended SIGNOFF PASS, and ``make`` exited with status 0.
-The release bars of the sign-off command (``make release``) are not part
-of run 56: run 57 ran them on the same clone afterwards and ended SIGNOFF
-PASS with 30 checks passed.
-Where ECO 1 leaves a figure as it was, both run 56 and run 41 are named.
+Run 61 is ``make signoff THREADS=8 SIGNOFF_THREADS=12`` on a clean clone of
+commit 46a4771.
+It rebuilds the layouts of release 1.2 and of ECO 1 from the committed
+files, each final DEF equal byte for byte to that of its release, makes
+ECO 2 on ECO 1's database, writes the hand-off views of ECO 2's layout,
+runs the project's own checks and the sign-off command's full run with
+ECO 2's configuration (``signoff/ipcd_eco2.toml``), and then times the views
+alone against that run.
+Run 61 ended SIGNOFF PASS with 29 checks passed, and ``make`` exited with
+status 0.
+Where a figure comes from an earlier run, that run is named.
 
 Release 1.2 is commit 543bb81 (run 46, ``runs/release_1_2.rst``).
 It changed only the testbench against release 1.1 (commit 19aced0, runs 41
@@ -103,7 +110,7 @@ below).
 where a figure differs from the sign-off figure of the same layout by more
 than 3 ps.
 
-.. list-table:: Worst slack from the hand-off views alone against sign-off, run 56 (ps)
+.. list-table:: Worst slack from the hand-off views alone against sign-off, run 61 (ps)
    :header-rows: 1
 
    * - Mode
@@ -115,48 +122,48 @@ than 3 ps.
    * - func
      - setup
      - SS
-     - 31.36
-     - 31.36
-     - 0.00
+     - 31.29
+     - 31.30
+     - -0.01
    * - func
      - hold
      - FF
-     - 7.70
-     - 7.70
+     - 7.75
+     - 7.75
      - 0.00
    * - shift
      - setup
      - SS
-     - 559.96
-     - 559.96
+     - 560.36
+     - 560.36
      - 0.00
    * - shift
      - hold
      - FF
-     - 3.58
-     - 5.56
-     - -1.98
+     - 3.63
+     - 5.91
+     - -2.28
 
 The worst functional setup path runs inside the register file, from
 ``u_registers.u_core.schemas[0]`` to ``u_registers.u_core.schemas[31]``,
-whose counter also feeds the read logic that ECO 1 rebuilt.
-It has 2.81 ps less than the worst path of run 41 (34.17 ps).
-Run 41 gave 7.70 ps of functional hold, 559.96 ps of shift setup and
-3.91 ps of shift hold in the views, and 5.58 ps of shift hold in sign-off.
+whose counter also feeds the read logic that ECO 1 rebuilt, as in run 56
+(31.36 ps there).
+The logic of ECO 2 is on none of the worst paths named here.
 
 The shift hold difference comes from the reference pins, which sign-off
 chooses afresh at each corner.
 In the views the worst hold path is the output ``clk_quarter_out``, sampled
 against ``scan_clk`` with its budget counted from the hand-off SDC's
 reference pin.
-Sign-off times the same output at 5.86 ps from the pin that it chooses at
-FF, and its worst shift hold is the register path from
-``u_scatter.u_realigner.out_data[305]`` to ``u_dictionary.line_data[305]``.
+Sign-off times the same output at 5.91 ps from the pin that it chooses at
+FF, its worst shift hold of all, and its worst register path in shift mode
+at FF has 5.98 ps, from ``u_walker.g_extractor[0].u_extractor.result[51]``
+to ``u_walker.u_reorder.entry_head[0][51]``.
 The views are the more pessimistic of the two.
-The reference pins of the hand-off SDCs of release 1.3 are not those of
-release 1.2, so the chip must take the SDCs, the netlist and the SPEF of
-one release together.
-In run 56 the sign-off figures are those of the sign-off command's full run
+The reference pins of the hand-off SDCs change from release to release, so
+the chip must take the SDCs, the netlist and the SPEF of one release
+together.
+In run 61 the sign-off figures are those of the sign-off command's full run
 on the same layout (``build/flow/signoff/full/report.json``).
 Outside ``make signoff`` the sign-off command's slack check alone gives
 them (section Rebuilding the views).
@@ -194,11 +201,11 @@ engine on the north and the bridge on the east.
 A mirrored instance swaps the west and east pin edges, and its bump sites
 must then be checked again against the chip's bump map.
 
-ECO 1 adds no pin and moves no macro.
-The abstract check of run 56 gives the pins, supply straps and obstructions
-of run 41, so the table holds for both.
+Neither ECO adds a pin or moves a macro.
+The abstract checks of runs 56 and 61 give the pins, supply straps and
+obstructions of run 41, so the table holds for all three.
 
-.. list-table:: Signal pins of the abstract, runs 41 and 56
+.. list-table:: Signal pins of the abstract, runs 41, 56 and 61
    :header-rows: 1
    :widths: 12 12 14 62
 
@@ -271,31 +278,30 @@ The chip balances its registers that talk to the block against the
 insertion delay of ``clk_core`` inside the block.
 The table gives the early and late delay from the ``clk_core`` pin to the
 block's registers at an input transition of 20 ps, with the 5% derates of
-the constraints, as the Liberty models of run 56 carry it (rising edge).
+the constraints, as the Liberty models of run 61 carry it (rising edge).
 
-.. list-table:: ``clk_core`` insertion delay to the block's registers, run 56 (ps)
+.. list-table:: ``clk_core`` insertion delay to the block's registers, run 61 (ps)
    :header-rows: 1
 
    * - Corner
      - Early
      - Late
    * - SS
-     - 277.97
-     - 352.65
+     - 277.99
+     - 352.64
    * - TT
-     - 215.39
+     - 215.40
      - 263.86
    * - FF
      - 180.85
      - 217.51
 
-Against run 41 the late delay is about 1.5 ps longer at SS and 0.6 ps
-longer at TT, and the other figures are the same within 0.1 ps.
+Against run 56 (release 1.3) every figure is the same within 0.02 ps.
 
-At SS the clock report of run 56 gives a mean latency of 319.2 ps over the
-``clk_core`` registers (311.8 to 328.7 ps), 360.6 ps over the ``clk_half``
-registers and 353.9 ps over the ``clk_quarter`` registers, against 319.1 ps
-(311.8 to 328.6 ps), 360.6 ps and 353.9 ps in run 41.
+At SS the clock report of run 61 gives a mean latency of 319.2 ps over the
+``clk_core`` registers (311.9 to 327.4 ps), 360.6 ps over the ``clk_half``
+registers and 354.1 ps over the ``clk_quarter`` registers, against 319.2 ps
+(311.8 to 328.7 ps), 360.6 ps and 353.9 ps in run 56.
 The port budgets of ``s_axis_`` and ``qe_`` ports count from that mean.
 A top balanced to the latency of an earlier stage than the routed block
 misses hold at the block's edge, so the chip must use these views.
@@ -309,7 +315,7 @@ capture register is held within 80 ps.
 ``make crossing-report`` writes the table below from the hand-off views,
 and fails where a difference exceeds 80 ps or a slack is negative.
 
-.. list-table:: Crossings of the synchronous clocks, run 56 (ps)
+.. list-table:: Crossings of the synchronous clocks, run 61 (ps)
    :header-rows: 1
 
    * - Launch
@@ -323,52 +329,52 @@ and fails where a difference exceeds 80 ps or a slack is negative.
      - 1,763
      - 128.07
      - 14.62
-     - 54.44
+     - 54.45
    * - ``clk_core``
      - ``clk_quarter``
      - 429
-     - 369.66
+     - 369.84
      - 17.85
-     - 42.44
+     - 42.20
    * - ``clk_half``
      - ``clk_core``
      - 1,896
-     - 80.11
-     - 33.89
+     - 80.10
+     - 34.15
      - -51.17
    * - ``clk_half``
      - ``clk_quarter``
      - 8
-     - 1,172.34
-     - 30.25
-     - -2.95
+     - 1,172.24
+     - 30.32
+     - -3.08
    * - ``clk_quarter``
      - ``clk_core``
      - 1,556
-     - 60.40
-     - 34.13
-     - -40.87
+     - 60.41
+     - 34.82
+     - -40.73
    * - ``clk_quarter``
      - ``clk_half``
      - 1
-     - 1,064.35
-     - 50.35
-     - 0.89
+     - 1,064.44
+     - 50.29
+     - 1.00
    * - ``clk_quarter``
      - ``clk_quarter_out``
      - 629
-     - 1,383.99
-     - 18.79
-     - 57.73
+     - 1,384.17
+     - 18.98
+     - 57.86
    * - ``clk_quarter_out``
      - ``clk_quarter``
      - 160
-     - 1,329.99
-     - 48.53
-     - -57.73
+     - 1,330.05
+     - 48.59
+     - -57.86
 
-Against run 41 every endpoint count is the same, and every slack and
-difference lies within 0.3 ps of its figure there.
+Against run 56 (release 1.3) every endpoint count is the same, and every
+slack and difference lies within 0.7 ps of its figure there.
 
 The ``clk_quarter_out`` rows are the write master's port paths, with the
 forwarded clock counted from its pin.
@@ -556,12 +562,13 @@ In functional use the chip ties ``test_mode`` and ``scan_en`` low.
 ``test_mode`` must never change while the clocks run.
 Scan is full scan with 16 chains, from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, shifting at 100 MHz on ``scan_clk``.
-Each chain holds 1,532 or 1,533 flops (24,516 in all), and 3 lockup
+Each chain holds 1,532 to 1,534 flops (24,517 in all), and 3 lockup
 latches join the clock trees on chains 0, 12 and 13 (Specification, section
 Test modes and scan).
-ECO 1 adds no flop and leaves the chains of release 1.2 as they are.
-The scan simulation of run 56 shifted every chain of the routed netlist
-with its expected length and polarity, as in run 41.
+ECO 2 adds one flop to chain 11, which grows from 1,533 to 1,534 flops and
+now shifts without inversion, and leaves the other chains as they are.
+The scan simulation of run 61 shifted every chain of the routed netlist
+with its expected length and polarity.
 In shift mode ``m_axi_aresetn`` stays high and the ``m_axi_`` outputs toggle
 with the chains, so the chip must hold the bridge in its own reset, or
 isolate it, while ``test_mode`` is high.
@@ -583,7 +590,7 @@ to ``signoff/ipcd_power.toml``.
 A chip bump map that moves a bump off these sites, or a mirrored instance,
 needs a new drop analysis.
 
-.. list-table:: Static drop at SS from the feed points, run 56
+.. list-table:: Static drop at SS from the feed points, run 61
    :header-rows: 1
 
    * - Rail
@@ -600,9 +607,8 @@ needs a new drop analysis.
      - 0.93% (5.9 mV)
 
 The drop is counted from the feed points to each cell, at the workload power
-of 84.0 mW per instance (run 56).
-Against run 41 the VSS drop grew from 2.06% to 2.07%, and the VDD drop
-stayed at 1.41%.
+of 84.0 mW per instance (run 61).
+Both figures are those of run 56 (release 1.3).
 The drop in the chip's grid above the bumps, the bumps and the package adds
 to it.
 Where the chip holds the whole supply path to 3%, its own levels must
@@ -645,7 +651,7 @@ the power grid (Specification, section Power grid and IR drop).
 Neither comes from a characterised memory, so both are estimates.
 Added together, they count the macros' dynamic power twice.
 
-ECO 1 changes no macro, and run 56 gives the figures of run 41 within
+Neither ECO changes a macro, and run 61 gives the figures of run 41 within
 0.01 mW.
 
 The chip should budget 84.0 mW for each instance at SS, the figure that the
@@ -665,7 +671,7 @@ The following figures rest on those views and are estimates:
 
 * the slack of every path into or out of a macro, in the sign-off figures,
   the hand-off Liberty models and the crossing report
-* the macros' power, 52.7 mW of the 84.0 mW workload power of run 56
+* the macros' power, 52.7 mW of the 84.0 mW workload power of run 61
   (section Macro power), and with it the static drop
 
 Rebuilding the views
@@ -675,15 +681,18 @@ From a clone of the repository, with the tools of ``tools/README.rst``:
 
 .. code-block:: sh
 
-   make eco1 THREADS=4
-   make views THREADS=4
-   signoff run signoff/ipcd_eco1.toml -j 4 --only slack --out build/flow/signoff/slack
-   make views-timing lef-check clock-report THREADS=4
+   make eco2 THREADS=8
+   make views THREADS=8
+   signoff run signoff/ipcd_eco2.toml -j 8 --only slack --out build/flow/signoff/slack
+   make views-timing lef-check clock-report THREADS=8
 
-``make eco1`` rebuilds the layout of release 1.2 from its committed files
-and applies ECO 1 to it, and the views are written from the ECO's layout
-(``build/flow/results/asap7/ipcd/eco1``).
-The layout of release 1.2 stays in ``build/flow/results/asap7/ipcd/base``.
+``make eco2`` rebuilds the layout of release 1.2 from its committed files,
+applies ECO 1 and then ECO 2 to it, and the views are written from ECO 2's
+layout (``build/flow/results/asap7/ipcd/eco2``).
+The releases were built with ``THREADS=8``, and the layouts are equal byte
+for byte to theirs at that count.
+The layouts of release 1.2 and of ECO 1 stay in
+``build/flow/results/asap7/ipcd/base`` and ``eco1``.
 ``make views`` also writes the crossing report.
 ``make views-timing`` reads the sign-off figures from
 ``build/flow/signoff/slack/report.json`` (``SIGNOFF_SLACK``), with a
@@ -692,39 +701,38 @@ tolerance of 3 ps (``SLACK_TOLERANCE``).
 Open items
 ==========
 
-The sign-off command leaves nothing open at release 1.3 (run 56).
+The sign-off command leaves nothing open at release 1.4 (run 61).
 These items stay open for the chip.
 
-* Body latency with buffers padded only to 8 bytes, 47 core cycles against
-  24 (run 56, Specification, section Body latency).
-  With the ECO 1 testbench the REVISION read after reset starts the stream
-  at another phase of ``clk_quarter`` than the bench of release 1.2, which
-  measured 49 (run 46).
+* Body latency with buffers padded only to 8 bytes, unmet whenever the
+  last body line holds a buffer tail: at worst 49 core cycles against 24,
+  with eight tails in that line (run 61, Specification, section Body
+  latency).
   The case is listed in ``signoff/pending``.
-* A standard-cell count of about 116,000 placed (115,956 with the spare and
-  tie cells, run 56, against 113,479 in run 46), against the 50,000 for
+* A standard-cell count of about 116,000 placed (115,894 with the spare and
+  tie cells, run 61, against 113,479 in run 46), against the 50,000 for
   which the instance was first sized, so the outline is about twice that
   area.
 * Figures that rest on the macros' typical-only views and abstract models
   (sections Estimates and Macro power).
-* The drc check of run 56 ran its deck on 83 of the die's 414 windows of
-  the ECO's layout, and the other 331 were not checked on it.
+* The drc check of run 61 ran its deck on 83 of the die's 414 windows of
+  ECO 2's layout, and the other 331 were not checked on it.
   Runs 41, 43, 46 and 51 to 54 checked 290 windows of the layout of
   release 1.2, but ECO 1 placed spare clusters over the whole core, with
   filler cells taken out and put back around them, and routed the wires of
   1,983 nets again, so those runs do not stand for this layout.
 * Mutants that the testbench does not catch: 4 of 30 (mutants 7, 14, 19
   and 25) and 3 of 20 in control logic (mutants 93, 99 and 103), in the
-  mutant check of run 56, which set control mutant 107 aside by its rule
+  mutant check of run 61, which set control mutant 107 aside by its rule
   and drew another in its place.
 * IR drop with the chip's real bump map, package and mirrored placements.
 * Chip-level timing of the four interfaces, of ``clk_quarter_out`` into the
   bridge, and flat timing across the block's boundary.
 * Scan at the chip level, with 16 chains for each instance.
 
-In release 1.3 the gate-level runs of the synthesized and the routed
+In release 1.4 the gate-level runs of the synthesized and the routed
 netlist pass from all four starts, and the mutant score is 26 of 30 and 17
-of 20 in control logic (run 56).
+of 20 in control logic (run 61), as in release 1.3 (run 56).
 
 Release 1.2 closes the two items of release 1.1 that failed its sign-off.
 The gate-level runs of both netlists pass from all four starts, the longest

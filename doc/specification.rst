@@ -1385,18 +1385,18 @@ Each ``scan_in`` and ``scan_out`` port meets its chain through a
 ``BUFx4_ASAP7_75t_R`` port buffer beside its pin, as the functional ports
 do.
 
-.. list-table:: Scan chains of the routed layout, release 1.3 (run 56)
+.. list-table:: Scan chains of the routed layout, release 1.4 (run 61)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - scan flops
-     - 24,516
+     - 24,517
    * - chains
-     - 16 of 1,532 or 1,533 flops each
+     - 16 of 1,532 to 1,534 flops each
    * - flops by domain
-     - ``pclk`` 131, ``clk_core`` 19,455, ``clk_half`` 1,763,
+     - ``pclk`` 131, ``clk_core`` 19,456, ``clk_half`` 1,763,
        ``clk_quarter`` 3,167
    * - lockup latches
      - 3, on chains 0, 12 and 13
@@ -1405,10 +1405,10 @@ do.
        of the four domains and two in the ``pclk`` synchronizer of the core
        reset
 
-The chains are those of the layout of release 1.2, because ECO 1 adds no
-flop.
-The scan simulation of the routed netlist in run 56 measured every chain at
-its length in the table, and run 41 (commit 19aced0) gave the same figures.
+The chains are those of the layout of release 1.2, ECO 1 adding no flop,
+with the one flop of ECO 2 in chain 11 (section Release 1.4).
+The scan simulation of the routed netlist in run 61 measured every chain at
+its length in the table.
 
 ``scan_en`` reaches every scan flop and the clock gates of the units, so it
 gets a buffer tree.
@@ -1874,8 +1874,29 @@ of up to eight buffers.
 Each tail goes to its region and needs a separate W beat, four core cycles
 apart, so k tails in the last line add about 4 (k - 1) core cycles to the
 figure of a single tail.
-The 24-cycle figure cannot hold for k of 3 or more, and no write master of
-this width can do better.
+The ``padding8`` run measures every k from 1 to 8, with none, one or two
+whole lines ahead of the tails, at the four phases of ``clk_quarter``.
+
+.. list-table:: Body latency with 8-byte padding, worst over the four phases (``padding8``, run 61)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Tails in the last line
+     - Core cycles
+   * - 1
+     - 25 (24 with no whole line ahead)
+   * - 2, 3, 4
+     - 28, 31, 35
+   * - 5, 6, 7
+     - 39, 42, 46
+   * - 8
+     - 49
+
+The 24-cycle target is therefore unmet with 8-byte padding whenever the
+last body line holds a buffer tail, and the worst figure is 49 core cycles,
+with eight tails.
+The case's stream of 8-byte traffic reaches 49 as well, with three tails
+behind lines that were only partly filled, whose W beats are still waiting.
 This case stays listed as an unmet part of the latency requirement with its
 figure and this cause.
 
@@ -1949,8 +1970,10 @@ With the command path of section Body latency the synthesized cells take
 The routed layout of release 1.2 holds 113,479 standard cells of
 17,444.2 um2 (runs 41 and 46).
 ECO 1 adds 2,477 cells, the spare and tie cells among them, which gives
-115,956 cells of 17,673.1 um2, and the sign-off command reports a
-utilization of 64.0% (release 1.3, run 56).
+115,956 cells of 17,673.1 um2 (release 1.3, run 56).
+ECO 2 adds 84 cells and removes 146, which gives 115,894 cells of
+17,666.9 um2, and the sign-off command reports a utilization of 64.0%
+(release 1.4, run 61).
 
 Macro placement
 ---------------
@@ -2097,9 +2120,9 @@ With the grid above, the drop is 1.3% on VDD and 2.0% on VSS (run record
 ``runs/first_routed_layout.rst``).
 The VSS rail drops more because its bumps are fewer and its southern row
 lies 37.5 um from the core's south edge, beside the staging macros.
-In release 1.3 (run 56) the workload run gives 84.0 mW, and the drop is
-1.41% on VDD and 2.07% on VSS, against 1.41% and 2.06% in release 1.2
-(run 46).
+In release 1.4 (run 61) the workload run gives 84.0 mW, and the drop is
+1.41% on VDD and 2.07% on VSS, as in release 1.3 (run 56), against 1.41%
+and 2.06% in release 1.2 (run 46).
 
 Clock structure
 ===============
@@ -2201,12 +2224,14 @@ the flops, the report gave maximum insertion delays of 320.6, 355.1 and
 364.3 ps, skews of 19.6, 13.1 and 18.6 ps and a largest crossing difference
 of 57.0 ps (``clk_quarter`` to ``clk_core``).
 
-ECO 1 leaves the clock trees of release 1.2 as they are.
-On the layout of release 1.3 (run 56) the report gives a mean latency of
-319.2, 360.6 and 353.9 ps, a maximum of 328.7, 371.9 and 371.0 ps and a
-skew of 16.9, 18.6 and 15.4 ps for ``clk_core``, ``clk_half`` and
+ECO 1 leaves the clock trees of release 1.2 as they are, and ECO 2 adds
+one register to a leaf of the ``clk_core`` tree.
+On the layout of release 1.4 (run 61) the report gives a mean latency of
+319.2, 360.6 and 354.1 ps, a maximum of 327.4, 371.9 and 371.0 ps and a
+skew of 15.5, 18.6 and 15.6 ps for ``clk_core``, ``clk_half`` and
 ``clk_quarter``, and a largest crossing difference among the three of
-53.4 ps (``clk_core`` to ``clk_half``).
+53.4 ps (``clk_core`` to ``clk_half``), against a maximum of 328.7 ps and a
+skew of 16.9 ps for ``clk_core`` in release 1.3 (run 56).
 
 Revision and spare cells
 ========================
@@ -2316,6 +2341,23 @@ inputs tied.
      - 9.86 um (mean 4.45 um)
    * - largest distance of a data path cell to the nearest cluster
      - 19.32 um (mean 8.08 um)
+
+Release 1.4
+===========
+
+Release 1.4 is an ECO on the routed database of release 1.3, whose cells
+all stay where they are, at their size.
+It changes the rebase register and the value row count of the dictionary
+store (section Dictionary store) and the count of transferred, unfinished
+batches in the sequencer (section Slot table and sequencer).
+The count reads a new register, ``transfer_registered``, which holds
+whether a descriptor was transferred in the cycle before.
+It is a scan flop on the ``clk_core`` leaf and test enable of
+``u_sequencer.done_registered`` and follows that register in scan chain
+11, which grows to 1,534 flops.
+The new logic is placed as new cells beside the logic that it reads, not
+made from the spare cells: it needs six full adders and a flip-flop, which
+the clusters do not hold.
 
 Implementation targets
 ======================

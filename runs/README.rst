@@ -699,3 +699,40 @@ for the command path of the specification's section Body latency
      - not run
      - 39eb74d
      - ``release_1_3.rst``
+   * - 59, ECO 2 in the working tree: the stage's trials on ECO 1's
+       database, with partial sign-off runs on the result
+     - ECO 2 routed, partial sign-off
+     - +31.3
+     - 0.0
+     - +5.9 (shift, FF)
+     - not kept
+     - 0
+     - 17,667
+     - 115,896
+     - 84300a3
+     - ``release_1_4.rst``
+   * - 60, ``make signoff`` from a clean clone of ad60536, stopped after the
+       bench read the release's test cases
+     - GDS, hand-off views, own checks, part of the sign-off run
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - ad60536
+     - ``release_1_4.rst``
+   * - 61, ``make signoff`` from a clean clone of release 1.4: the layouts
+       of release 1.2 and ECO 1, ECO 2 on them, the hand-off views, own
+       checks and the sign-off command on ``signoff/ipcd_eco2.toml``
+     - GDS, hand-off views, own checks, sign-off
+     - +31.3
+     - 0.0
+     - +5.9 (shift, FF)
+     - not kept
+     - 0
+     - 17,667
+     - 115,894
+     - 46a4771
+     - ``release_1_4.rst``
