@@ -177,9 +177,9 @@ GDS (`make layout`, which ends with a hold repair of the routed block in both mo
 `flow/eco_hold.tcl`), applies `eco/eco1.patch` to a copy of the RTL and tests, synthesizes the
 copy and runs ECO 1 on the routed database (`make eco1`, `flow/eco1.tcl`), applies
 `eco/eco2.patch` to a copy of that copy, synthesizes it and runs ECO 2 on ECO 1's routed database
-(`make eco2`, `flow/eco2.tcl`), writes the hand-off views of ECO 2's layout (`make views`: GDS, LEF, netlist, SPEF, one SDC a mode and Liberty at
-SS, TT and FF in `build/flow/views/`, with the crossing report `ipcd_crossings.txt` and `.csv`
-of `make crossing-report`), runs the project's own checks and then the sign-off command's full
+(`make eco2`, `flow/eco2.tcl`), writes the hand-off views of ECO 2's layout (`make views`: GDS,
+LEF, netlist, SPEF, one SDC a mode and Liberty at SS, TT and FF in `build/flow/views/`, with the
+crossing report `ipcd_crossings.txt` and `.csv` of `make crossing-report`), runs the project's own checks and then the sign-off command's full
 run on `signoff/ipcd_eco2.toml`, which records its figures in `runs/signoff.csv`. Last,
 `make views-timing` times the hand-off views alone in each mode and holds their worst slacks to
 the full run's within 3 ps. The own checks are the floorplan check with the outline and
