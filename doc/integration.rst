@@ -44,6 +44,9 @@ ECO 2's configuration (``signoff/ipcd_eco2.toml``), and then times the views
 alone against that run.
 Run 61 ended SIGNOFF PASS with 29 checks passed, and ``make`` exited with
 status 0.
+The release bars of the sign-off command (``make release``) are not part
+of run 61: run 62 ran them on the same clone afterwards and ended SIGNOFF
+PASS with 30 checks passed.
 Where a figure comes from an earlier run, that run is named.
 
 Release 1.2 is commit 543bb81 (run 46, ``runs/release_1_2.rst``).

@@ -736,3 +736,25 @@ for the command path of the specification's section Body latency
      - 115,894
      - 46a4771
      - ``release_1_4.rst``
+   * - 62, ``make release`` on the clone of run 61
+     - sign-off with the release bars
+     - +31.3
+     - 0.0
+     - +5.9 (shift, FF)
+     - not kept
+     - 0
+     - 17,667
+     - 115,894
+     - 46a4771
+     - ``release_1_4.rst``
+   * - 63, six testbench runs alone on the routed netlist of run 61
+     - gate-level simulation only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 46a4771
+     - ``release_1_4.rst``

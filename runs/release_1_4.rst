@@ -345,6 +345,63 @@ The longest gate-level runs of the routed netlist took 178 s (``wide``),
 146 s (``errors``), 110 s (``padding8``) and 33 s (``dictionary``), each the
 longest of its four starts, beside the other checks.
 
+Run 62: make release
+====================
+
+``make release SIGNOFF_THREADS=8`` ran on the same clone after run 61, alone,
+for 56 minutes, and ``make`` exited with status 0.
+The record check compared the run's figures with those that run 61 wrote to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 1206 s
+   PASS  rtl          6 of 6 items passed, 1421 s
+   PASS  ir           2 of 2 items passed, 2930 s
+   PASS  drc          3 of 3 items passed, 3032 s
+   PASS  gatesim      24 of 24 items passed, 3070 s
+   PASS  mutants      2 of 2 items passed, 3346 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS ipcd_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 63: six runs alone
+======================
+
+After run 62, the four longest runs of the bench and the two other changed
+runs ran one at a time on the routed netlist of run 61, from their ``.cmd``
+files of run 61's gate-level check, start seed 1, with nothing else on the
+machine.
+All six passed.
+
+.. list-table:: Run 63, alone on the routed netlist of release 1.4
+   :header-rows: 1
+
+   * - Run
+     - Seconds alone
+     - Longest of four starts in run 61
+   * - ``wide``
+     - 186
+     - 178
+   * - ``errors``
+     - 153
+     - 146
+   * - ``reset_crossings``
+     - 144
+     - 136
+   * - ``reset_both``
+     - 135
+     - 131
+   * - ``padding8``
+     - 104
+     - 110
+   * - ``dictionary``
+     - 37
+     - 33
+
+``reset_both`` took 424 s alone at release 1.3 (run 58) on the same number
+of cycles, so the machine ran about three times faster here.
+Every run stays within the aim of 7 minutes at this speed.
+
 CI
 ==
 
@@ -364,9 +421,10 @@ exit 0), the early checks and the floorplan check.
 Not run
 =======
 
-- No gate-level run was timed alone on the routed netlist of release 1.4.
-  Beside the other checks of run 61 every run took at most 178 s of its
-  four starts.
+- Six of the twelve gate-level runs were not timed alone (``workload``,
+  ``random_ready``, ``short``, ``reset_core``, ``reset_apb`` and ``cuts``);
+  beside the other checks of run 61 they took at most 105 s of their four
+  starts (``short``).
 - No further drc seed was run on ECO 2's layout: its 83 windows of the
   default draw passed in run 61, and the windows checked on earlier layouts
   do not cover its changes.

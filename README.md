@@ -45,7 +45,9 @@ project's own checks on ECO 2's layout and the sign-off command's full run on
 `signoff/ipcd_eco2.toml`. It ended **SIGNOFF PASS** (29 checks passed, the frozen check among
 them, 5 not applicable), every own check passed, the hand-off views matched the full run within
 3 ps, and `make` exited with status 0. The crossing report meets the 80 ps target on every pair of
-synchronous clocks (below). Release 1.4 is **signed off** by run 61. A clean clone of
+synchronous clocks (below). Release 1.4 is **signed off** by run 61. Run 62 is `make release` on the same clone afterwards, the
+sign-off command with its release bars, where nothing may be open: it ended **SIGNOFF PASS** with 30
+checks passed (the record check among them) in 56 minutes and exited with status 0. A clean clone of
 commit 46a4771 passed `.ci/run` with an empty `HOME` in 18.2 minutes beside the layout steps of
 run 61 (`runs/release_1_4.rst`, section CI).
 
@@ -93,7 +95,7 @@ trailing checks (`runs/command_path.rst`) and for design review rows R23 and R25
 | ECO 1: the same against release 1.2 | 0 moved, 0 resized, 472 removed, at most 3,000 added (`signoff/ipcd_eco1.toml`) | 0, 0, 472 and 2,941 | run 56, 39eb74d |
 | spare cells | about 1 to 2% of the standard cells, denser near the control logic | 1,716 spare gates (1.51%) and 468 ties in 156 clusters; every control cell within 9.86 um of a cluster | run 56, 39eb74d |
 | power at SS, workload | estimate | 84.0 mW, 52.7 mW of it in the macros (`doc/integration.rst`, section Macro power) | run 61, 46a4771 |
-| gate-level runs, synthesized and routed netlist | every run within the check's 20 minutes; aim 7 minutes alone on the routed netlist | 12 of 12 from four starts each; in run 61 at most 178 s (`wide`) beside the other checks, `errors` 146 s, `padding8` 110 s and `dictionary` 33 s; alone, `reset_both` took 424 s in run 58 at release 1.3, and no run was timed alone at release 1.4 | runs 58 and 61 |
+| gate-level runs, synthesized and routed netlist | every run within the check's 20 minutes; aim 7 minutes alone on the routed netlist | 12 of 12 from four starts each; in run 61 at most 178 s (`wide`) beside the other checks; alone on the routed netlist (run 63) `wide` 186 s, `errors` 153 s, `reset_crossings` 144 s, `reset_both` 135 s, `padding8` 104 s and `dictionary` 37 s, the other six not timed alone | runs 61 and 63, 46a4771 |
 
 Every miss stands in `signoff/pending` with its figure and cause. The specification's planned
 size is corrected to the synthesized function, unit by unit (`doc/specification.rst`, section
@@ -131,11 +133,11 @@ and cause:
   body beat to the same phase in every pass, as `padding8` showed before its source was made to
   place that beat. Those two runs do not check where each message's last body beat lands, so
   their 24-cycle figures may not cover every phase of every message.
-- Gate-level time: no run was timed alone at release 1.4. Beside the other checks of run 61 the
-  longest took 178 s (`wide`), and the changed runs `errors` 146 s, `padding8` 110 s and
-  `dictionary` 33 s. Alone on the routed netlist of release 1.3, `reset_both` took 424 s, 4 s over
-  the aim of 7 minutes (run 58); the machine's speed varies by up to a half from run to run
-  (`runs/gate_level_alone.rst`).
+- Gate-level time: six of the twelve runs were timed alone on the routed netlist of release 1.4
+  (run 63), the longest `wide` at 186 s; the other six took at most 105 s beside the other
+  checks of run 61. At release 1.3 `reset_both` took 424 s alone (run 58), so the machine's speed
+  varies by up to a half and more from run to run (`runs/gate_level_alone.rst`), and the aim of 7
+  minutes holds with margin only at today's speed.
 - Mutant survivors: 7, 14, 19 and 25 over all modules, and 93, 99 and 103 in control logic,
   within the bars (107 was set aside and redrawn, as in run 56). An own proof stands in for the
   framer's redundant term of mutant 7 (`make mutant-proof`, `runs/mutant_proofs.rst`), and the
