@@ -22,34 +22,35 @@ freeze.
 
 The job is done when sign-off passes and the crossing report meets the crossing skew target.
 
-Release 1.4 is ECO 2 on the routed database of release 1.3 (`runs/release_1_4.rst`). It mends
-three faults of the dictionary store and the sequencer: dictionary entries are rebased by 16 times
-the batch's first row alone, so that offsets that do not start at 0 select the right bytes; the
-value row count is formed in 14 bits, so that every values buffer of 8,177 bytes or more gives
-DICT_OVERFLOW; and a batch counts for finishing from the cycle after its descriptor's transfer, so
-that a `qe_batch_done` pulse never finishes a descriptor that is only offered or transferred in
-the same cycle. The RTL, the testbench and the layout scripts of releases 1.2 and 1.3 stay as they
-are, so `make` rebuilds their databases byte for byte. The RTL and test changes are
-`eco/eco1.patch` and then `eco/eco2.patch`, which `make` applies to copies in `build/eco1/source`
-and `build/eco2/source`. ECO 2 is the stage `flow/eco2.tcl` on ECO 1's routed database: it takes
-the fan-in cones of the 48 changed registers from the synthesized patched RTL where the layout
-lacks them (77 gates and one scan flop, in chain 11), sweeps the 146 gates that they leave without
-a reader, routes the changed nets incrementally and repairs setup and hold with every cell of
-release 1.3 in its place and size. Its sign-off configuration is `signoff/ipcd_eco2.toml`, with the
-locked limits of `signoff/ipcd.limits.toml`, a `[frozen]` table and its own targets.
+Release 1.4 is commit 46a4771, ECO 2 on the routed database of release 1.3 (`runs/release_1_4.rst`,
+runs 61 to 63). It mends three faults of the dictionary store and the sequencer: dictionary entries
+are rebased by 16 times the batch's first row alone, so that offsets that do not start at 0 select
+the right bytes; the value row count is formed in 14 bits, so that every values buffer of 8,177
+bytes or more gives DICT_OVERFLOW; and a batch counts for finishing from the cycle after its
+descriptor's transfer, so that a `qe_batch_done` pulse never finishes a descriptor that is only
+offered or transferred in the same cycle. The RTL, the testbench and the layout scripts of releases
+1.2 and 1.3 stay as they are, so `make` rebuilds their databases byte for byte. The RTL and test
+changes are `eco/eco1.patch` and then `eco/eco2.patch`, which `make` applies to copies in
+`build/eco1/source` and `build/eco2/source`. ECO 2 is the stage `flow/eco2.tcl` on ECO 1's routed
+database: it takes the fan-in cones of the 48 changed registers from the synthesized patched RTL
+where the layout lacks them (77 gates and one scan flop, in chain 11), sweeps the 146 gates that
+they leave without a reader, routes the changed nets incrementally and repairs setup and hold with
+every cell of release 1.3 in its place and size. Its sign-off configuration is
+`signoff/ipcd_eco2.toml`, with the locked limits of `signoff/ipcd.limits.toml`, a `[frozen]` table
+and its own targets.
 
 Run 61 is `make signoff THREADS=8 SIGNOFF_THREADS=12` on a clean clone of commit 46a4771, for 67
-minutes: the layouts of release 1.2 and of ECO 1 from the committed files (each final DEF equal
-byte for byte to its release's), ECO 2 on them, the hand-off views with the crossing report, the
+minutes: the layouts of release 1.2 and of ECO 1 from the committed files (each final DEF equal byte
+for byte to its release's), ECO 2 on them, the hand-off views with the crossing report, the
 project's own checks on ECO 2's layout and the sign-off command's full run on
-`signoff/ipcd_eco2.toml`. It ended **SIGNOFF PASS** (29 checks passed, the frozen check among
-them, 5 not applicable), every own check passed, the hand-off views matched the full run within
-3 ps, and `make` exited with status 0. The crossing report meets the 80 ps target on every pair of
-synchronous clocks (below). Release 1.4 is **signed off** by run 61. Run 62 is `make release` on the same clone afterwards, the
-sign-off command with its release bars, where nothing may be open: it ended **SIGNOFF PASS** with 30
-checks passed (the record check among them) in 56 minutes and exited with status 0. A clean clone of
-commit 46a4771 passed `.ci/run` with an empty `HOME` in 18.2 minutes beside the layout steps of
-run 61 (`runs/release_1_4.rst`, section CI).
+`signoff/ipcd_eco2.toml`. It ended **SIGNOFF PASS** (29 checks passed, the frozen check among them,
+5 not applicable), every own check passed, the hand-off views matched the full run within 3 ps, and
+`make` exited with status 0. The crossing report meets the 80 ps target on every pair of synchronous
+clocks (below). Release 1.4 is **signed off** by run 61. Run 62 is `make release` on the same clone
+afterwards, the sign-off command with its release bars, where nothing may be open: it ended
+**SIGNOFF PASS** with 30 checks passed (the record check among them) in 56 minutes and exited with
+status 0. A clean clone of commit 46a4771 passed `.ci/run` with an empty `HOME` in 18.2 minutes
+beside the layout steps of run 61 (`runs/release_1_4.rst`, section CI).
 
 | ECO 2 frozen figure (sign-off's frozen check, run 61) | Value |
 |---|---|
