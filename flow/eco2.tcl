@@ -349,7 +349,7 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS) -verbose
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
