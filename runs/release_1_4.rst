@@ -25,7 +25,8 @@ legal stream or a legal query engine could meet:
   (Interface document, section Handshakes).
 
 The RTL, the testbench and the scripts of releases 1.2 and 1.3 stay as they
-are, so that ``make`` rebuilds their databases.
+are, but for the planner fix below, which leaves ECO 1's plan unchanged, so
+that ``make`` rebuilds their databases byte for byte.
 The RTL and test changes are the patch ``eco/eco2.patch``, which ``make``
 applies to a copy of ECO 1's patched source in ``build/eco2/source``.
 The ECO is the stage ``flow/eco2.tcl`` on ECO 1's routed database, with its
