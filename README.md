@@ -29,8 +29,9 @@ the right bytes; the value row count is formed in 14 bits, so that every values 
 bytes or more gives DICT_OVERFLOW; and a batch counts for finishing from the cycle after its
 descriptor's transfer, so that a `qe_batch_done` pulse never finishes a descriptor that is only
 offered or transferred in the same cycle. The RTL, the testbench and the layout scripts of releases
-1.2 and 1.3 stay as they are, so `make` rebuilds their databases byte for byte. The RTL and test
-changes are `eco/eco1.patch` and then `eco/eco2.patch`, which `make` applies to copies in
+1.2 and 1.3 stay as they are, but for a fix of the ECO planner (`scripts/eco_cones.py`) that leaves
+ECO 1's plan unchanged, so `make` rebuilds their databases byte for byte. The RTL and test changes
+are `eco/eco1.patch` and then `eco/eco2.patch`, which `make` applies to copies in
 `build/eco1/source` and `build/eco2/source`. ECO 2 is the stage `flow/eco2.tcl` on ECO 1's routed
 database: it takes the fan-in cones of the 48 changed registers from the synthesized patched RTL
 where the layout lacks them (77 gates and one scan flop, in chain 11), sweeps the 146 gates that
