@@ -418,6 +418,9 @@ Every step passed: lock (both configurations), design, bench, coverage,
 mutants (26 of 30 and 17 of 20, 634 s), the patched model's tests (116
 passed, 1 expected failure), placement, the equivalence proof (EQUIVALENT,
 exit 0), the early checks and the floorplan check.
+A second clean clone, of commit cd1d86b after the release record, ran
+``.ci/run`` alone in 21.2 minutes (1,274 s, the mutant check 707 s) and
+exited with status 0, so the aim of 20 minutes is met only on a fast day.
 
 Not run
 =======

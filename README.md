@@ -51,7 +51,8 @@ clocks (below). Release 1.4 is **signed off** by run 61. Run 62 is `make release
 afterwards, the sign-off command with its release bars, where nothing may be open: it ended
 **SIGNOFF PASS** with 30 checks passed (the record check among them) in 56 minutes and exited with
 status 0. A clean clone of commit 46a4771 passed `.ci/run` with an empty `HOME` in 18.2 minutes
-beside the layout steps of run 61 (`runs/release_1_4.rst`, section CI).
+beside the layout steps of run 61, and one of commit cd1d86b in 21.2 minutes alone
+(`runs/release_1_4.rst`, section CI).
 
 | ECO 2 frozen figure (sign-off's frozen check, run 61) | Value |
 |---|---|
@@ -154,6 +155,8 @@ and cause:
 - The new register of ECO 2 follows `u_sequencer.done_registered` in scan chain 11, so chain 11
   holds one flop more than the others and now shifts without inversion; no pattern set or fault
   coverage is computed for any chain.
+- CI took 18.2 minutes on a clean clone of commit 46a4771 and 21.2 minutes alone on one of cd1d86b,
+  around the aim of 20 minutes; the mutant check alone takes 11 to 12 minutes.
 - What the sign-off checks leave out by their own notes: the drc check runs the deck on 83 of the
   die's 414 windows, the default draw, in run 61 on ECO 2's layout. Runs 43 and 51 to 54 drew
   other windows of the release 1.2 layout (290 of 414 in all, `runs/drc_windows_1_2.rst`), and no
