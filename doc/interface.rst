@@ -455,8 +455,9 @@ The input is the Arrow IPC streaming format of encapsulated messages, all
 fields little endian.
 A stream is the beats from its first beat up to and including the
 ``s_axis_tlast`` beat, and it starts at byte 0 of its first beat.
-Of the ``s_axis_tlast`` beat only whole 8-byte words are taken, and the
-bytes of a partly kept word are ignored with those after it.
+Of the ``s_axis_tlast`` beat only whole 8-byte words are taken: the bytes
+of a partly kept word read as zero, and the stream still ends at its last
+kept byte.
 
 .. list-table:: Encapsulated message
    :header-rows: 1
