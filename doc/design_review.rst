@@ -83,11 +83,12 @@ models of the protocol models document.
        and eight take about 45.
      - serious
      - None is possible at this bus width.
-       The 24-cycle target is measured with 64-byte padding, the condition
-       of the throughput requirement, and the 8-byte case stays listed as
-       unmet with its figure and cause.
-     - ``padding8``, open: unmet whenever the last body line holds a
-       buffer tail, worst 49 cycles with eight tails (run 61)
+       The miss stays listed with the bound that the queues give and the
+       worst measured figure (Specification, section Backlog).
+     - ``padding8`` and its backlog pass, open: unmet whenever body lines
+       hold buffer tails, and at any padding behind dictionary lines still being
+       stored; bound 4,444 cycles for every legal stream, worst measured
+       1,401 (run 66)
    * - R6
      - Dividers reset by ``rst_n`` stop the divided clocks for the whole
        reset, so their synchronous-reset flops see no edge.
@@ -369,11 +370,12 @@ before) at commit 92b2aa3, and both runs now fail any message above 24.
      - Measured
      - Cause
    * - R5
-     - body latency, ``padding8``, 1 to 8 tails in the last line, four
-       phases (core cycles)
+     - body latency behind buffer tails and dictionary lines, backlog
+       pass of ``padding8``, four phases (core cycles)
      - 24
-     - 49
-     - Each buffer tail in the last line needs its own W beat.
+     - 1,401 (bound 4,444)
+     - Each buffer tail needs its own W beat, and the tails and dictionary
+       lines ahead of a last body beat wait in the block's queues.
 
 The testbench applies ``rst_n`` for the specified 8 core cycles, alone and
 together with ``presetn``, and measures the high and low times of

@@ -704,13 +704,15 @@ tolerance of 3 ps (``SLACK_TOLERANCE``).
 Open items
 ==========
 
-The sign-off command leaves nothing open at release 1.4 (run 61).
+The sign-off command leaves nothing open at release 1.4 (run 61, and run 66 with the
+backlog pass of the testbench).
 These items stay open for the chip.
 
-* Body latency with buffers padded only to 8 bytes, unmet whenever the
-  last body line holds a buffer tail: at worst 49 core cycles against 24,
-  with eight tails in that line (run 61, Specification, section Body
-  latency).
+* Body latency, unmet with buffers padded only to 8 bytes whenever body
+  lines hold buffer tails, and at any padding behind dictionary lines that
+  the store has not yet taken: at most 4,444 core cycles for every legal
+  stream against 24, and 1,401 at worst in the backlog pass of
+  ``padding8`` (run 66, Specification, section Backlog).
   The case is listed in ``signoff/pending``.
 * A standard-cell count of about 116,000 placed (115,894 with the spare and
   tie cells, run 61, against 113,479 in run 46), against the 50,000 for

@@ -1481,8 +1481,12 @@ Body latency
 ============
 
 The target is at most 24 core cycles from the last body beat in to the last
-W beat out, with no backpressure, for buffers padded to 64 bytes.
-The last line of a body takes this path.
+W beat out, with no backpressure.
+The last line of a body takes the path below, which meets the target when
+nothing waits ahead of that line: buffers padded to 64 bytes and no lines
+of a dictionary batch still being stored.
+Buffer tails in the body lines and dictionary batches ahead make the block
+miss it (section Backlog).
 
 .. list-table::
    :header-rows: 1
@@ -1776,7 +1780,9 @@ The RTL of commit f70e650 measured 31, 34 and 52 cycles on the same runs.
      - 1.0
      - 1.0
 
-Both figures of the target are met.
+Both figures of the target are met on these runs, which hold no tail ahead
+of a last body line and no dictionary batch large enough to fall behind
+(section Backlog).
 The worst workload message (message 7) follows the data path, and the worst
 short message is the first record batch after the reset, whose region entry
 is read from the hint.
@@ -1869,15 +1875,26 @@ Placement (``make place THREADS=4``) gives a worst setup slack at SS on
 The path of the hint, from the read data of the metadata SRAM to the
 address of the region macros, has +57.0 ps.
 
-With buffers padded only to 8 bytes, the last body line can hold the tails
-of up to eight buffers.
-Each tail goes to its region and needs a separate W beat, four core cycles
-apart, so k tails in the last line add about 4 (k - 1) core cycles to the
-figure of a single tail.
-The ``padding8`` run measures every k from 1 to 8, with none, one or two
-whole lines ahead of the tails, at the four phases of ``clk_quarter``.
+Backlog
+-------
 
-.. list-table:: Body latency with 8-byte padding, worst over the four phases (``padding8``, run 61)
+With buffers padded only to 8 bytes, every body line can hold the tails of
+up to eight buffers.
+Each tail goes to its region and needs a W beat of its own, one a
+``clk_quarter`` cycle (four core cycles), while the input goes on taking a
+line every four core cycles.
+The block queues those W beats and slows the input only when its queues
+fill, so a body's last beat waits behind every tail ahead of it, in its own
+batch and in earlier ones.
+Dictionary batches ahead add to the wait at any padding, because the
+dictionary store takes a values line in 8 core cycles and an offsets line
+in 12.
+
+The ``padding8`` run measures k tails in the last body line, for k from 1
+to 8, with none, one or two whole lines ahead of the tails, at the four
+phases of ``clk_quarter``.
+
+.. list-table:: Body latency with tails in the last line only, worst over the four phases (``padding8``, run 66)
    :header-rows: 1
    :widths: 40 60
 
@@ -1892,13 +1909,107 @@ whole lines ahead of the tails, at the four phases of ``clk_quarter``.
    * - 8
      - 49
 
-The 24-cycle target is therefore unmet with 8-byte padding whenever the
-last body line holds a buffer tail, and the worst figure is 49 core cycles,
-with eight tails.
-The case's stream of 8-byte traffic reaches 49 as well, with three tails
-behind lines that were only partly filled, whose W beats are still waiting.
-This case stays listed as an unmet part of the latency requirement with its
-figure and this cause.
+The latency has a bound for every legal stream, because everything that
+the realigner still has to do when a record batch's last body beat is
+taken lies in queues of fixed size.
+That beat is the last data of the messages up to the batch, so their data
+still to go is held in the block: at most 131 lines (128 in the staging
+macros, the line being read from them and line registers a and b).
+The buffers with beats still to go are those that the buffer queue and the
+stages behind it held when the walker took the batch's message, at most
+135 (128 in the queue, the item register, two dictionary buffers held by
+the command builder, the command register, the two entries of the quarter
+command queue and the realigner's buffer in progress), and the batch's own,
+at most 128.
+A buffer of w 8-byte words that are still held goes out in at most
+floor(w / 8) + 1 items (W beats or dictionary lines), so the held lines
+give at most 131 items and each buffer at most one more.
+The bound sums the longest time of each item, with the write channel and
+the descriptor port ready, write responses returned at once and no APB
+access or dictionary read during the stream.
+
+.. list-table:: Bound on the body latency of a record batch
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - Term
+     - Count
+     - Core cycles each
+     - Core cycles
+   * - held lines, each at most a dictionary offsets line
+     - 131
+     - 12
+     - 1,572
+   * - buffers ahead, each at most a third of a dictionary batch (its
+       BEGIN of 8 cycles, END of 20, a partial offsets line of 12 and a
+       partial values line of 8)
+     - 135
+     - 16
+     - 2,160
+   * - the batch's own buffers, each a partial W beat, and its close
+     - 129
+     - 4
+     - 516
+   * - items already formed in the realigner's output stage
+     - 3
+     - 20
+     - 60
+   * - messages without buffers in the item register, the command
+       register and the quarter command queue, each at most a rejected
+       dictionary batch (BEGIN and END)
+     - 4
+     - 28
+     - 112
+   * - the data path ahead of the first item (section Body latency)
+     - 1
+     - 24
+     - 24
+   * - total
+     -
+     -
+     - 4,444
+
+Each cost is read from the RTL, and the store's were also seen in a
+simulator trace of its handshakes: the write master issues one burst a
+``clk_quarter`` cycle and keeps 32 open, which responses returned at once
+never fill, and the dictionary store raises its ready at the quarter edge
+after it has written a line (two edges for a values line, three for an
+offsets line) or begun or ended a batch (two and five edges).
+Where a holder is counted twice, as the quarter command queue is among the
+buffers and among the messages, the bound only grows, and it takes every
+queue full of the costliest item at once, which no stream reaches.
+The backlog pass of ``padding8`` measures streams that approach it from
+each side, each stream started at the four phases of ``clk_quarter`` from
+a quiet block.
+
+.. list-table:: Body latency behind a backlog, worst over the four phases (backlog pass of ``padding8``, run 66)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stream
+     - Core cycles
+   * - one record batch of 8, 16, 32, 64 and 128 tails
+     - 49, 77, 133, 245 and 469
+   * - six record batches of 128 tails, by batch
+     - 469, 722, 778, 777, 778, 777
+   * - four record batches of 122 tails and two strings, one of
+       7,168 bytes, first and last in turn, by batch
+     - 459, 702, 946, 1,091
+   * - eight dictionary replacements of 254 one-character values, then a
+       record batch of 128 tails
+     - 1,401
+   * - the same replacements with 64-byte padding, then a record batch of a
+       validity buffer and a 64-byte line
+     - 1,138
+
+The 24-cycle target is therefore unmet with 8-byte padding whenever body
+lines hold buffer tails, in the last line or in the lines and batches ahead
+of it, and at any padding behind dictionary batches whose lines the store
+has not yet taken.
+The worst figure for every legal stream is the bound of 4,444 core cycles
+(3.95 us), and the worst measured is 1,401.
+This stays listed as an unmet part of the latency requirement with these
+figures and this cause.
 
 Throughput is one 128-bit input beat per core cycle when buffers are padded
 to 64 bytes, which the W channel matches.

@@ -758,3 +758,40 @@ for the command path of the specification's section Body latency
      - not run
      - 46a4771
      - ``release_1_4.rst``
+   * - 64, the twelve testbench runs of the patched copy by hand, with
+       the backlog pass of ``padding8``
+     - simulation of the RTL only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 75ede3e
+     - ``body_latency_backlog.rst``
+   * - 65, ``make signoff`` from a clean clone of 77d6582, stopped after
+       the design check failed on 13 bench runs
+     - GDS, hand-off views, own checks, part of the sign-off run
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 17,667
+     - 115,894
+     - 77d6582
+     - ``body_latency_backlog.rst``
+   * - 66, ``make signoff`` from a clean clone of 75ede3e: the layouts of
+       release 1.4 rebuilt, the hand-off views, own checks and the
+       sign-off command on ``signoff/ipcd_eco2.toml``
+     - GDS, hand-off views, own checks, sign-off
+     - +31.3
+     - 0.0
+     - +5.9 (shift, FF)
+     - not kept
+     - 0
+     - 17,667
+     - 115,894
+     - 75ede3e
+     - ``body_latency_backlog.rst``

@@ -49,11 +49,12 @@ ipcd_eco2,bench_body_latency_8byte_k5_cycles,39
 ipcd_eco2,bench_body_latency_8byte_k6_cycles,42
 ipcd_eco2,bench_body_latency_8byte_k7_cycles,46
 ipcd_eco2,bench_body_latency_8byte_k8_cycles,49
+ipcd_eco2,bench_body_latency_backlog_cycles,1401
 ipcd_eco2,bench_body_latency_cycles,21
 ipcd_eco2,bench_body_latency_short_cycles,24
 ipcd_eco2,bench_cycles,76488
-ipcd_eco2,bench_rejected_batch_drain_cycles,290
-ipcd_eco2,bench_rejected_batch_stall_cycles,261
+ipcd_eco2,bench_rejected_batch_drain_cycles,18
+ipcd_eco2,bench_rejected_batch_stall_cycles,1
 ipcd_eco2,cell_area_um2,17666.9
 ipcd_eco2,core_area_um2,39393.9
 ipcd_eco2,die_area_um2,40261.4
@@ -62,7 +63,7 @@ ipcd_eco2,exceptions,15
 ipcd_eco2,hold_slack_ns,0.005906
 ipcd_eco2,max_delays_ns,10.8889
 ipcd_eco2,period_ns,0.888889
-ipcd_eco2,power_mw,84.0048
+ipcd_eco2,power_mw,84.0047
 ipcd_eco2,setup_slack_ns,0.031295
 ipcd_eco2,synth_cells,99121
 ipcd_eco2,timed_endpoints,102508

@@ -54,6 +54,16 @@ status 0. A clean clone of commit 46a4771 passed `.ci/run` with an empty `HOME` 
 beside the layout steps of run 61, and one of commit cd1d86b in 21.2 minutes alone
 (`runs/release_1_4.rst`, section CI).
 
+Commit 75ede3e changes the testbench of ECO 2's patch and nothing of the RTL, netlist or layout
+(`runs/body_latency_backlog.rst`, runs 64 to 66). The write slave answers one-beat bursts at their
+pace, and `padding8` gains a pass of the backlog case, streams with buffer tails in every body line
+and dictionary batches ahead of a record batch, which holds every record batch to the latency bound
+of `doc/specification.rst`, section Backlog. Run 66 is `make signoff THREADS=8 SIGNOFF_THREADS=12`
+on a clean clone of commit 75ede3e, for 59 minutes: the layouts came out byte for byte as in run 61
+(ECO 2's DEF 3936d795…, netlist a8e6d11d…), the sign-off command ended **SIGNOFF PASS** (29 checks
+passed, 5 not applicable) with the same slack, IR drop, power, coverage and mutant figures as run
+61, the hand-off views matched it within 3 ps, and `make` exited with status 0.
+
 | ECO 2 frozen figure (sign-off's frozen check, run 61) | Value |
 |---|---|
 | cells added | 84 (77 gates and the register of transfers, 6 hold buffers) |
@@ -85,11 +95,11 @@ trailing checks (`runs/command_path.rst`) and for design review rows R23 and R25
 | latency difference at each crossing among the synchronous clocks | 80 ps | at most 57.9 ps (`clk_quarter` to `clk_quarter_out`, crossing report) | run 61, 46a4771 |
 | crossings among the synchronous clocks | nearest edge pair, none false | no false or multicycle path among them; sign-off passes sdc, constrained, exceptions and crossings | run 61, 46a4771 |
 | static IR drop at SS | 3% | 1.41% VDD, 2.07% VSS | run 61, 46a4771 |
-| body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 61, 46a4771 |
-| body latency, 64-byte padding, no backpressure | 24 core cycles | 21 (`workload`) and 24 (`short`), each the worst over four passes that start the stream at the four phases of `clk_quarter` | bench, run 61, 46a4771 |
-| body latency, 8-byte padding | 24 core cycles; unmet whenever the last body line holds a buffer tail | 49, the worst over 1 to 8 tails of 8 bytes in the last line and the four phases of `clk_quarter` (25 for one tail behind whole lines, 49 for eight) | bench `padding8`, run 61, 46a4771 |
-| line and branch coverage | 90% | 97.77% of lines, 96.50% of branches | run 61, 46a4771 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 in control logic | run 61, 46a4771 |
+| body throughput, 64-byte padding | 1.0 beat per core cycle | 1.0 | bench `workload`, run 66, 75ede3e |
+| body latency, 64-byte padding, no backpressure | 24 core cycles | 21 (`workload`) and 24 (`short`), each the worst over four passes that start the stream at the four phases of `clk_quarter`; neither run holds a dictionary batch that the store falls behind on (next row) | bench, run 66, 75ede3e |
+| body latency behind buffer tails and dictionary lines | 24 core cycles; unmet with 8-byte padding whenever body lines hold buffer tails, and at any padding behind dictionary lines that the store has not yet taken | at most 4,444 for every legal stream, the bound of the queues (`doc/specification.rst`, section Backlog); 1,401 at worst in the backlog pass of `padding8` over the four phases of `clk_quarter` (25 to 49 with 1 to 8 tails in the last line alone) | bench `padding8`, run 66, 75ede3e |
+| line and branch coverage | 90% | 97.77% of lines, 96.50% of branches | run 66, 75ede3e |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 in control logic | run 66, 75ede3e |
 | SLVT share of cells | at most 35% | 6.00% of standard cells | run 61, 46a4771 |
 | outline and utilization | 54% at the freeze, die at most 40,262 um2 | core 177.498 x 221.940 um, die 40,261.4 um2; 55.1% at the floorplan, unchanged by the ECOs | run 61, 46a4771 |
 | scan | 16 chains within 10% of each other | 16 chains of 1,532 to 1,534 flops, shifted through in simulation of ECO 2's netlist | run 61, 46a4771 |
@@ -98,7 +108,7 @@ trailing checks (`runs/command_path.rst`) and for design review rows R23 and R25
 | ECO 1: the same against release 1.2 | 0 moved, 0 resized, 472 removed, at most 3,000 added (`signoff/ipcd_eco1.toml`) | 0, 0, 472 and 2,941 | run 56, 39eb74d |
 | spare cells | about 1 to 2% of the standard cells, denser near the control logic | 1,716 spare gates (1.51%) and 468 ties in 156 clusters; every control cell within 9.86 um of a cluster | run 56, 39eb74d |
 | power at SS, workload | estimate | 84.0 mW, 52.7 mW of it in the macros (`doc/integration.rst`, section Macro power) | run 61, 46a4771 |
-| gate-level runs, synthesized and routed netlist | every run within the check's 20 minutes; aim 7 minutes alone on the routed netlist | 12 of 12 from four starts each; in run 61 at most 178 s (`wide`) beside the other checks; alone on the routed netlist (run 63) `wide` 186 s, `errors` 153 s, `reset_crossings` 144 s, `reset_both` 135 s, `padding8` 104 s and `dictionary` 37 s, the other six not timed alone | runs 61 and 63, 46a4771 |
+| gate-level runs, synthesized and routed netlist | every run within the check's 20 minutes; aim 7 minutes alone on the routed netlist | 12 of 12 from four starts each; in run 66 at most 229 s (`padding8`, with its backlog pass) and 154 s (`wide`) beside the other checks on the routed netlist; alone on the routed netlist of run 61 (run 63) `wide` 186 s, `errors` 153 s, `reset_crossings` 144 s, `reset_both` 135 s and `dictionary` 37 s; `padding8` not timed alone since it gained its backlog pass, the other six not timed alone | runs 63 and 66, 46a4771 and 75ede3e |
 
 Every miss stands in `signoff/pending` with its figure and cause. The specification's planned
 size is corrected to the synthesized function, unit by unit (`doc/specification.rst`, section
@@ -129,26 +139,30 @@ not judged on the difference.
 Nothing of the sign-off command is open at release 1.4. These items stay, each with its figure
 and cause:
 
-- Body latency with 8-byte padding, unmet whenever the last body line holds a buffer tail
-  (`signoff/pending`, a row of the project's own, with its figure and cause).
+- Body latency, unmet with 8-byte padding whenever body lines hold buffer tails, and at any
+  padding behind dictionary lines that the store has not yet taken: at most 4,444 core cycles for
+  every legal stream, 1,401 at worst in the backlog pass of `padding8` (run 66; `signoff/pending`,
+  a row of the project's own, with its figures and cause).
 - `workload` and `short` stream their case at the four phases of `clk_quarter` by the phase of
   the stream's first beat, but the block's own stalls ahead of a short body can bring its last
   body beat to the same phase in every pass, as `padding8` showed before its source was made to
   place that beat. Those two runs do not check where each message's last body beat lands, so
   their 24-cycle figures may not cover every phase of every message.
-- Gate-level time: six of the twelve runs were timed alone on the routed netlist of release 1.4
-  (run 63), the longest `wide` at 186 s; the other six took at most 105 s beside the other
-  checks of run 61. At release 1.3 `reset_both` took 424 s alone (run 58), so the machine's speed
-  varies by up to a half and more from run to run (`runs/gate_level_alone.rst`), and the aim of 7
-  minutes holds with margin only at today's speed.
+- Gate-level time: five of the twelve runs were timed alone on the routed netlist of release 1.4
+  (run 63), the longest `wide` at 186 s; `padding8`, which now holds the backlog pass, took at
+  most 229 s and the other six at most 91 s beside the other checks of run 66. At release 1.3
+  `reset_both` took 424 s alone (run 58), so the machine's speed varies by up to a half and more
+  from run to run (`runs/gate_level_alone.rst`), and the aim of 7 minutes holds with margin only
+  at today's speed.
 - Mutant survivors: 7, 14, 19 and 25 over all modules, and 93, 99 and 103 in control logic,
   within the bars (107 was set aside and redrawn, as in run 56). An own proof stands in for the
   framer's redundant term of mutant 7 (`make mutant-proof`, `runs/mutant_proofs.rst`), and the
   command's own proof of it and its set-aside analysis of 14 stop at their CPU limits, which
   `patience` does not reach.
-- A rejected record batch of 128 one-line buffers takes 290 core cycles from its last body beat to
-  its last W beat, and the stream stalls for 261 of them (`errors` run of the patched bench; 292
-  and 263 at release 1.2).
+- A rejected record batch of 128 one-line buffers takes 18 core cycles from its last body beat to
+  its last W beat, with the stream stalled for 1 of them (`errors`, run 66). Until commit 77d6582
+  the bench's write slave answered at most every other `clk_quarter_out` cycle, which held the
+  write master at its 32 open bursts, and the figures were 290 and 261.
 - The ECOs' setup repairs keep the release's cells at their size. The new loads of ECO 1 on the
   register file's counters cost their own paths 2 to 3 ps of setup slack (+31.4 ps against +34.2
   ps), and ECO 2 leaves the worst func setup at +31.3 ps.
