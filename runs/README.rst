@@ -795,3 +795,25 @@ for the command path of the specification's section Body latency
      - 115,894
      - 75ede3e
      - ``body_latency_backlog.rst``
+   * - 67, ``make release`` on the clone of run 66
+     - sign-off with the release bars
+     - +31.3
+     - 0.0
+     - +5.9 (shift, FF)
+     - not kept
+     - 0
+     - 17,667
+     - 115,894
+     - 75ede3e
+     - ``body_latency_backlog.rst``
+   * - 68, ``.ci/run`` on a clean clone with an empty ``HOME``
+     - placement, early sign-off checks
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - not kept
+     - 774f450
+     - ``body_latency_backlog.rst``

@@ -9,7 +9,7 @@ That listing did not hold: with tails in every body line the W beats of
 earlier lines and batches queue up ahead of a body's last beat, and legal
 streams take hundreds of core cycles.
 This record gives the measurements that showed it, the bench changes that
-measure it, and runs 64 to 66.
+measure it, and runs 64 to 68.
 The RTL, the netlist and the layout of release 1.4 do not change; the
 bound and the scope now stand in the Specification, section Backlog.
 
@@ -136,3 +136,39 @@ The sign-off command on ``signoff/ipcd_eco2.toml`` ended:
   to 143 s, every other run at most 119 s.
 - The hand-off views matched the full run within 3 ps (func setup 31.29
   against 31.30 ps, shift hold 3.63 against 5.91 ps).
+
+Run 67: make release
+====================
+
+``make release SIGNOFF_THREADS=12`` ran on the clone of run 66 afterwards,
+alone, with the ``runs/signoff.csv`` that run 66 recorded, which commit
+774f450 holds.
+It took 1,957 s and exited with status 0:
+
+.. code-block:: text
+
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS ipcd_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 68: CI
+==========
+
+``.ci/run`` ran alone on a clean clone of commit 774f450 with an empty
+``HOME`` after run 67, in 15.6 minutes (934 s), and exited with status 0.
+Every step passed: lock (both configurations), design, bench, coverage,
+mutants (552 s), the patched model's tests (153 passed, 1 expected
+failure), placement, the equivalence proof (EQUIVALENT, exit 0), the early
+checks and the floorplan check.
+
+Not run
+=======
+
+- ``padding8`` with its backlog pass was not timed alone on the routed
+  netlist; run 66 gives its four starts beside the other checks.
+- The bound of the Specification, section Backlog, is derived by reading
+  the RTL and adds the longest cost of each item; no proof or simulation
+  searched for the stream that comes nearest to it, and the scratch
+  streams above reached at most 1,284 with record batches and the
+  committed case 1,401 with dictionary batches ahead.
+- The scratch streams were not committed, and the node-less ones are not
+  what a stream with a schema sends.

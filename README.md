@@ -55,14 +55,17 @@ beside the layout steps of run 61, and one of commit cd1d86b in 21.2 minutes alo
 (`runs/release_1_4.rst`, section CI).
 
 Commit 75ede3e changes the testbench of ECO 2's patch and nothing of the RTL, netlist or layout
-(`runs/body_latency_backlog.rst`, runs 64 to 66). The write slave answers one-beat bursts at their
+(`runs/body_latency_backlog.rst`, runs 64 to 68). The write slave answers one-beat bursts at their
 pace, and `padding8` gains a pass of the backlog case, streams with buffer tails in every body line
 and dictionary batches ahead of a record batch, which holds every record batch to the latency bound
 of `doc/specification.rst`, section Backlog. Run 66 is `make signoff THREADS=8 SIGNOFF_THREADS=12`
 on a clean clone of commit 75ede3e, for 59 minutes: the layouts came out byte for byte as in run 61
 (ECO 2's DEF 3936d795…, netlist a8e6d11d…), the sign-off command ended **SIGNOFF PASS** (29 checks
 passed, 5 not applicable) with the same slack, IR drop, power, coverage and mutant figures as run
-61, the hand-off views matched it within 3 ps, and `make` exited with status 0.
+61, the hand-off views matched it within 3 ps, and `make` exited with status 0. Run 67 is `make
+release` on the same clone afterwards: **SIGNOFF PASS** with 30 checks passed (the record check
+among them) in 33 minutes. A clean clone of commit 774f450 passed `.ci/run` alone with an empty
+`HOME` in 15.6 minutes (run 68).
 
 | ECO 2 frozen figure (sign-off's frozen check, run 61) | Value |
 |---|---|
@@ -169,8 +172,9 @@ and cause:
 - The new register of ECO 2 follows `u_sequencer.done_registered` in scan chain 11, so chain 11
   holds one flop more than the others and now shifts without inversion; no pattern set or fault
   coverage is computed for any chain.
-- CI took 18.2 minutes on a clean clone of commit 46a4771 and 21.2 minutes alone on one of cd1d86b,
-  around the aim of 20 minutes; the mutant check alone takes 11 to 12 minutes.
+- CI took 18.2 minutes on a clean clone of commit 46a4771, 21.2 minutes alone on one of cd1d86b
+  and 15.6 minutes alone on one of 774f450 (run 68), around the aim of 20 minutes as the
+  machine's speed varies; the mutant check alone takes 9 to 12 minutes.
 - What the sign-off checks leave out by their own notes: the drc check runs the deck on 83 of the
   die's 414 windows, the default draw, in run 61 on ECO 2's layout. Runs 43 and 51 to 54 drew
   other windows of the release 1.2 layout (290 of 414 in all, `runs/drc_windows_1_2.rst`), and no
